@@ -1,0 +1,295 @@
+Perch-IQ specification
+======================
+
+Perch-IQ is the issue scheduler of a wide server core. It takes up to eight
+renamed ops a cycle from eight rename lanes, holds them in eight identical
+slices of 20 entries, and grants up to eight a cycle to execution, the oldest
+ready op first in each slice. Loads are scheduled as if they hit. Each source
+of each op carries a 16-bit load-dependence vector, one bit per in-flight load
+column, so that a load miss cancels exactly the ops that depend on it, in
+every slice, and re-arms them for reissue. This is the dependence-vector
+scheme with parallel verification of Kim and Lipasti ("Understanding
+Scheduling Replay Schemes", the slides on parallel verification and the
+dependence vector) and the selective issue-queue recovery of Morancho,
+Llaberia and Olive ("Recovery Mechanism for Latency Misprediction", the
+section on the issue-queue mechanism). Their recovery-buffer, token and
+position-matrix variants are not used.
+
+The ports, field maps and register map are in Perch-IQ interface. This page
+gives the behaviour cycle by cycle, so that you can build a model from it,
+then the sizes, floorplan and clocking.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Hardened
+   * - Slice
+     - ``iq_slice``
+     - ``u_slice0`` to ``u_slice7``
+     - One partition, placed 8 times
+   * - Top
+     - ``iq_top``
+     - The block
+     - Yes
+
+Each slice holds ``ENTRIES`` entries, a parameter from 16 to 24 that is 20 in
+the block. Slice ``s`` drives issue port ``s`` and wakeup bus ``s``. Slices 0,
+1 and 2 are the load slices: only they receive loads, and their issue ports
+feed load pipes 0, 1 and 2.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Where
+     - What happens
+   * - D0
+     - Top, lane FIFO
+     - A lane word on ``rnN_data`` is written into lane ``N``'s FIFO
+   * - D1
+     - Top, spine
+     - The lane heads are steered to slices in rotation, loads take columns,
+       and the crossbar writes each slice's dispatch register
+   * - D2
+     - Slice edge
+     - The dispatch register writes a free entry
+   * - t
+     - Slice
+     - Ready entries request, the oldest is granted, and its issue word and
+       broadcast vector are selected
+   * - t+1
+     - Slice edge
+     - The issue register drives ``issN``; the wakeup register drives the
+       slice's bus to its own entries and, through the top, to every other
+       slice
+
+An op written in D2 can request from the next cycle. An op whose sources are
+ready when it is sent in cycle ``n`` is written into the FIFO at the end of
+``n``, dispatched in ``n + 1`` at the earliest, written into its entry in
+``n + 2``, granted in ``n + 3`` and shown on its issue port in ``n + 4``.
+
+Source state
+------------
+
+Every source, in an entry or on its way in, holds a tag, a ready bit, a count
+and a vector, and is ready, counting or waiting as the interface defines.
+In each cycle the source sees the eight wakeup buses (bus ``b`` carries
+valid, tag, vector and latency code, ``L`` being the code plus one) and the
+kill mask ``K`` and clear mask ``C`` that apply in that cycle. Its next state
+is:
+
+1. ``match`` is true when the source is waiting and some valid bus carries its
+   tag. ``Lm`` is the latency of the matching bus, and ``M`` the OR of the
+   vectors of every matching bus (rename guarantees that one tag is on one
+   bus at most in a cycle).
+2. The merged vector is ``W = vector | M``.
+3. If ``W`` meets ``K``, the source becomes waiting: ready 0, count 0,
+   vector 0.
+4. Else, if ``match``: vector ``W & ~C``; ready 1 if ``Lm <= 2``, else
+   counting with count ``Lm - 2``.
+5. Else, if counting: count minus one, ready when the count was 1; vector
+   ``vector & ~C``.
+6. Else: unchanged, with vector ``vector & ~C``.
+
+So a source that matches a bus of latency ``L`` in cycle ``c`` is ready from
+cycle ``c + max(L - 1, 1)``. This rule is the same in the lane FIFO, in the
+D1 stage, in the dispatch register and in the entries. The one exception is
+the own-slice bypass below.
+
+Slice
+-----
+
+Entry
+~~~~~
+
+An entry holds the issue word's fields (payload, destination, latency, load
+flag, column), two sources in the state above, and four flags: ``valid``,
+``issued``, ``replayed`` and ``column_pending`` (a load whose column is not yet
+cleared). The dispatch register holds one op in the same form while it waits
+to be written.
+
+Request and own-slice bypass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In cycle ``c`` a source is select-ready when it is ready, or when it is
+waiting and matches its own slice's bus with latency 1 (the bypass that lets a
+dependent single-cycle op issue back to back). An entry requests when it is
+valid, not issued, both sources are select-ready, and its merged vector
+``W0 | W1`` does not meet ``K``. The kill mask is ANDed into the request in
+parallel with the tag compare, never after it.
+
+Select and grant
+~~~~~~~~~~~~~~~~
+
+Entries are ordered by the cycle in which they were written. In each cycle
+the slice grants the oldest requesting entry, at most one. The granted entry
+becomes issued at the end of the cycle.
+
+The granted op's broadcast vector is ``(W0 | W1 | own) & ~C``, where ``own``
+is the one-hot of the op's column for a load and 0 otherwise. In the next
+cycle the issue register drives the issue word with this vector on
+``iss_data``, and the wakeup register drives ``wk_out`` with valid equal to the
+op's ``dest_valid``, its destination tag, the broadcast vector and its
+latency code.
+
+Kill in an entry
+~~~~~~~~~~~~~~~~
+
+Sources follow the source-state rule. In addition, an issued entry returns to
+not issued, and sets ``replayed``, when its merged vector meets ``K`` or when
+it is a load whose own column is in ``K``. A load whose own column is killed
+but whose sources are not keeps them ready, so it requests again in the next
+cycle.
+
+Retirement
+~~~~~~~~~~
+
+An entry is freed at the end of a cycle when, after that cycle's updates, it
+is issued, both source vectors are 0, and ``column_pending`` is 0.
+``column_pending`` is set when a load is written and cleared when ``C`` holds
+the load's column. So an op with no load dependence that is not a load leaves
+its entry in its grant cycle, and every other op stays until a kill can no
+longer re-arm it.
+
+Dispatch write
+~~~~~~~~~~~~~~
+
+``disp_valid``, ``disp_data`` and ``disp_column`` are registered at the slice
+edge (D2). In D2 the dispatch register's sources follow the source-state rule
+with the buses and masks of that cycle, and the result is written into the
+lowest-numbered free entry, which becomes the youngest. An op in the dispatch
+register cannot request.
+
+Free count and events
+~~~~~~~~~~~~~~~~~~~~~
+
+``free_count`` in cycle ``x`` is the number of entries not valid in cycle
+``x - 1``. ``event_replay`` in cycle ``x`` is 1 when the grant of cycle
+``x - 1`` had ``replayed`` set. ``event_kill_count`` in cycle ``x`` is the
+number of valid entries in cycle ``x - 1`` whose merged vector met ``K``, or
+that were issued loads whose own column was in ``K``.
+
+Dispatch
+--------
+
+Lane FIFOs
+~~~~~~~~~~
+
+Each lane FIFO holds four words. A lane word taken in cycle ``n`` follows the
+source-state rule with the buses and masks of cycle ``n`` and is written at
+the end of ``n``. Every word in the FIFO follows the rule in every cycle.
+
+Rotation and steering
+~~~~~~~~~~~~~~~~~~~~~
+
+A rotation pointer ``ptr`` names the lane whose head is oldest; it is 0 after
+reset. In D1 the heads of lanes ``ptr``, ``ptr + 1`` and on, up to eight, are
+candidates 0 to 7 in that order. Candidate ``j`` goes if its lane is not
+empty and it gets a slice (and, for a load, a column); the first candidate
+that cannot go stops dispatch for the cycle, and ``ptr`` advances by the
+number that went.
+
+Slice choice works from the slices available in this cycle. Among the
+candidates that go before ``j``, let ``nl`` be the number of loads and ``nn`` the
+number of other ops. A load takes the ``nl``-th available slice (counting from
+0) in the order 0, 1, 2. Another op takes the ``nn``-th available slice in the
+order 7, 6, 5, 4, 3, 2, 1, 0. Candidate ``j`` cannot go if that slice does not
+exist or an earlier candidate of this cycle has taken it.
+
+A slice ``s`` is available in cycle ``x`` when
+``free_count_s(x - 1) - d_s(x - 1) - d_s(x - 2) - d_s(x - 3)`` is at least 1,
+where ``d_s(y)`` is 1 when D1 sent an op to slice ``s`` in cycle ``y``. This
+counts the dispatches that ``free_count`` cannot show yet and lets the top use
+a registered count; entries freed late only make the estimate safe.
+
+A load takes the ``nl``-th lowest free column; if there is none, it cannot go.
+
+The D1 stage applies the source-state rule to each head with the buses and
+masks of cycle D1, so the dispatch register receives the head's next state.
+A word that leaves its FIFO returns its credit in the next cycle.
+
+Columns
+~~~~~~~
+
+All 16 columns are free after reset. A column is taken at the end of the D1
+cycle that gives it to a load, and becomes free at the end of the cycle in
+which a clear mask holding it is applied (``k + 2`` for a hit reported in
+``k``), so a D1 stage can give it out again from ``k + 3``. A kill does not
+free a column: the load keeps it and reissues.
+
+Kill and clear
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Where
+     - What happens
+   * - k
+     - Top
+     - The report registers capture ``ld0`` to ``ld2``
+   * - k+1
+     - Top, spine
+     - Each report is checked against the issue it names (the report rule),
+       accepted reports are decoded into a 16-bit kill mask (miss, bank
+       conflict, reserved) and a 16-bit clear mask (hit), and both reach every
+       slice's edge register and the top's own mask register
+   * - k+2
+     - Every slice and every op on the way in
+     - ``K`` and ``C`` apply as the rules above state; cleared columns are free
+       at the end of the cycle
+
+The first cycle in which no dependent of a killed column can be granted is
+``k + 2``, two cycles after the report, within the 3-cycle limit.
+
+Report filter
+~~~~~~~~~~~~~
+
+For each of issue ports 0 to 2 the top holds the last six issue words' valid
+and load bits, column and vector in a shift register. In every cycle the
+masks that apply (``K``, ``C``) act on the held vectors like on an entry: an
+issue whose vector meets ``K`` is marked cancelled, and ``C`` is removed from
+every held vector. In ``k + 1`` the report of cycle ``k`` on ``ldN`` is accepted
+when the issue that ``issN`` showed in ``k - 5`` was a load with that column,
+is not cancelled, and its vector does not meet the kill mask that applies in
+``k + 1``. This is the report rule of the interface, and the kill accepted in
+``k - 1`` is the last that can cancel the issue: a load's dependent is granted
+at least a cycle after the load, so its report comes at least a cycle later,
+and two reports of one cycle never depend on each other.
+
+Reset
+-----
+
+``rst_n`` is synchronized by two flip-flops in the ``clk`` domain. The
+synchronized reset drives every slice's ``rst_n`` port, where the slice
+registers it at its edge, and a register of the same depth in the top, so
+every core-domain register of both levels leaves reset in the same cycle,
+``R``. If ``rst_n`` is first sampled high at the end of cycle 1, ``R`` is
+cycle 4. Each lane's four credits are returned in cycles ``R + 16`` to
+``R + 19``.
+
+In reset every FIFO, slice, column, filter and counter is emptied. No lane
+word is taken and no issue port is valid while the core domain is in reset.
+
+The bus slave's half of the read handshake is reset by ``hresetn`` or by
+``rst_n``, each synchronized into ``hclk``; the core half by ``rst_n`` or by
+``hresetn`` synchronized into ``clk``. A transfer gets ERROR while the
+``rst_n`` seen in ``hclk`` is low.
+
+Counters
+--------
+
+For each slice the top keeps three 32-bit counters in the ``clk`` domain, each
+incremented from the slice's registered outputs: the issue count by
+``iss_valid``, the replay count by ``event_replay`` and the kill count by
+``event_kill_count``. A write of 1 to bit 0 of ``CONTROL`` clears them all.
