@@ -175,8 +175,10 @@ Free count and events
 ``free_count`` in cycle ``x`` is the number of entries not valid in cycle
 ``x - 1``. ``event_replay`` in cycle ``x`` is 1 when the grant of cycle
 ``x - 1`` had ``replayed`` set. ``event_kill_count`` in cycle ``x`` is the
-number of valid entries in cycle ``x - 1`` whose merged vector met ``K``, or
-that were issued loads whose own column was in ``K``.
+number of valid entries in cycle ``x - 2`` whose merged vector met ``K``, or
+that were issued loads whose own column was in ``K``. The kill events are
+registered in each entry before they are counted, because the remote compare
+leaves no time for the count in the same cycle.
 
 Dispatch
 --------

@@ -47,7 +47,16 @@ module iq_source_update (
   end
 
   assign merged_vector = vector | match_vector;
-  assign killed = |(merged_vector & kill_mask);
+
+  // Test each bus vector against the kill mask beside the tag compare, so that the kill test does not wait for the merge
+  wire [7:0] bus_killed;
+  generate
+    for (b = 0; b < 8; b = b + 1) begin : g_bus_kill
+      assign bus_killed[b] = |(bus_vector[16*b +: 16] & kill_mask);
+    end
+  endgenerate
+
+  assign killed = (|(vector & kill_mask)) | (|(hit & bus_killed));
 
   // Bus 0 is the own slice's bus where a slice uses this block
   assign bypass_ready = hit[0] & (bus_latency[1:0] == 2'd0);
