@@ -146,7 +146,10 @@ Kill in an entry
 
 Sources follow the source-state rule. In addition, an issued entry returns to
 not issued, and sets ``replayed``, when its merged vector meets ``K`` or when
-it is a load whose own column is in ``K``. A load whose own column is killed
+it is a load whose own column is in ``K`` while its ``column_pending`` is set.
+A load whose hit has been applied no longer owns its column, which may
+already belong to a younger load, so a later kill of that column must not
+touch it. A load whose own column is killed
 but whose sources are not keeps them ready, so it requests again in the next
 cycle.
 
@@ -176,7 +179,8 @@ Free count and events
 ``x - 1``. ``event_replay`` in cycle ``x`` is 1 when the grant of cycle
 ``x - 1`` had ``replayed`` set. ``event_kill_count`` in cycle ``x`` is the
 number of valid entries in cycle ``x - 2`` whose merged vector met ``K``, or
-that were issued loads whose own column was in ``K``. The kill events are
+that were issued loads with ``column_pending`` set whose own column was in
+``K``. The kill events are
 registered in each entry before they are counted, because the remote compare
 leaves no time for the count in the same cycle.
 
@@ -261,7 +265,9 @@ For each of issue ports 0 to 2 the top holds the last six issue words' valid
 and load bits, column and vector in a shift register. In every cycle the
 masks that apply (``K``, ``C``) act on the held vectors like on an entry: an
 issue whose vector meets ``K`` is marked cancelled, and ``C`` is removed from
-every held vector. In ``k + 1`` the report of cycle ``k`` on ``ldN`` is accepted
+every held vector. An issue word enters the shift register with the masks
+of its own cycle already applied, because its op was granted before they
+reached the slice. In ``k + 1`` the report of cycle ``k`` on ``ldN`` is accepted
 when the issue that ``issN`` showed in ``k - 5`` was a load with that column,
 is not cancelled, and its vector does not meet the kill mask that applies in
 ``k + 1``. This is the report rule of the interface, and the kill accepted in

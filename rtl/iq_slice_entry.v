@@ -132,7 +132,7 @@ module iq_slice_entry (
 
   // Kill and replay
   reg  column_pending;
-  wire column_killed = load & kill_mask[column];
+  wire column_killed = load & column_pending & kill_mask[column];
   wire rearm = issued & (killed0 | killed1 | column_killed);
   wire next_issued = grant | (issued & ~rearm);
   wire next_column_pending = column_pending & ~clear_mask[column];
