@@ -168,7 +168,8 @@ Dispatch write
 
 ``disp_valid``, ``disp_data`` and ``disp_column`` are registered at the slice
 edge (D2). In D2 the dispatch register's sources follow the source-state rule
-with the buses and masks of that cycle, and the result is written into the
+twice, first with the buses and masks of D1 (held in the slice) and then with
+those of D2, and the result is written into the
 lowest-numbered free entry, which becomes the youngest. An op in the dispatch
 register cannot request.
 
@@ -219,9 +220,20 @@ a registered count; entries freed late only make the estimate safe.
 
 A load takes the ``nl``-th lowest free column; if there is none, it cannot go.
 
-The D1 stage applies the source-state rule to each head with the buses and
-masks of cycle D1, so the dispatch register receives the head's next state.
-A word that leaves its FIFO returns its credit in the next cycle.
+The crossbar carries each head as it stands at the start of D1. The slice
+keeps a copy of the eight buses and the masks of D1 and applies the
+source-state rule with them to its dispatch register in D2, ahead of the
+rule with D2's own buses and masks. The result is the same as applying the
+rule in D1, and the compare stays off the path across the spine. A word that
+leaves its FIFO returns its credit in the next cycle.
+
+A lane returns at most one credit a cycle. The first word sent on an initial
+credit can leave in time for its credit to fall in the cycle of the last
+initial credit. One credit is then returned and the other is owed, and an owed
+credit goes out in the first later cycle in which no other credit is due. In
+cycle ``x`` the lane returns a credit when a word left in ``x - 1``, an initial
+credit is due, or a credit is owed; a credit stays owed while one of the other
+two is also due.
 
 Columns
 ~~~~~~~
@@ -285,6 +297,12 @@ every core-domain register of both levels leaves reset in the same cycle,
 ``R``. If ``rst_n`` is first sampled high at the end of cycle 1, ``R`` is
 cycle 4. Each lane's four credits are returned in cycles ``R + 16`` to
 ``R + 19``.
+
+Entry into reset takes the same path, because no ASAP7 scan flop has an
+asynchronous reset. If ``rst_n`` is first sampled low at the end of cycle 1,
+the core domain is in reset from cycle 4, and its registered outputs (issue
+ports, credits) show their reset values from cycle 5 until ``R``. Hold
+``rst_n`` low for at least four ``clk`` cycles.
 
 In reset every FIFO, slice, column, filter and counter is emptied. No lane
 word is taken and no issue port is valid while the core domain is in reset.

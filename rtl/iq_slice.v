@@ -103,7 +103,84 @@ module iq_slice #(
   wire        bypass_enable = ~own_killed;
   wire [15:0] bypass_vector = own_vector & ~clear_edge;
 
-  // Dispatch register sources
+  // Buses and masks of the dispatch cycle, held for the dispatch register
+  // The top sends each lane head as it stood before D1, so the slice applies
+  // D1's buses and masks here, from flops, ahead of those of D2. This keeps
+  // the compare off the path across the spine.
+  reg [7:0]   held_bus_valid;
+  reg [63:0]  held_bus_tag;
+  reg [127:0] held_bus_vector;
+  reg [15:0]  held_bus_latency;
+  reg [15:0]  held_kill;
+  reg [15:0]  held_clear;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      held_bus_valid <= 8'd0;
+      held_kill <= 16'd0;
+      held_clear <= 16'd0;
+    end else begin
+      held_bus_valid <= bus_valid;
+      held_kill <= kill_edge;
+      held_clear <= clear_edge;
+    end
+  end
+
+  always @(posedge clk) begin
+    held_bus_tag <= bus_tag;
+    held_bus_vector <= bus_vector;
+    held_bus_latency <= bus_latency;
+  end
+
+  // Dispatch register sources after D1
+  wire        held_ready0;
+  wire [1:0]  held_count0;
+  wire [15:0] held_vector0;
+  wire        held_ready1;
+  wire [1:0]  held_count1;
+  wire [15:0] held_vector1;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  iq_source_update u_held_source0 (
+    .tag           (disp_data_edge[43:36]),
+    .ready         (disp_data_edge[44]),
+    .count         (disp_data_edge[46:45]),
+    .vector        (disp_data_edge[62:47]),
+    .bus_valid     (held_bus_valid),
+    .bus_tag       (held_bus_tag),
+    .bus_vector    (held_bus_vector),
+    .bus_latency   (held_bus_latency),
+    .kill_mask     (held_kill),
+    .clear_mask    (held_clear),
+    .merged_vector (),
+    .killed        (),
+    .bypass_ready  (),
+    .next_ready    (held_ready0),
+    .next_count    (held_count0),
+    .next_vector   (held_vector0)
+  );
+
+  iq_source_update u_held_source1 (
+    .tag           (disp_data_edge[70:63]),
+    .ready         (disp_data_edge[71]),
+    .count         (disp_data_edge[73:72]),
+    .vector        (disp_data_edge[89:74]),
+    .bus_valid     (held_bus_valid),
+    .bus_tag       (held_bus_tag),
+    .bus_vector    (held_bus_vector),
+    .bus_latency   (held_bus_latency),
+    .kill_mask     (held_kill),
+    .clear_mask    (held_clear),
+    .merged_vector (),
+    .killed        (),
+    .bypass_ready  (),
+    .next_ready    (held_ready1),
+    .next_count    (held_count1),
+    .next_vector   (held_vector1)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Dispatch register sources after D2
   wire        disp_load = disp_data_edge[35];
   wire        disp_ready0;
   wire [1:0]  disp_count0;
@@ -116,9 +193,9 @@ module iq_slice #(
   /* verilator lint_off PINCONNECTEMPTY */
   iq_source_update u_disp_source0 (
     .tag           (disp_data_edge[43:36]),
-    .ready         (disp_data_edge[44]),
-    .count         (disp_data_edge[46:45]),
-    .vector        (disp_data_edge[62:47]),
+    .ready         (held_ready0),
+    .count         (held_count0),
+    .vector        (held_vector0),
     .bus_valid     (bus_valid),
     .bus_tag       (bus_tag),
     .bus_vector    (bus_vector),
@@ -135,9 +212,9 @@ module iq_slice #(
 
   iq_source_update u_disp_source1 (
     .tag           (disp_data_edge[70:63]),
-    .ready         (disp_data_edge[71]),
-    .count         (disp_data_edge[73:72]),
-    .vector        (disp_data_edge[89:74]),
+    .ready         (held_ready1),
+    .count         (held_count1),
+    .vector        (held_vector1),
     .bus_valid     (bus_valid),
     .bus_tag       (bus_tag),
     .bus_vector    (bus_vector),
