@@ -325,7 +325,7 @@ hold, and drops it otherwise:
 - ``issN`` showed a load in cycle ``k - 5`` with the reported column;
 - that issue has not been cancelled by a kill accepted in cycles ``k - 7`` to
   ``k - 1``;
-- ``rst_n`` has not been low since that issue.
+- the core domain has not been in reset since that issue.
 
 An issue in cycle ``i`` is cancelled by a kill accepted in cycle ``k'`` when
 ``i <= k' + 2`` and the issue's vector, less every column cleared by a hit

@@ -3,7 +3,7 @@ Perch-IQ specification
 
 Perch-IQ is the issue scheduler of a wide server core. It takes up to eight
 renamed ops a cycle from eight rename lanes, holds them in eight identical
-slices of 20 entries, and grants up to eight a cycle to execution, the oldest
+slices of 24 entries, and grants up to eight a cycle to execution, the oldest
 ready op first in each slice. Loads are scheduled as if they hit. Each source
 of each op carries a 16-bit load-dependence vector, one bit per in-flight load
 column, so that a load miss cancels exactly the ops that depend on it, in
@@ -38,10 +38,11 @@ Levels
      - The block
      - Yes
 
-Each slice holds ``ENTRIES`` entries, a parameter from 16 to 24 that is 20 in
-the block. Slice ``s`` drives issue port ``s`` and wakeup bus ``s``. Slices 0,
-1 and 2 are the load slices: only they receive loads, and their issue ports
-feed load pipes 0, 1 and 2.
+Each slice holds ``ENTRIES`` entries, a parameter from 16 to 24 that is 24 in
+the block. The plan asked for 20 entries, to be moved within 16 to 24 to bring
+the slice nearest 26,000 cells once synthesis gave its size. The first
+synthesis gave 19,811 cells at 24 entries (runs, first synthesis), still
+below the estimate, so the block uses the largest size.
 
 Pipeline
 --------
