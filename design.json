@@ -66,7 +66,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/iq_model.sv",
-  "macros": [],
+  "macros": [
+    "iq_slice"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/iq_top/config.mk",
