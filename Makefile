@@ -1,0 +1,54 @@
+# Perch-IQ build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := ci
+
+FLOW_HOME ?= /opt/orfs/flow
+comma := ,
+space := $(subst ,, )
+
+include tools/sim.mk
+include tools/flow.mk
+include tools/flow_top.mk
+include tools/checks.mk
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci ci-function ci-flow ci-early signoff signoff-slice signoff-top model lock
+
+# Function checks of both levels
+ci-function:
+	@echo "ci: lock, design and bench of the slice"
+	signoff run signoff/iq_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/slice-function
+	@echo "ci: lock, design and bench of the top"
+	signoff run signoff/iq_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/top-function
+
+# Slice through global placement, and its equivalence with the RTL
+ci-flow: slice-place-check slice-eqcheck
+
+# Constraints of both levels before routing
+ci-early: slice-place-check top-synth
+	@echo "ci: early checks of the slice"
+	signoff run signoff/iq_slice.toml --early $(SLICE_BUILD)/iq_slice_placed.def -j $(SIGNOFF_JOBS) --out build/ci/slice-early
+	@echo "ci: early checks of the top"
+	signoff run signoff/iq_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_JOBS) --out build/ci/top-early
+
+ci: ci-function ci-flow ci-early
+	@echo "ci: every check passed"
+
+# Whole sign-off runs, one at a time
+signoff-slice:
+	signoff run signoff/iq_slice.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: signoff-slice
+	signoff run signoff/iq_top.toml -j $(SIGNOFF_JOBS)
+
+signoff: signoff-top
+
+# Replay models, outside CI
+model:
+	$(MAKE) -C murphi BUILD=$(CURDIR)/build/murphi
+
+lock:
+	signoff lock
