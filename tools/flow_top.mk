@@ -1,0 +1,64 @@
+# Top flow: synthesis with gatesyn, layout with laypnr through the ORFS make
+# flow, checks. Included by the project Makefile, run from the repository root.
+
+TOP_BUILD ?= build/iq_top
+TOP_THREADS ?= 4
+TOP_NETLIST = $(TOP_BUILD)/synth/iq_top.v
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/iq_top/base
+TOP_SLICE_VIEWS ?= build/iq_slice/views
+TOP_SLICE_SLOW_LIB = $(wildcard $(TOP_SLICE_VIEWS)/iq_slice_slow.lib)
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/iq_top/config.mk \
+	WORK_HOME=$(TOP_BUILD) \
+	SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
+	OPENROAD_EXE=$(shell command -v laypnr) \
+	NUM_CORES=$(TOP_THREADS) \
+	-o $(abspath $(TOP_RESULTS)/1_2_yosys.v) \
+	-o $(abspath $(TOP_RESULTS)/1_2_yosys.sdc)
+
+.PHONY: top-synth top-netlist top-early top-floorplan top-place top-place-early top-cts top-route top-final top-check
+
+top-synth: $(TOP_NETLIST)
+
+$(TOP_NETLIST): tools/synth_top.tcl constraints/iq_top.sdc $(wildcard rtl/*.v) $(TOP_SLICE_SLOW_LIB)
+	mkdir -p $(TOP_BUILD)/synth
+	TOP_THREADS=$(TOP_THREADS) gatesyn --run-record $(TOP_BUILD)/synth/record.json \
+		tools/synth_top.tcl $(TOP_BUILD)/synth $(TOP_SLICE_SLOW_LIB) \
+		> $(TOP_BUILD)/synth.log 2>&1 || (tail -20 $(TOP_BUILD)/synth.log; false)
+	grep -h "FLOW-040" $(TOP_BUILD)/synth.log || true
+
+# Hand the netlist and the flow's constraints to the layout flow
+top-netlist: $(TOP_NETLIST)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp constraints/iq_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+
+top-early: $(TOP_NETLIST)
+	signoff run signoff/iq_top.toml --early $(TOP_NETLIST)
+
+top-floorplan: top-netlist
+	$(TOP_ORFS) floorplan
+
+# Placement, its DEF, and the early sign-off of constraints and taps on it
+top-place: top-netlist
+	$(TOP_ORFS) place
+	$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/top_write_def.tcl RUN_LOG_NAME_STEM=3_def \
+		TOP_STAGE=3_place TOP_DEF=$(abspath $(TOP_BUILD))/iq_top_placed.def
+
+top-place-early:
+	signoff run signoff/iq_top.toml --early $(TOP_BUILD)/iq_top_placed.def
+
+top-cts: top-netlist
+	$(TOP_ORFS) cts
+
+top-route: top-netlist
+	$(TOP_ORFS) route
+
+top-final: top-netlist
+	$(TOP_ORFS) finish
+	$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/top_write_def.tcl RUN_LOG_NAME_STEM=6_def \
+		TOP_STAGE=6_final TOP_DEF=$(abspath $(TOP_BUILD))/iq_top_final.def
+
+top-check:
+	python3 scripts/check_top.py $(TOP_BUILD)/iq_top_placed.def --slice-def build/iq_slice/iq_slice_placed.def
