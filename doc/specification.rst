@@ -320,3 +320,148 @@ For each slice the top keeps three 32-bit counters in the ``clk`` domain, each
 incremented from the slice's registered outputs: the issue count by
 ``iss_valid``, the replay count by ``event_replay`` and the kill count by
 ``event_kill_count``. A write of 1 to bit 0 of ``CONTROL`` clears them all.
+
+Sizes and margins
+-----------------
+
+Cells
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - First synthesis
+     - Reason for the difference
+   * - Slice, 24 entries
+     - 26,000
+     - 20,253 cells, 2,918 flip-flops
+     - The compare and merge array maps to wide AND-OR cells; the plan
+       counted two-input gates
+   * - Top, own logic
+     - 16,000
+     - 35,994 cells, 4,393 flip-flops
+     - The in-transit update (80 copies of the source-state rule in the lane
+       FIFOs) is about half of it, as the design review foresaw
+
+The slice's count stays below the plan at the largest legal size, so the
+block uses 24 entries. The top's corrected planned size is 36,000 cells,
+within the locked ceiling of 32,000 times 1.5 that the size check allows.
+Figures come from the synthesis records in runs/.
+
+Slice outline
+~~~~~~~~~~~~~
+
+After the scan swap the slice holds 3,171 um2 of cells at 24 entries. At
+52% utilization the core needs 6,100 um2, and a 2:1 rectangle of that area is
+110.7 by 55.35 um (2,050 sites by 205 rows). With 1.08 um and 0.54 um edge
+margins for the rails and pins, the slice is 112.86 by 56.43 um.
+
+Timing budgets of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the slice's registers,
+with the 1,176 ps period and 35 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Derivation
+   * - ``disp_*``, ``kill_mask``, ``clear_mask``, ``rst_n``
+     - input at 991 ps, at least 20 ps
+     - Registered at the edge: the slice keeps 150 ps from pin to register
+       and the top the rest, 1,176 - 35 - 150 ps
+   * - ``wk_in_*``
+     - input at 450 ps, at least 20 ps
+     - 150 ps in the sending slice and 300 ps across up to 450 um of
+       repeated M7 in the spine, leaving 691 ps to compare and merge
+   * - every output
+     - output at 991 ps
+     - Registered, 150 ps from register to pin
+   * - ``scan_*``
+     - 450 ps each way
+     - Like a wakeup bus, which keeps the chain ends near the pins
+
+The 20 ps minimum arrival is the least clock-to-output of an LVT flip-flop
+at the fast corner with the 5% early derate. With 0 ps the dispatch edge
+registers could not meet hold at the fast corner without breaking setup at
+the slow one.
+
+Own-slice loop
+~~~~~~~~~~~~~~
+
+The loop from the wakeup register through the compare, request, age-matrix
+select and grant mux back to the issue and wakeup registers has the whole
+cycle less uncertainty, 1,141 ps. The design review estimated 1,130 ps in RVT
+and about 900 ps in LVT, so the slice is built from LVT with SLVT where the
+loop needs it; the SLVT share is reported for every run in runs/.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is placed as one partition eight times. Every signal pin is on its
+south edge, grouped from west to east as dispatch, issue, wakeup out, wakeup
+in and the masks, with ``clk`` at the middle of the edge. The edge registers
+sit along the pin edge, the compare and merge array fills the middle and the
+entries' payload flip-flops lie towards the north edge. Signals route on M1
+to M6. The supply grid is M1 and M2 rails with M5 and M6 straps, and the M6
+straps are the slice's supply pins.
+
+Top
+~~~
+
+The top places slices 0 to 3 west to east above a horizontal spine, mirrored
+so that their pin edges face down, and slices 4 to 7 below it. Channels
+between slices are 5 um, inside the 10 um limit, and the spine is 60 um tall,
+which global routing needs for the east-west wires that only M2, M4 and M6
+carry there. The steering, allocator and kill registers sit at the middle of
+the spine, each slice's counters opposite that slice, and the bus slave and
+``hclk`` logic at the west end. The lane FIFOs are spread along the spine by
+the placer, because holding them at the middle put the far slices' wakeup
+buses on the D1 path (runs, top placement). Rename ports are on the north
+edge over the middle of the upper row, issue and load-pipe ports on the south
+edge, bus, scan and ``hclk`` ports on the west edge and ``clk`` at the middle
+of the north edge. Top signals route on M1 to M7 and cross the slices on M7
+only; M8 and M9 carry power only.
+
+Clocking
+--------
+
+``clk`` enters at the middle of the north edge and is buffered to the spine
+and to the eight slice clock pins. Each slice builds its own tree from its
+pin; the top's tree balances to the slices' internal latency as their timing
+views give it. The insertion budget is 595 ps from ``clk`` to any flip-flop,
+split as about 200 ps inside a slice and the rest in the top, and skew is at
+most 100 ps across all flip-flops of both levels.
+
+Clock gates gate each entry's payload, each lane FIFO word and the counters.
+Each is the kit's integrated clock gate behind the ``iq_clock_gate``
+wrapper, with its test enable on ``scan_en``.
+
+Power
+-----
+
+VDD and VSS bumps sit on a 50 um array over the whole die, alternating by
+column, so each rail has M9 straps under its own bumps. M8 and M9 carry
+power only. M7 straps cross every slice and connect to its M6 strap pins.
+The static drop at 1.25 times the virus power is at most 3% per rail, shared
+as 0.75% inside a slice (from its M6 pins) and 2.25% in the top (from the
+bumps to the slice pins and the top's own cells). Static drop scales with
+current, so the limits at the virus power itself are 0.6% at the slice and
+1.8% at the top, and the sum at each slice instance must stay at or below
+2.4%.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, swapped in after the floorplan and
+stitched by location after global placement. Chains are per clock domain,
+at most 1,000 flip-flops long, and none ends on a synchronizer's first stage.
+Each slice has four chains; the top has eight core chains and one fabric
+chain (Perch-IQ interface, Scan chains).
