@@ -61,7 +61,8 @@
       "+test=credit",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=bus"
+      "+test=bus",
+      "+test=stress"
     ]
   },
   "spec": "doc/specification.rst",

@@ -394,7 +394,8 @@ package iq_model_pkg;
                     && select_ready(entry.op.src0, s)
                     && select_ready(entry.op.src1, s)
                     && ((merged0 | merged1) & kill_mask) == 0;
-          killed = ((merged0 | merged1) & kill_mask) != 0 || (entry.issued && (own & kill_mask) != 0);
+          killed = ((merged0 | merged1) & kill_mask) != 0
+                   || (entry.issued && entry.column_pending && (own & kill_mask) != 0);
           if (killed) killed_entries++;
           if (request && grant < 0) begin
             grant = e;

@@ -265,6 +265,7 @@ module iq_tb;
   int        knob_far = 48;
   int        knob_miss = 2;
   bit        virus_kills = 0;
+  bit        reserved_status = 0;
   longint    last_virus_kill = -2;
 
   // Figures
@@ -276,6 +277,9 @@ module iq_tb;
   longint    occupancy_cycles = 0;
   longint    full_grant_cycles = 0;
   longint    full_wakeup_cycles = 0;
+  longint    full_both_cycles = 0;
+  longint    kill_report_cycles = 0;
+  bit        measuring = 0;
 
   // Initial register state: every register is ready with no dependence
   function automatic void rename_reset();
@@ -572,7 +576,8 @@ module iq_tb;
     end
     if (op_misses[id] > 0) begin
       op_misses[id]--;
-      return op_conflict[id] ? 2'd2 : 2'd1;
+      if (op_conflict[id]) return 2'd2;
+      return (reserved_status && chance(25)) ? 2'd3 : 2'd1;
     end
     return 2'd0;
   endfunction
@@ -700,7 +705,7 @@ module iq_tb;
           fail($sformatf("report rule differs on ld%0d in cycle %0d: block model %b, rename %b",
                          p, cycle - 1, model.accepted[p], rename_accepted[(cycle - 1) % RING][p]));
     end
-    if (core_active) begin
+    if (core_active && measuring) begin
       int grants;
       grants = 0;
       for (int s = 0; s < 8; s++) grants += model.iss_valid[s];
@@ -708,6 +713,8 @@ module iq_tb;
       occupancy_cycles++;
       if (grants == 8) full_grant_cycles++;
       if (model.matched_buses == 8'hff) full_wakeup_cycles++;
+      if (grants == 8 && model.matched_buses == 8'hff) full_both_cycles++;
+      if (kills != 0) kill_report_cycles++;
     end
 
     // Credits, counted once rename has left its own reset
@@ -963,6 +970,30 @@ module iq_tb;
     for (int a = 0; a < 24; a++) ahb_read_check(8'(4 * a), 0);
   endtask
 
+  // Read every counter at a quiet point and compare it exactly with the model
+  task automatic check_counters();
+    longint kill_total;
+    longint replay_total;
+    kill_total = 0;
+    replay_total = 0;
+    for (int a = 0; a < 24; a++) begin
+      bit [31:0] rdata;
+      bit        response;
+      longint    first_cycle;
+      longint    last_cycle;
+      ahb_transfer(0, 8'(4 * a), 3'd2, 0, rdata, response, first_cycle, last_cycle);
+      if (response) fail($sformatf("read of counter %0d got ERROR", a));
+      else if (model.counter_at(first_cycle, a) != model.counter_at(last_cycle, a))
+        fail($sformatf("counter %0d moved during a read at a quiet point", a));
+      else if (rdata !== model.counter_at(last_cycle, a))
+        fail($sformatf("counter %0d reads %0d, model %0d", a, rdata, model.counter_at(last_cycle, a)));
+      if (a >= 8 && a < 16) kill_total += rdata;
+      if (a >= 16) replay_total += rdata;
+    end
+    $display("cycle %0d: counters match the model, %0d kills and %0d replays in all slices",
+             cycle, kill_total, replay_total);
+  endtask
+
   // Clear the counters with the core quiet, so the clear cycle is free
   task automatic clear_counters();
     ahb_write_check(8'h60, 32'h1, 0);
@@ -999,43 +1030,70 @@ module iq_tb;
     join
     drain();
     $display("FIGURE issues_per_cycle %0.3f", real'(window_issues) / real'(window_end - window_start));
+    check_counters();
   endtask
 
-  // Keep every slice busy with its own chains: op k follows op k-16, which went to the same
-  // slice, every eighth op is a load for slice 0, and every other op also reads the newest load
-  // so that its entry stays until that load hits
+  // Virus shape: chain distance, one load in so many ops, and one chain op in so many that also
+  // reads the newest load. Shorter chains or more loads starve the select or the columns.
+  localparam int VIRUS_CHAIN = 40;
+  localparam int VIRUS_LOAD_EVERY = 20;
+  localparam int VIRUS_LOAD_READS = 8;
+
+  // Fill every slice with single-cycle chains. Each chain op reads the one VIRUS_CHAIN chain ops
+  // before it, so a slice holds many chains at once and nearly always has a ready op, and each grant
+  // wakes the next op of its chain, which waits in an entry or on the way in. Loads stand outside
+  // the chains and go to slices 0 to 2. Some chain ops also read the newest load, so that entries
+  // stay until its hit and the kills re-arm them.
   task automatic virus_traffic(int cycles);
-    int ops [$];
-    int last_load;
-    last_load = -1;
+    int chain_ops [$];
+    int newest_load;
+    int sent;
+    newest_load = -1;
+    sent = 0;
     repeat (cycles) begin
-      while (send_queue.size() < 24) begin
-        int k;
+      while (send_queue.size() < 32) begin
+        int n;
         int chain;
-        int id;
-        k = ops.size();
-        chain = k >= 16 ? ops[k - 16] : -1;
-        if (k % 8 == 7) begin
-          id = push_op(LOAD);
-          last_load = id;
-        end else begin
-          id = push_op(ALU, chain, last_load);
+        sent++;
+        if (sent % VIRUS_LOAD_EVERY == 0) begin
+          newest_load = push_op(LOAD);
+          continue;
         end
-        ops.push_back(id);
+        n = chain_ops.size();
+        chain = n >= VIRUS_CHAIN ? chain_ops[n - VIRUS_CHAIN] : -1;
+        // alternate the source slots so that both sources of an entry carry the chains
+        if (n % VIRUS_LOAD_READS == 1)
+          chain_ops.push_back(n % 16 == 1 ? push_op(ALU, newest_load, chain) : push_op(ALU, chain, newest_load));
+        else
+          chain_ops.push_back(n % 2 == 0 ? push_op(ALU, chain) : push_op(ALU, -1, chain));
       end
       wait_cycles(1);
     end
   endtask
 
   task automatic run_virus();
+    longint first;
     virus_kills = 1;
     start_block();
-    virus_traffic(2000);
+    fork
+      virus_traffic(3000);
+      begin
+        wait_cycles(200);
+        first = cycle;
+        measuring = 1;
+        wait_cycles(2700);
+        measuring = 0;
+      end
+    join
     virus_kills = 0;
     drain();
-    $display("virus: %0d kills; cycles with eight grants %0d, eight matching wakeups %0d of %0d; average entries held %0.1f",
-             kills_seen, full_grant_cycles, full_wakeup_cycles, occupancy_cycles,
-             real'(occupancy_sum) / real'(occupancy_cycles));
+    $display("virus: %0d kills accepted, %0d cycles measured from cycle %0d", kills_seen, occupancy_cycles, first);
+    $display("FIGURE virus_full_grant_share %0.3f", real'(full_grant_cycles) / real'(occupancy_cycles));
+    $display("FIGURE virus_full_wakeup_share %0.3f", real'(full_wakeup_cycles) / real'(occupancy_cycles));
+    $display("FIGURE virus_full_share %0.3f", real'(full_both_cycles) / real'(occupancy_cycles));
+    $display("FIGURE virus_entries_mean %0.1f", real'(occupancy_sum) / real'(occupancy_cycles));
+    $display("FIGURE virus_kill_share %0.3f", real'(kill_report_cycles) / real'(occupancy_cycles));
+    check_counters();
   endtask
 
   // Load L misses in report cycle k; dependents are sent and granted around k
@@ -1080,6 +1138,7 @@ module iq_tb;
     knob_far = 20;
     traffic(600);
     drain();
+    check_counters();
   endtask
 
   // Hit on column c in k while P (vector {c}) is granted in k+1; X is sent in k+4
@@ -1128,6 +1187,7 @@ module iq_tb;
     knob_miss = 10;
     traffic(500);
     drain();
+    check_counters();
   endtask
 
   // Producer granted in t, consumers sent in every cycle from t-2 to t+3
@@ -1170,6 +1230,37 @@ module iq_tb;
     knob_far = 10;
     traffic(400);
     drain();
+    check_counters();
+  endtask
+
+  // Random traffic in phases that fill the slices, use every column and mix hits, misses,
+  // bank conflicts and the reserved status, with producers of every latency
+  task automatic stress_phase(int load, int load4, int mul, int store, int dep, int near, int far, int miss,
+                              int cycles);
+    knob_load = load;
+    knob_load4 = load4;
+    knob_mul = mul;
+    knob_store = store;
+    knob_dep = dep;
+    knob_near = near;
+    knob_far = far;
+    knob_miss = miss;
+    traffic(cycles, 32);
+    drain();
+    check_counters();
+  endtask
+
+  task automatic run_stress();
+    reserved_status = 1;
+    start_block();
+    for (int round = 0; round < 2; round++) begin
+      $display("cycle %0d: stress round %0d", cycle, round);
+      stress_phase(15, 5, 20, 8, 70, 1, 12, 25, 400);
+      stress_phase(30, 10, 10, 10, 60, 0, 20, 30, 400);
+      stress_phase(15, 5, 40, 5, 85, 0, 8, 15, 400);
+      stress_phase(20, 5, 15, 10, 40, 2, 40, 10, 400);
+      stress_phase(40, 10, 5, 15, 80, 0, 6, 40, 300);
+    end
   endtask
 
   task automatic check_initial_credits(longint rise);
@@ -1354,6 +1445,7 @@ module iq_tb;
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
       "bus": run_bus();
+      "stress": run_stress();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     $display("%0d ops sent, %0d issues, %0d kills accepted, %0d cycles", sent_count, total_issues, kills_seen, cycle);
