@@ -1,6 +1,5 @@
 # Placement setup repair
 
-# Repair setup once the design is placed. Registers that drive both a port and
-# the slice's own compare array (wk_out_*) need their port branch split off,
-# which repair_design does not do.
+# Repair setup on the placed design, so that the tree is built on paths that
+# meet. The flow's own step here only sizes and buffers for slew and load.
 repair_timing_helper -setup

@@ -1,35 +1,43 @@
 # Timing report of one mode
 
-# Run in the flow's environment with REPORT_ODB, REPORT_SDC and REPORT_FILE set.
-# Before the tree the clock is ideal, and after it propagated.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(REPORT_ODB) 2_floorplan.sdc
-if {[info exists ::env(REPORT_SPEF)]} {
+# Run in the flow's environment with REPORT_STAGE (such as 3_place), REPORT_MODE
+# and REPORT_FILE set. A stage from the clock tree on is timed with a propagated
+# clock, and a finished one with the flow's extraction at each corner.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set stage $::env(REPORT_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Read the mode's constraints alone
+set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
+read_sdc [file dirname $::env(SLICE_SDC_FILE)]/iq_slice_$::env(REPORT_MODE).sdc
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Read or estimate the wires
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(REPORT_SPEF)
+    read_spef -corner $corner $spef
   }
 } else {
   estimate_parasitics -placement
 }
-if {[info exists ::env(REPORT_PROPAGATED)]} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(REPORT_SDC)
-if {[info exists ::clock_tree_built]} {
-  set_propagated_clock [all_clocks]
-}
 
+# Write the slack of each corner and the worst paths
 set report [open $::env(REPORT_FILE) w]
+puts $report "$stage $::env(REPORT_MODE)"
 foreach corner $::env(CORNERS) {
   foreach side {max min} {
-    puts $report "$corner $side wns [format %.1f [worst_slack -$side -corner $corner]] tns [format %.1f [total_negative_slack -$side -corner $corner]]"
+    set worst [format %.1f [worst_slack -$side -corner $corner]]
+    set total [format %.1f [total_negative_slack -$side -corner $corner]]
+    puts $report "$corner [expr {$side eq "max" ? "setup" : "hold"}] worst $worst total $total"
   }
 }
 close $report
 report_checks -path_delay max -group_path_count 10 -format end >> $::env(REPORT_FILE)
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $::env(REPORT_FILE)
 report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $::env(REPORT_FILE)
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
+puts "report_mode: wrote $::env(REPORT_FILE)"

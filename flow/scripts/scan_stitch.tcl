@@ -54,24 +54,24 @@ proc snake {flops row_band northward} {
 
 # Drive a scan port through a buffer of its own
 # Every switching port has a buffer beside its pin, as the flow's other ports
-# do. Detailed placement moves the buffer onto a legal site.
-proc buffer_port {block port_name net} {
+# do. The port keeps its net of the same name, and the buffer's name holds no
+# brackets, which parasitics files would read as a bus. Detailed placement moves
+# the buffer onto a legal site.
+proc buffer_port {block port_name buffer_name net} {
   set port [$block findBTerm $port_name]
-  set old_net [$port getNet]
-  $port disconnect
-  if {$old_net ne "NULL"} {
-    drop_port_driver $old_net
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${port_name}_buffer"]
-  set port_net [odb::dbNet_create $block "${port_name}_port"]
-  if {[$port getIoType] eq "INPUT"} {
+  set port_net [$port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block $port_name]
     $port connect $port_net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $buffer_name]
+  if {[$port getIoType] eq "INPUT"} {
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $net
   } else {
+    drop_drivers $port_net
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
-    $port connect $port_net
   }
   set pin_box [$port getBBox]
   set core [$block getCoreArea]
@@ -79,28 +79,23 @@ proc buffer_port {block port_name net} {
   $buffer setPlacementStatus PLACED
 }
 
-# Remove the tie and buffers that drove a port alone, or its empty net
-proc drop_port_driver {net} {
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set terms [$net getITerms]
-    if {![llength $terms]} {
-      odb::dbNet_destroy $net
-      return
-    }
-    set driver [lindex $terms 0]
-    if {[llength $terms] > 1 || ![$driver isOutputSignal]} {
-      return
-    }
+# Remove the tie and buffers that drove a net, back to the first shared net
+proc drop_drivers {net} {
+  set drivers [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }]
+  foreach driver $drivers {
     set inst [$driver getInst]
-    set next_net "NULL"
-    foreach term [$inst getITerms] {
-      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-        set next_net [$term getNet]
+    set inputs [lmap term [$inst getITerms] {
+      expr {[$term isInputSignal] && [$term getNet] ne "NULL" ? [$term getNet] : [continue]}
+    }]
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      if {![llength [$input getITerms]] || ([llength [$input getITerms]] == 1 && ![llength [$input getBTerms]])} {
+        drop_drivers $input
+        if {![llength [$input getITerms]] && ![llength [$input getBTerms]]} {
+          odb::dbNet_destroy $input
+        }
       }
     }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $next_net
   }
 }
 
@@ -116,7 +111,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # Stitch scan_in, each QN to the next SI, and the last QN to scan_out
   set net [odb::dbNet_create $block "scan_in_chain$chain"]
-  buffer_port $block "scan_in\[$chain\]" $net
+  buffer_port $block "scan_in\[$chain\]" scan_in_buffer_$chain $net
   foreach flop $order {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $net
@@ -127,7 +122,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       $output connect $net
     }
   }
-  buffer_port $block "scan_out\[$chain\]" $net
+  buffer_port $block "scan_out\[$chain\]" scan_out_buffer_$chain $net
 
   puts $chain_file "chain $chain scan_in\[$chain\] scan_out\[$chain\] length [llength $order] inversions [llength $order]"
   foreach flop $order {
