@@ -32,7 +32,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLICE_LAYOUT = OPENROAD_EXE=$(LAYOUT_EXE) $(LAYOUT_EXE) -exit -no_init -threads $(FLOW_THREADS)
 
 .PHONY: slice-synth slice-floorplan slice-place-check slice-eqcheck slice-early
-.PHONY: slice-place slice-cts slice-route slice-final slice-views slice-signoff slice-clean
+.PHONY: slice-place slice-cts slice-route slice-final slice-views slice-timing slice-signoff slice-clean
 
 # Synthesis
 slice-synth: $(SLICE_SYNTH)/iq_slice.v
@@ -136,6 +136,18 @@ $(SLICE_VIEWS)/iq_slice.lef: $(SLICE_RESULTS)/6_final.def flow/scripts/write_vie
 	done
 
 slice-views: $(SLICE_VIEWS)/iq_slice.lef
+
+# Timing of a stage in both modes, such as make ... slice-timing SLICE_STAGE=3_place
+SLICE_STAGE ?= 6_final
+
+slice-timing:
+	mkdir -p $(SLICE_BUILD)/reports
+	for mode in func shift; do \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_mode.tcl RUN_LOG_NAME_STEM=timing_$$mode \
+	    REPORT_STAGE=$(SLICE_STAGE) REPORT_MODE=$$mode \
+	    REPORT_FILE=$(CURDIR)/$(SLICE_BUILD)/reports/$(SLICE_STAGE)_$$mode.rpt > /dev/null || exit 1; \
+	  head -5 $(SLICE_BUILD)/reports/$(SLICE_STAGE)_$$mode.rpt; \
+	done
 
 # Whole sign-off of the routed slice
 slice-signoff: $(SLICE_RESULTS)/6_final.def
