@@ -8,6 +8,14 @@ FLOW_HOME ?= /opt/orfs/flow
 comma := ,
 space := $(subst ,, )
 
+# Content stamps
+# A stamp is rewritten only when the content of its inputs changes, so a
+# stage is redone for a changed input and never for a newer date alone.
+STAMPS := build/stamps
+content_stamp = $(shell mkdir -p $(STAMPS) && sha256sum $(2) > $(STAMPS)/$(1).new && \
+  { cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1) && rm $(STAMPS)/$(1).new || mv $(STAMPS)/$(1).new $(STAMPS)/$(1); } && \
+  echo $(STAMPS)/$(1))
+
 include tools/sim.mk
 include tools/flow.mk
 include tools/flow_top.mk
