@@ -37,7 +37,7 @@ SLICE_LAYOUT = OPENROAD_EXE=$(LAYOUT_EXE) $(LAYOUT_EXE) -exit -no_init -threads 
 # Synthesis
 slice-synth: $(SLICE_SYNTH)/iq_slice.v
 
-$(SLICE_SYNTH)/iq_slice.v: $(SLICE_RTL) $(SLICE_SDC) tools/synth_slice.tcl
+$(SLICE_SYNTH)/iq_slice.v: $(call content_stamp,slice-synth,$(SLICE_RTL) $(SLICE_SDC) tools/synth_slice.tcl)
 	@echo "slice: synthesis"
 	mkdir -p $(SLICE_SYNTH)
 	rm -rf $(SLICE_SYNTH)/stages
@@ -46,7 +46,7 @@ $(SLICE_SYNTH)/iq_slice.v: $(SLICE_RTL) $(SLICE_SDC) tools/synth_slice.tcl
 
 # Hand the netlist to the flow and drop every later stage
 # A change of the layout settings or hooks starts the flow again here too.
-$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_SYNTH)/iq_slice.v $(SLICE_CONFIG) $(SLICE_HOOKS)
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_SYNTH)/iq_slice.v $(call content_stamp,slice-layout,$(SLICE_CONFIG) $(SLICE_HOOKS))
 	mkdir -p $(SLICE_RESULTS)
 	rm -f $(SLICE_RESULTS)/[1-6]_*
 	cp $(SLICE_SYNTH)/iq_slice.v $(SLICE_RESULTS)/1_2_yosys.v
