@@ -20,6 +20,7 @@ include tools/sim.mk
 include tools/flow.mk
 include tools/flow_top.mk
 include tools/checks.mk
+include tools/levels.mk
 
 SIGNOFF_JOBS ?= 8
 
