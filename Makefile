@@ -28,10 +28,10 @@ SIGNOFF_JOBS ?= 8
 
 # Function checks of both levels
 ci-function:
-	@echo "ci: lock, design and bench of the slice"
-	signoff run signoff/iq_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/slice-function
-	@echo "ci: lock, design and bench of the top"
-	signoff run signoff/iq_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/top-function
+	@echo "ci: lock, design, bench, coverage and mutants of the slice"
+	signoff run signoff/iq_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/slice-function
+	@echo "ci: lock, design, bench, coverage and mutants of the top"
+	signoff run signoff/iq_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/top-function
 
 # Slice through global placement, and its equivalence with the RTL
 ci-flow: slice-place-check slice-eqcheck
