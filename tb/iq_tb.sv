@@ -1157,6 +1157,195 @@ module iq_tb;
     drain();
   endtask
 
+  // Ops sent in one cycle form one dispatch group: loads take slices 0, 1 and 2 in turn, other ops
+  // take slices 7 down to 0, and a slice writes its lowest free entry. The cases below use this to
+  // place an op in a chosen entry of slice 0 and its producer in a chosen slice.
+  task automatic send_alone(int links, output int gate);
+    gate = -1;
+    for (int n = 0; n < links; n++) begin
+      gate = push_op(DIV, gate);
+      wait_cycles(1);
+    end
+  endtask
+
+  // Send a non-load behind independent stores in its group, so that it lands in the given slice.
+  // Stores name no register, so the fillers leave the producers of the case in rename's window.
+  task automatic send_to_slice(int slice, int kind, int src0, int src1, output int id);
+    for (int f = 7; f > slice; f--) void'(push_op(STORE));
+    id = push_op(kind, src0, src1);
+    wait_cycles(1);
+  endtask
+
+  // Entry 9 of a full slice 0 retires in the cycle in which slice 5 broadcasts a store with a live
+  // column; the store's tag 0 equals the entry's unused first source. The freed entry must reach
+  // the dispatch of the waiting ops in exactly the cycle that the specification gives.
+  task automatic full_slice_retire_case();
+    int gate;
+    int early;
+    int load;
+    int first;
+    int second;
+    gate = -1;
+    early = -1;
+    for (int n = 0; n < 18; n++) send_to_slice(7, DIV, gate, -1, gate);
+    for (int n = 0; n < 10; n++) send_to_slice(4, DIV, early, -1, early);
+    load = push_op(LOAD, early, -1);
+    wait_cycles(1);
+    void'(push_op(STORE));
+    first = push_op(ALU, early, -1);
+    void'(push_op(STORE, first, load));
+    for (int f = 0; f < 4; f++) void'(push_op(STORE));
+    void'(push_op(ALU, gate, -1));
+    wait_cycles(1);
+    void'(push_op(STORE));
+    second = push_op(ALU, first, -1);
+    for (int f = 0; f < 5; f++) void'(push_op(STORE));
+    void'(push_op(ALU, gate, -1));
+    wait_cycles(1);
+    for (int n = 0; n < 6; n++) begin
+      void'(push_op(LOAD, gate, -1));
+      wait_cycles(1);
+    end
+    for (int f = 0; f < 7; f++) void'(push_op(STORE));
+    void'(push_op(ALU, -1, second));
+    wait_cycles(1);
+    for (int n = 0; n < 9; n++) begin
+      void'(push_op(LOAD, gate, -1));
+      wait_cycles(1);
+    end
+    for (int n = 0; n < 5; n++) begin
+      for (int f = 0; f < 7; f++) void'(push_op(STORE));
+      void'(push_op(ALU, gate, -1));
+      wait_cycles(1);
+    end
+    // queue stores behind the full slice
+    repeat (40) begin
+      while (send_queue.size() < 16) void'(push_op(STORE));
+      wait_cycles(1);
+    end
+    drain();
+  endtask
+
+  // Wake the first source of the op in a chosen entry of a chosen slice from a producer in another
+  // slice, or from the same slice back to back, with a broadcast that carries column 0. The other
+  // entries below it wait on a slow chain in slice 3 or 4.
+  task automatic entry_wakeup_case(int slice, int entry, int producer_slice);
+    int chain_slice;
+    int gate;
+    int early;
+    int load;
+    int producer;
+    int consumer;
+    int waiting;
+    chain_slice = (slice == 4 || producer_slice == 4) ? 3 : 4;
+    gate = -1;
+    early = -1;
+    for (int n = 0; n < 14; n++) send_to_slice(chain_slice, DIV, gate, -1, gate);
+    for (int n = 0; n < (entry + 5) / 3 + 3; n++) send_to_slice(chain_slice, DIV, early, -1, early);
+    wait_cycles(2);
+    load = push_op(LOAD, early, -1);
+    wait_cycles(1);
+    send_to_slice(producer_slice, ALU, load, -1, producer);
+    waiting = producer_slice == slice ? entry - 1 : entry;
+    for (int n = 0; n < waiting; n++) send_to_slice(slice, ALU, gate, -1, consumer);
+    send_to_slice(slice, ALU, producer, -1, consumer);
+    drain();
+  endtask
+
+  // Put a free register at the head of rename's free list, so that the next op sent takes it
+  function automatic void take_tag_next(int tag);
+    foreach (free_tags[f]) begin
+      if (free_tags[f] == tag) begin
+        free_tags.delete(f);
+        free_tags.push_front(tag);
+        return;
+      end
+    end
+    fail($sformatf("register %0d is not free", tag));
+  endfunction
+
+  // The op in entry 19 of a full slice 4 issues back to back behind its producer, on register t,
+  // while slice 1 broadcasts a load on register t + 128. The two tags differ only in bit 7. The
+  // freed entry must reach the dispatch of the waiting stores in the cycle that the specification
+  // gives.
+  task automatic near_tag_case();
+    int gate;
+    int early;
+    int tag;
+    int producer;
+    int unused;
+    gate = -1;
+    early = -1;
+    tag = -1;
+    for (int t = 127; t > 0 && tag < 0; t--) if (tag_free[t] && tag_free[t + 128]) tag = t;
+    if (tag < 0) begin
+      fail("no free register pair for the near-tag case");
+      return;
+    end
+    for (int n = 0; n < 20; n++) send_to_slice(3, DIV, gate, -1, gate);
+    for (int n = 0; n < 10; n++) send_to_slice(5, DIV, early, -1, early);
+    // the second load of a group goes to slice 1
+    take_tag_next(tag + 128);
+    take_tag_next(free_tags[1]);
+    void'(push_op(LOAD));
+    void'(push_op(LOAD, early, -1));
+    wait_cycles(1);
+    take_tag_next(tag);
+    send_to_slice(4, ALU, early, -1, producer);
+    for (int n = 1; n < 24; n++) send_to_slice(4, ALU, n == 19 ? producer : gate, -1, unused);
+    repeat (90) begin
+      while (send_queue.size() < 16) void'(push_op(STORE));
+      wait_cycles(1);
+    end
+    drain();
+  endtask
+
+  // Hold all 16 columns with loads in entries 0 to 15 of slice 0, then wake the second source of the
+  // op in entry 17 from slice 5 with a broadcast that carries column 10
+  task automatic deep_entry_case();
+    int gate;
+    int loads [16];
+    int producer;
+    send_alone(6, gate);
+    for (int n = 0; n < 16; n++) begin
+      loads[n] = push_op(LOAD, gate, -1, n == 10 ? 1 : 0);
+      wait_cycles(1);
+    end
+    wait_cycles(2);
+    for (int n = 0; n < 8; n++) begin
+      if (n == 2) producer = push_op(ALU, loads[10], -1);
+      else void'(push_op(ALU, gate, -1));
+    end
+    wait_cycles(2);
+    for (int n = 0; n < 7; n++) void'(push_op(ALU, gate, -1));
+    void'(push_op(ALU, -1, producer));
+    drain();
+  endtask
+
+  // Give column 15 to a load once 15 short loads hold the others, and kill it while a chain of its
+  // dependents in slice 2 broadcasts into the first source of the op in entry 0 of slice 0
+  task automatic last_column_case(int links);
+    int gate;
+    int last;
+    int chain;
+    send_alone(links, gate);
+    for (int n = 0; n < 15; n++) begin
+      void'(push_op(LOAD));
+      if (n % 3 == 2) wait_cycles(1);
+    end
+    last = push_op(LOAD, gate, -1, 1);
+    wait_cycles(1);
+    chain = last;
+    for (int n = 0; n < 6; n++) begin
+      for (int f = 0; f < 5; f++) void'(push_op(ALU));
+      chain = push_op(ALU, chain, -1);
+      wait_cycles(1);
+    end
+    wait_cycles(12);
+    void'(push_op(LOAD, chain, -1));
+    drain();
+  endtask
+
   task automatic run_columns();
     int chain;
     start_block();
@@ -1180,6 +1369,13 @@ module iq_tb;
       drain();
     end
     for (int n = 0; n < 6; n++) stale_column_case();
+    $display("cycle %0d: deep entries of slice 0", cycle);
+    deep_entry_case();
+    full_slice_retire_case();
+    entry_wakeup_case(1, 7, 1);
+    near_tag_case();
+    for (int producer = 0; producer < 8; producer++) entry_wakeup_case(7, 15, producer);
+    for (int links = 8; links <= 12; links += 2) last_column_case(links);
     knob_load = 30;
     knob_dep = 50;
     knob_near = 1;
@@ -1250,6 +1446,53 @@ module iq_tb;
     check_counters();
   endtask
 
+  // Slow multiply and divide chains keep their readers waiting, so that every slice fills to its
+  // last entries and loads hold all 16 columns. Loads read the chains and each other, and the
+  // other ops read the loads through both source slots, so that kills, clears and broadcasts
+  // with live columns reach full slices in every cycle.
+  task automatic full_slice_traffic(int cycles, int load_share, int miss);
+    int chains [4];
+    int loads [$];
+    int slow [$];
+    int turn;
+    for (int c = 0; c < 4; c++) chains[c] = -1;
+    turn = 0;
+    repeat (cycles) begin
+      while (send_queue.size() < 32) begin
+        int roll;
+        int id;
+        int chain;
+        int load;
+        int other;
+        roll = below(100);
+        chain = chains[turn % 4];
+        load = loads.size() > 0 ? loads[loads.size() - 1 - below(loads.size() < 6 ? loads.size() : 6)] : -1;
+        other = slow.size() > 0 ? slow[slow.size() - 1 - below(slow.size() < 4 ? slow.size() : 4)] : -1;
+        if (roll < 10) begin
+          // extend a chain, sometimes through a load so that its broadcasts carry columns
+          id = push_op(chance(50) ? DIV : MUL, chain, chance(30) ? load : -1);
+          chains[turn % 4] = id;
+          turn++;
+        end else if (roll < 10 + load_share) begin
+          id = push_op(chance(80) ? LOAD : LOAD4, chance(60) ? chain : (chance(50) ? load : -1),
+                       chance(50) ? other : (chance(50) ? load : -1), chance(miss) ? 1 + below(2) : 0);
+          loads.push_back(id);
+          if (loads.size() > 16) void'(loads.pop_front());
+        end else if (roll < 25 + load_share) begin
+          id = push_op(chance(50) ? MUL : DIV, chance(50) ? load : chain, load);
+          slow.push_back(id);
+          if (slow.size() > 8) void'(slow.pop_front());
+        end else if (roll < 40 + load_share) begin
+          void'(push_op(STORE, chance(50) ? chain : load, chance(50) ? other : load));
+        end else begin
+          void'(push_op(chance(70) ? ALU : ALU2, chance(30) ? -1 : (chance(50) ? chain : load),
+                        chance(50) ? other : load));
+        end
+      end
+      wait_cycles(1);
+    end
+  endtask
+
   task automatic run_stress();
     reserved_status = 1;
     start_block();
@@ -1261,6 +1504,12 @@ module iq_tb;
       stress_phase(20, 5, 15, 10, 40, 2, 40, 10, 400);
       stress_phase(40, 10, 5, 15, 80, 0, 6, 40, 300);
     end
+    $display("cycle %0d: full slices", cycle);
+    for (int share = 10; share <= 15; share += 5) begin
+      full_slice_traffic(600, share, 30);
+      drain();
+    end
+    check_counters();
   endtask
 
   task automatic check_initial_credits(longint rise);
