@@ -1,0 +1,103 @@
+Runs
+====
+
+Every layout run that decided something, in order. Slack is at the slow
+corner in functional mode with 5% OCV and 35 ps setup uncertainty; hold is
+at the fast corner. Overflow is the global router's count of gcell edges over
+capacity. A dash means that the stage did not produce the figure. The record
+of each decision is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 10 10 10 8 12 16
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells, area
+     - Record
+   * - slice 1
+     - placement
+     - -78
+     - -448
+     - -
+     - -
+     - -
+     - 19,811 synthesized
+     - slice_placement.rst
+   * - slice 2
+     - routed
+     - +4.6
+     - 0
+     - +5.9
+     - 56
+     - 0
+     - -
+     - slice_placement.rst
+   * - slice 3
+     - routed
+     - +21.8
+     - 0
+     - -6.2
+     - -
+     - 0
+     - -
+     - slice_hold_budget.rst
+   * - slice 4
+     - routed, sign-off
+     - +22.3
+     - 0
+     - +9.2
+     - -
+     - 0
+     - 24,110 placed
+     - slice_hold_budget.rst
+   * - slice 6
+     - routed
+     - +22.8
+     - 0
+     - -1.8
+     - -
+     - 0
+     - die 112.86 x 56.43 um
+     - slice_scan_ports.rst
+   * - slice 9
+     - GDS, sign-off
+     - +26.8
+     - 0
+     - +9.0
+     - 25
+     - 0
+     - 25,234 placed, 3,575 um2
+     - slice_scan_ports.rst
+   * - top 1
+     - placement
+     - -245
+     - -
+     - -
+     - -
+     - -
+     - 35,994 synthesized
+     - top_dispatch_path.rst
+   * - top 2
+     - placement
+     - -81
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_dispatch_path.rst
+   * - top 3
+     - placement
+     - +66
+     - 0
+     - +8
+     - -
+     - -
+     - -
+     - top_dispatch_path.rst
