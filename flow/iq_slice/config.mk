@@ -30,6 +30,10 @@ export ADDITIONAL_GDS += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 SLOW_LIB_FILES += $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 FAST_LIB_FILES += $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib
 
+# The typical corner serves only the timing view that the top's power and
+# sign-off read.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+
 # The platform's list is replaced, not extended. DFFHQx4 has no scan twin,
 # negative-edge and set-reset flops have none either, flops stay LVT, and RVT
 # stays out.
