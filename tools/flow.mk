@@ -130,7 +130,7 @@ slice-final: $(SLICE_RESULTS)/6_final.def
 
 # Abstract and one timing view a corner, each in a session of its own
 $(SLICE_VIEWS)/iq_slice.lef: $(SLICE_RESULTS)/6_final.def flow/scripts/write_views.tcl $(SLICE_SDC)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS) || exit 1; \
 	done
