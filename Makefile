@@ -24,7 +24,7 @@ include tools/levels.mk
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-flow ci-early signoff signoff-slice signoff-top model lock
+.PHONY: ci ci-function ci-flow ci-early signoff signoff-slice signoff-top signoff-checks model lock
 
 # Function checks of both levels
 ci-function:
@@ -46,14 +46,22 @@ ci-early: slice-place-check top-synth
 ci: ci-function ci-flow ci-early
 	@echo "ci: every check passed"
 
-# Whole sign-off runs, one at a time
-signoff-slice:
-	signoff run signoff/iq_slice.toml -j $(SIGNOFF_JOBS)
+# Whole sign-off runs, one at a time, from a clean checkout to GDS
+signoff-slice: slice-views
+	@echo "signoff: slice"
+	signoff run signoff/iq_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/iq_slice
 
-signoff-top: signoff-slice
-	signoff run signoff/iq_top.toml -j $(SIGNOFF_JOBS)
+signoff-top: signoff-slice top-final
+	@echo "signoff: top"
+	signoff run signoff/iq_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/iq_top
 
-signoff: signoff-top
+# The project's own checks of what sign-off does not measure
+signoff-checks: signoff-top
+	@echo "signoff: own checks"
+	$(MAKE) --no-print-directory -k check-xprop check-scan-slice check-scan-top top-check \
+	  check-flat check-clock check-ir-sum ir-maps activity
+
+signoff: signoff-checks
 
 # Replay models, outside CI
 model:
