@@ -4,16 +4,22 @@
 These are the targets that the sign-off command does not measure at the top:
 channel widths and pin edges of the slices, port sides, region placement,
 scan chains, routing layers and the SLVT share of each level and of the whole
-block. Each check prints one PASS or FAIL line, and the run ends with the
-count of both.
+block. With --flat it also times both levels as one netlist from their
+sign-off outputs, for the clock insertion and skew over both levels. Each
+check prints one PASS or FAIL line, and the run ends with the count of both.
 """
 
 import argparse
+import os
 import re
+import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 
 MAX_CHANNEL_UM = 10.0
+MAX_INSERTION_PS = 595.0
+MAX_SKEW_PS = 100.0
 MAX_SLVT_SHARE = 0.32
 MAX_CHAIN_LENGTH = 1000
 TOP_CHAINS = range(32, 41)
@@ -283,6 +289,58 @@ def check_slvt(report, top, slice_def):
                  f"{total_slvt} of {total} cells with {copies} slices, {100.0 * total_slvt / max(total, 1):.1f}%")
 
 
+FLAT_TIMING = """
+set lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {{LVT SLVT}} {{
+  read_liberty $lib/asap7sc7p5t_SEQ_${{vt}}_{corner}_nldm_220123.lib
+  foreach group {{INVBUF_@_{corner}_nldm_220122 SIMPLE_@_{corner}_nldm_211120 AO_@_{corner}_nldm_211120 OA_@_{corner}_nldm_211120}} {{
+    read_liberty $lib/asap7sc7p5t_[string map [list @ $vt] $group].lib.gz
+  }}
+}}
+read_liberty $lib/asap7sc7p5t_SEQ_RVT_{corner}_nldm_220123.lib
+read_verilog {slice}/layout/final.v
+read_verilog {top}/layout/final.v
+link_design iq_top
+read_spef {top}/parasitics/{corner}.spef
+foreach instance [get_cells u_slice*] {{
+  read_spef -path [get_name $instance] {slice}/parasitics/{corner}.spef
+}}
+set ::clock_tree_built 1
+read_sdc constraints/iq_top_func.sdc
+set_propagated_clock [all_clocks]
+report_clock_latency -clock clk
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+"""
+
+
+def check_flat(report, top_dir, slice_dir):
+    # Time both levels as one netlist, each slice with its own parasitics
+    for corner in ("SS", "FF"):
+        print(f"flat timing at {corner}: sta on {top_dir} and {slice_dir}", flush=True)
+        with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
+            script.write(FLAT_TIMING.format(corner=corner, top=top_dir, slice=slice_dir))
+        result = subprocess.run(["sta", "-threads", "4", "-exit", script.name],
+                                capture_output=True, text=True, timeout=3600)
+        os.unlink(script.name)
+        latency = re.search(r"^\s*(-?[\d.]+)\s+(-?[\d.]+) latency$", result.stdout, re.M)
+        setup = re.search(r"worst slack max (-?[\d.]+)", result.stdout)
+        hold = re.search(r"worst slack min (-?[\d.]+)", result.stdout)
+        if result.returncode or not (latency and setup and hold):
+            report.check(f"flat timing at {corner}", False, f"sta ended {result.returncode}: "
+                         + (result.stderr or result.stdout)[-300:].replace("\n", " "))
+            continue
+        low, high = float(latency.group(1)), float(latency.group(2))
+        if corner == "SS":
+            report.check("clock insertion over both levels", high <= MAX_INSERTION_PS,
+                         f"{low:.1f} to {high:.1f} ps at SS, at most {MAX_INSERTION_PS:.0f} ps")
+            report.check("clock skew over both levels", high - low <= MAX_SKEW_PS,
+                         f"{high - low:.1f} ps at SS, at most {MAX_SKEW_PS:.0f} ps")
+            report.check("flat setup at SS", float(setup.group(1)) >= 0.0, f"worst slack {setup.group(1)} ps")
+        else:
+            report.check("flat hold at FF", float(hold.group(1)) >= 0.0, f"worst slack {hold.group(1)} ps")
+
+
 def check_settings(report, config):
     text = open(config).read()
     settings = dict(re.findall(r"^export (\w+)\s*[:?]?=\s*(.*?)\s*$", text, re.M))
@@ -299,6 +357,8 @@ def main():
     parser.add_argument("--slice-lef", default="build/iq_slice/views/iq_slice.lef")
     parser.add_argument("--slice-def", help="placed or routed DEF of iq_slice, for its SLVT share")
     parser.add_argument("--config", default="flow/iq_top/config.mk")
+    parser.add_argument("--flat", nargs=2, metavar=("TOP_OUT", "SLICE_OUT"),
+                        help="sign-off output folders of both levels, for flat timing")
     args = parser.parse_args()
 
     print(f"reading {args.top_def}", flush=True)
@@ -315,6 +375,8 @@ def main():
     check_chains(report, top)
     check_slvt(report, top, slice_def)
     check_settings(report, args.config)
+    if args.flat:
+        check_flat(report, *args.flat)
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

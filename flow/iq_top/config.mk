@@ -88,14 +88,19 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Clock tree
 # The builder balances the slices' clock pins by the insertion delay in their
 # timing views, so that flops of both levels see the same latency.
+# A 25 ps limit with a 30 ps slew aim clocked the dispatch registers 90 ps
+# after the slices' edge registers and lost 210 ps of flat setup, so the tree
+# keeps the 40 ps limit.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/top_post_cts.tcl
 
 # Routing and finishing
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/top_port_buffers.tcl
 # The RVT clock gates need RVT fillers beside them.
 export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) $(addsuffix R,$(FILL_CELLS_T))
+export PRE_FINAL_REPORT_TCL = flow/scripts/top_final_rc.tcl
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 15

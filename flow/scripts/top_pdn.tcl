@@ -50,5 +50,7 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Join the M7 straps to each slice's M6 straps
-define_pdn_grid -name slices -macro -cells iq_slice -voltage_domains CORE -halo 0.0
+# The halo keeps the spine's M5 and M6 straps 1 um off the slices, since their
+# ends in the channels broke corner and metal spacing to the slices' own M6.
+define_pdn_grid -name slices -macro -cells iq_slice -voltage_domains CORE -halo 1.0
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078

@@ -40,24 +40,26 @@ proc clock_root {net} {
   return ""
 }
 
-proc port_net {block name} {
+# New nets get names without brackets, which parasitics files would read as
+# bus bits.
+proc port_net {block name chain} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
     error "no port $name"
   }
   set net [$bterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "${name}_net"]
+    set net [odb::dbNet_create $block "scan_chain${chain}_in"]
     $bterm connect $net
   }
   return $net
 }
 
-proc output_net {inst} {
+proc output_net {inst chain position} {
   set iterm [$inst findITerm QN]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create [$inst getBlock] "[$inst getName]_scan"]
+    set net [odb::dbNet_create [$inst getBlock] "scan_chain${chain}_${position}"]
     $iterm connect $net
   }
   return $net
@@ -124,10 +126,11 @@ dict for {chain members} $chains {
   set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
   # Wire scan_in, the flops and scan_out
-  set previous [port_net $block "scan_in\[$chain\]"]
+  set previous [port_net $block "scan_in\[$chain\]" $chain]
+  set position 0
   foreach inst $order {
     [$inst findITerm SI] connect $previous
-    set previous [output_net $inst]
+    set previous [output_net $inst $chain [incr position]]
   }
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$out_port getNet]
