@@ -14,10 +14,11 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
 	OPENROAD_EXE=$(shell command -v laypnr) \
 	NUM_CORES=$(TOP_THREADS) \
-	-o $(abspath $(TOP_RESULTS)/1_2_yosys.v) \
-	-o $(abspath $(TOP_RESULTS)/1_2_yosys.sdc)
+	-o $(TOP_RESULTS)/1_2_yosys.v \
+	-o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-synth top-netlist top-early top-floorplan top-place top-place-early top-cts top-route top-final top-check
+.PHONY: top-synth top-netlist top-early top-floorplan top-place top-place-early top-cts top-route top-final \
+	top-check top-signoff top-check-final
 
 top-synth: $(TOP_NETLIST)
 
@@ -28,11 +29,12 @@ $(TOP_NETLIST): tools/synth_top.tcl constraints/iq_top.sdc $(wildcard rtl/*.v) $
 		> $(TOP_BUILD)/synth.log 2>&1 || (tail -20 $(TOP_BUILD)/synth.log; false)
 	grep -h "FLOW-040" $(TOP_BUILD)/synth.log || true
 
-# Hand the netlist and the flow's constraints to the layout flow
+# Hand the netlist and the flow's constraints to the layout flow. The layout
+# make takes both as old files, so a new netlist needs a clean build folder.
 top-netlist: $(TOP_NETLIST)
 	mkdir -p $(TOP_RESULTS)
-	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
-	cp constraints/iq_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	cp -p $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp -p constraints/iq_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 
 top-early: $(TOP_NETLIST)
 	signoff run signoff/iq_top.toml --early $(TOP_NETLIST)
@@ -62,3 +64,16 @@ top-final: top-netlist
 
 top-check:
 	python3 scripts/check_top.py $(TOP_BUILD)/iq_top_placed.def --slice-def build/iq_slice/iq_slice_placed.def
+
+# Whole sign-off of the top, after the slice's own whole run, then the
+# project's checks on the routed top with flat timing over both levels
+TOP_SIGNOFF ?= build/signoff/iq_top
+SLICE_SIGNOFF ?= build/signoff/iq_slice
+
+top-signoff:
+	signoff run signoff/iq_top.toml -j $(TOP_THREADS) --out $(TOP_SIGNOFF)
+
+top-check-final:
+	python3 scripts/check_top.py $(TOP_BUILD)/iq_top_final.def \
+		--slice-def build/iq_slice/flow/results/asap7/iq_slice/base/6_final.def \
+		--flat $(TOP_SIGNOFF) $(SLICE_SIGNOFF)
