@@ -29,9 +29,11 @@ which the testbench's cycle-by-cycle comparison confirmed.
    * - FIFOs spread, compare in D1
      - -81 ps
      - not recorded
-   * - FIFOs spread, compare in the slice (real abstract)
+   * - FIFOs spread, first real slice abstract (110.16 by 55.08 um), 36 um spine
      - +66 ps
      - 0
 
-The last row has ideal clocks and estimated wires; the clock tree and
-routing were not run for it.
+The last row has ideal clocks and estimated wires. Its log does not say
+which of the two RTL versions it was synthesized from, so it is not taken as
+evidence for the compare move; the routed top with the moved compare gave
++16.3 ps of flat setup at func SS (top first sign-off).
