@@ -22,19 +22,26 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): tools/synth_top.tcl constraints/iq_top.sdc $(wildcard rtl/*.v) $(TOP_SLICE_SLOW_LIB)
+$(TOP_NETLIST): $(call content_stamp,top-synth,tools/synth_top.tcl constraints/iq_top.sdc $(wildcard rtl/*.v) $(TOP_SLICE_SLOW_LIB))
 	mkdir -p $(TOP_BUILD)/synth
 	TOP_THREADS=$(TOP_THREADS) gatesyn --run-record $(TOP_BUILD)/synth/record.json \
 		tools/synth_top.tcl $(TOP_BUILD)/synth $(TOP_SLICE_SLOW_LIB) \
 		> $(TOP_BUILD)/synth.log 2>&1 || (tail -20 $(TOP_BUILD)/synth.log; false)
 	grep -h "FLOW-040" $(TOP_BUILD)/synth.log || true
 
-# Hand the netlist and the flow's constraints to the layout flow. The layout
-# make takes both as old files, so a new netlist needs a clean build folder.
-top-netlist: $(TOP_NETLIST)
+# Hand the netlist and the flow's constraints to the layout flow, and drop
+# every later stage when the netlist or the content of the settings changes
+TOP_LAYOUT_INPUTS := flow/iq_top/config.mk constraints/iq_top.sdc $(wildcard flow/scripts/top_*.tcl) \
+	flow/scripts/floorplan_setup.tcl
+
+top-netlist: $(TOP_RESULTS)/1_2_yosys.v
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(call content_stamp,top-layout,$(TOP_LAYOUT_INPUTS))
 	mkdir -p $(TOP_RESULTS)
+	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/[2-6]_*
 	cp -p $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp -p constraints/iq_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	touch $(TOP_RESULTS)/1_2_yosys.v
 
 top-early: $(TOP_NETLIST)
 	signoff run signoff/iq_top.toml --early $(TOP_NETLIST)
