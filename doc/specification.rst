@@ -336,19 +336,20 @@ Cells
      - Reason for the difference
    * - Slice, 24 entries
      - 26,000
-     - 20,253 cells, 2,918 flip-flops
+     - 21,086 cells, 3,166 flip-flops
      - The compare and merge array maps to wide AND-OR cells; the plan
        counted two-input gates
    * - Top, own logic
      - 16,000
-     - 35,994 cells, 4,393 flip-flops
+     - 34,851 cells, 4,673 flip-flops
      - The in-transit update (80 copies of the source-state rule in the lane
        FIFOs) is about half of it, as the design review foresaw
 
 The slice's count stays below the plan at the largest legal size, so the
-block uses 24 entries. The top's corrected planned size is 36,000 cells,
-within the locked ceiling of 32,000 times 1.5 that the size check allows.
-Figures come from the synthesis records in runs/.
+block uses 24 entries. The top's corrected planned size is 35,000 cells. The
+locked ceiling is 32,000 cells, and the size check allows 1.5 times it in the
+synthesized netlist, so the top passes that check with room. Both counts are
+from the synthesis of the RTL frozen at commit c7a7eb3.
 
 Slice outline
 ~~~~~~~~~~~~~

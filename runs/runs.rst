@@ -101,3 +101,30 @@ of each decision is in the file named in the last column.
      - -
      - -
      - top_dispatch_path.rst
+   * - slice 10
+     - GDS, sign-off PASS
+     - +26.8
+     - 0
+     - +9.0
+     - 25
+     - 0
+     - 25,234 placed, 3,575 um2
+     - signoff_iq_slice.txt
+   * - top 4
+     - GDS, sign-off (partial)
+     - +10.0
+     - 0
+     - +7.9
+     - -
+     - -
+     - 34,851 synthesized
+     - top_first_signoff.rst
+   * - top 5
+     - GDS, flat timing
+     - -194.0 (flat)
+     - -649,275 (flat)
+     - -98.1 (flat)
+     - -
+     - -
+     - -
+     - top_clock_limit.rst
