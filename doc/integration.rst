@@ -72,7 +72,7 @@ killed column is reissued by the block.
 Physical views
 --------------
 
-The block is hand off as GDS, a LEF abstract, Liberty views at the slow and
+The block is handed off as GDS, a LEF abstract, Liberty views at the slow and
 fast corners, the netlist, SPEF and the SDC of both modes. Signals use M1 to
 M7 and the block's supply pins are its M9 straps; M8 and M9 carry power only.
 VDD and VSS bumps sit on a 50 um array over the whole outline, alternating
