@@ -24,7 +24,7 @@ include tools/levels.mk
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-flow ci-early signoff signoff-slice signoff-top signoff-checks model lock
+.PHONY: ci ci-function ci-flow ci-early signoff signoff-slice signoff-top signoff-checks handoff model lock
 
 # Function checks of both levels
 ci-function:
@@ -62,6 +62,25 @@ signoff-checks: signoff-top
 	  check-flat check-clock check-ir-sum ir-maps activity
 
 signoff: signoff-checks
+
+# Hand-off views of both levels, from the signed-off layouts
+HANDOFF := build/handoff
+SLICE_SIGNOFF_OUT := build/signoff/iq_slice
+TOP_SIGNOFF_OUT := build/signoff/iq_top
+
+handoff: signoff-top activity ir-maps
+	@echo "handoff: collecting views in $(HANDOFF)"
+	mkdir -p $(HANDOFF)/iq_slice $(HANDOFF)/iq_top
+	cp build/iq_slice/flow/results/asap7/iq_slice/base/6_final.gds $(HANDOFF)/iq_slice/iq_slice.gds
+	cp build/iq_slice/views/iq_slice.lef build/iq_slice/views/iq_slice_*.lib $(HANDOFF)/iq_slice/
+	cp $(SLICE_SIGNOFF_OUT)/layout/final.v $(HANDOFF)/iq_slice/iq_slice.v
+	for corner in SS TT FF; do cp $(SLICE_SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/iq_slice/iq_slice_$$corner.spef; done
+	cp constraints/iq_slice.sdc constraints/iq_slice_func.sdc constraints/iq_slice_shift.sdc $(HANDOFF)/iq_slice/
+	cp build/iq_top/results/asap7/iq_top/base/6_final.gds $(HANDOFF)/iq_top/iq_top.gds
+	cp $(TOP_SIGNOFF_OUT)/layout/final.v $(HANDOFF)/iq_top/iq_top.v
+	for corner in SS TT FF; do cp $(TOP_SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/iq_top/iq_top_$$corner.spef; done
+	cp constraints/iq_top.sdc constraints/iq_top_func.sdc constraints/iq_top_shift.sdc $(HANDOFF)/iq_top/
+	@echo "handoff: done"
 
 # Replay models, outside CI
 model:
