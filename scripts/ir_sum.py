@@ -60,18 +60,17 @@ def read_power(log):
     return float(match.group(1))
 
 
-def read_instance_power(path, names):
-    """Total power in watts of the named instances in a power/instances.tsv."""
+def read_solver_power(script, names):
+    """Power in watts that the IR solver was given for the named instances, from its own script."""
+    text = need(script).read_text()
+    match = re.search(r"set ::so::watts \[list (.*?)\]\n", text, re.S)
+    if not match:
+        raise CheckError(f"{script}: no list of instance power")
+    tokens = re.findall(r'"([^"]*)"', match.group(1))
     found = {}
-    with open(need(path)) as stream:
-        header = stream.readline().rstrip("\n").split("\t")
-        if "instance" not in header or "total_w" not in header:
-            raise CheckError(f"{path}: unexpected header {header}")
-        name_column, power_column = header.index("instance"), header.index("total_w")
-        for line in stream:
-            fields = line.rstrip("\n").split("\t")
-            if fields[name_column] in names:
-                found[fields[name_column]] = float(fields[power_column])
+    for name, watts in zip(tokens[::2], tokens[1::2]):
+        if name in names:
+            found[name] = float(watts)
     return found
 
 
@@ -138,12 +137,14 @@ def run_sum(args):
     print(f"ir_sum: {len(boxes)} instances of {args.block}, {width:.2f} by {height:.2f} um")
 
     # Each instance must draw current in the top's solution, or the drop
-    # at its pins leaves out the block's own load on the top's grid
+    # at its pins leaves out the block's own load on the top's grid. The
+    # power run lists a hardened block at 0 mW and the IR run adds the
+    # block's own power, so the solver's own list is read.
     block_power = read_power(block_ir / "VDD.log")
-    loads = read_instance_power(args.top / "power" / "instances.tsv", set(boxes))
+    loads = read_solver_power(top_ir / "VDD.tcl", set(boxes))
     for name in sorted(boxes, key=sort_key):
         if name not in loads:
-            failures.append(f"{name}: not in the top's power/instances.tsv")
+            failures.append(f"{name}: not in the top's IR solver input")
         elif loads[name] <= 0:
             failures.append(f"{name}: drawn at {loads[name] * 1e3:g} mW in the top's power and IR runs, "
                             f"against {block_power * 1e3:.2f} mW in the block's own run")
