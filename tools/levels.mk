@@ -123,7 +123,7 @@ check-ir-sum-fault: tests/faults/ir_scaled_drop.py
 	mkdir -p $(LEVELS_BUILD)/ir-fault/top/layout $(LEVELS_BUILD)/ir-fault/top/ir $(LEVELS_BUILD)/ir-fault/top/power
 	cp $(LEVELS_TOP_SIGNOFF)/layout/final.def $(LEVELS_BUILD)/ir-fault/top/layout/
 	cp $(LEVELS_TOP_SIGNOFF)/power/instances.tsv $(LEVELS_BUILD)/ir-fault/top/power/
-	cp $(LEVELS_TOP_SIGNOFF)/ir/VDD.log $(LEVELS_TOP_SIGNOFF)/ir/VSS.log $(LEVELS_TOP_SIGNOFF)/ir/VSS.voltage.csv $(LEVELS_BUILD)/ir-fault/top/ir/
+	cp $(LEVELS_TOP_SIGNOFF)/ir/VDD.tcl $(LEVELS_TOP_SIGNOFF)/ir/VDD.log $(LEVELS_TOP_SIGNOFF)/ir/VSS.log $(LEVELS_TOP_SIGNOFF)/ir/VSS.voltage.csv $(LEVELS_BUILD)/ir-fault/top/ir/
 	python3 -B tests/faults/ir_scaled_drop.py $(LEVELS_TOP_SIGNOFF)/ir/VDD.voltage.csv $(LEVELS_BUILD)/ir-fault/top/ir/VDD.voltage.csv \
 	  --supply 0.7 --factor $(IR_FAULT_FACTOR)
 	@if $(LEVELS_IR) sum --top $(LEVELS_BUILD)/ir-fault/top --block-run $(LEVELS_SLICE_SIGNOFF) $(IR_SUM_OPTIONS) \
