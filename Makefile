@@ -34,7 +34,7 @@ ci-function:
 	signoff run signoff/iq_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/top-function
 
 # Slice through global placement, and its equivalence with the RTL
-ci-flow: slice-place-check slice-eqcheck
+ci-flow: slice-place-check slice-equivalence
 
 # Constraints of both levels before routing
 ci-early: slice-place-check top-synth

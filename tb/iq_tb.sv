@@ -829,7 +829,7 @@ module iq_tb;
     end
   end
 
-  // Test helpers
+  // Stimulus tasks
   task automatic wait_cycles(int n);
     repeat (n) @(edge_done);
   endtask
