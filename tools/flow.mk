@@ -31,7 +31,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 SLICE_LAYOUT = OPENROAD_EXE=$(LAYOUT_EXE) $(LAYOUT_EXE) -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: slice-synth slice-floorplan slice-place-check slice-eqcheck slice-early
+.PHONY: slice-synth slice-floorplan slice-place-check slice-equivalence slice-early
 .PHONY: slice-place slice-cts slice-route slice-final slice-views slice-timing slice-signoff slice-clean
 
 # Synthesis
@@ -80,7 +80,7 @@ SLICE_EQ_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, 
 comma := ,
 space := $(subst ,, )
 
-slice-eqcheck: $(SLICE_RESULTS)/3_3_place_gp.odb
+slice-equivalence: $(SLICE_RESULTS)/3_3_place_gp.odb
 	@echo "slice: equivalence of the placed netlist with the RTL"
 	rm -rf $(SLICE_BUILD)/eqcheck
 	mkdir -p $(SLICE_BUILD)/eqcheck/in
