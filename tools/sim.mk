@@ -14,7 +14,7 @@ BENCH_FILES := $(BENCH_SOURCES) $(BENCH_CELLS)
 
 BENCH_VERILATOR := $(BENCH_BUILD)/verilator/$(BENCH_TOP)
 
-.PHONY: bench bench-poppy
+.PHONY: bench bench-four-state
 
 $(BENCH_VERILATOR): $(BENCH_FILES)
 	@mkdir -p $(BENCH_BUILD)/verilator
@@ -41,7 +41,7 @@ $(BENCH_BUILD)/poppy/files.f: $(BENCH_FILES)
 	@printf '%s\n' $(abspath $(BENCH_FILES)) > $@
 
 # The same runs in Poppy, which also shows unknown values on the ports
-bench-poppy: $(BENCH_BUILD)/poppy/files.f
+bench-four-state: $(BENCH_BUILD)/poppy/files.f
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_BUILD)/poppy/$$run.log; \
