@@ -128,3 +128,12 @@ of each decision is in the file named in the last column.
      - -
      - -
      - top_clock_limit.rst
+   * - top 6
+     - GDS, sign-off
+     - +25.3 (flat)
+     - 0
+     - +4.7 (flat)
+     - -
+     - -
+     - 34,851 synthesized
+     - signoff_iq_top.txt, checks_own.txt
