@@ -129,11 +129,11 @@ of each decision is in the file named in the last column.
      - -
      - top_clock_limit.rst
    * - top 6
-     - GDS, sign-off
-     - +25.3 (flat)
+     - GDS, sign-off FAIL (clocks)
+     - +19.1, +25.3 flat
      - 0
-     - +4.7 (flat)
+     - +8.8, +4.7 flat
      - -
-     - -
-     - 34,851 synthesized
+     - 0
+     - 34,843 synthesized, 8,507 um2
      - signoff_iq_top.txt, checks_own.txt

@@ -37,10 +37,10 @@ project's own checks in [runs/checks_own.txt](runs/checks_own.txt).
 | SLVT share | <= 32% of cells | 8.1% placed | 0% (6.3% over the block) | yes |
 | Slice utilization | 52% | 51.8% at the floorplan, 58.7% final | | yes |
 | Static IR drop at the virus power | slice 0.6%, top 1.8%, sum 2.4% | 0.137% | 0.870% VDD, 0.771% VSS; worst sum 0.999% | yes |
-| Cells, synthesized | 1.5 times the planned 52,000 and 32,000 | 21,086 | 34,851 | yes |
+| Cells, synthesized | 1.5 times the planned 52,000 and 32,000 | 21,086 | 34,843 | yes |
 | Mutants caught | 26 of 30, 14 of 20 | 27, 20 | 26, 19 | yes |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | yes |
-| Sign-off verdict | SIGNOFF PASS | **PASS** | not signed off: clocks fails (port skew); every other check that finished passes | **no** |
+| Sign-off verdict | SIGNOFF PASS | **PASS** | SIGNOFF FAIL: 28 checks pass, clocks fails on port skew (listed in signoff/pending) | **no** |
 
 What is closed: the specification, interface and design review; the two
 replay models; the RTL of both levels at full size (frozen, see below); the
@@ -64,8 +64,6 @@ What is open, with its figure and cause, is listed in
   early gated branches and speeds the late ones.
 - The top has no LEF or Liberty view of its own yet; `make handoff` collects
   its GDS, netlist, parasitics and constraints, and the slice's full set.
-- The top's whole sign-off run on the final layout had not finished its DRC,
-  mutants, levels, goals and record checks when these figures were taken.
 - The Murphi models check 2 columns, 3 entries and up to 2 misses, not the
   full sizes (doc/replay_models.rst says what they leave out).
 
