@@ -27,3 +27,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# Slice outline, fixed at RTL freeze: a 2:1 rectangle at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 6300
+max = 6400

@@ -96,3 +96,8 @@ min = 7.95
 [[goal]]
 figure = "bench_max_kill_cycles"
 max = 3
+
+# Top outline, fixed at RTL freeze: two rows of four slices, 5 um channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 84000
