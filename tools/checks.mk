@@ -75,11 +75,11 @@ check-xprop-netlist: $(XPROP_BENCH) $(XPROP_RTL) $(CHECKS_SLICE_SYNTH)
 	$(call checks_run,check-xprop-netlist,$(XPROP_BUILD)/netlist/files.f,iq_xprop_tb,$(XPROP_BUILD)/netlist/xprop.log,XPROP PASS,-nospecify)
 
 # A lane FIFO whose credit flop keeps no reset
-check-xprop-fault: $(XPROP_BENCH) $(XPROP_RTL) tests/faults/xprop_credit_reset.patch
+check-xprop-fault: $(XPROP_BENCH) $(XPROP_RTL) tests/cases/xprop_credit_reset.patch
 	rm -rf $(XPROP_BUILD)/fault
 	mkdir -p $(XPROP_BUILD)/fault
 	cp -r rtl $(XPROP_BUILD)/fault/rtl
-	patch -s -p0 -d $(XPROP_BUILD)/fault < tests/faults/xprop_credit_reset.patch
+	patch -s -p0 -d $(XPROP_BUILD)/fault < tests/cases/xprop_credit_reset.patch
 	printf '%s\n' $(abspath $(XPROP_BENCH)) $$(realpath $(XPROP_BUILD)/fault/rtl/*.v) $(CHECKS_SEQ_CELLS) > $(XPROP_BUILD)/fault/files.f
 	$(call checks_run_fault,check-xprop-fault,$(XPROP_BUILD)/fault/files.f,iq_xprop_tb,$(XPROP_BUILD)/fault/xprop.log,XPROP PASS,)
 
@@ -110,9 +110,9 @@ check-scan-slice: $(SCAN_BENCH) $(SCAN_SLICE_BUILD)/chains.svh
 	$(call checks_run,check-scan-slice,$(SCAN_SLICE_BUILD)/files.f,iq_scan_tb,$(SCAN_SLICE_BUILD)/scan.log,SCAN PASS,-nospecify -I $(SCAN_SLICE_BUILD))
 
 # A copy with one link of chain 1 tied low, shifted against the good chain table
-check-scan-slice-fault: $(SCAN_BENCH) $(SCAN_SLICE_BUILD)/chains.svh tests/faults/scan_cut_link.py
+check-scan-slice-fault: $(SCAN_BENCH) $(SCAN_SLICE_BUILD)/chains.svh tests/cases/scan_cut_link.py
 	@mkdir -p $(SCAN_SLICE_BUILD)/fault
-	python3 -B tests/faults/scan_cut_link.py $(SCAN_SLICE_BUILD)/iq_slice.v $(SCAN_SLICE_BUILD)/fault/iq_slice.v \
+	python3 -B tests/cases/scan_cut_link.py $(SCAN_SLICE_BUILD)/iq_slice.v $(SCAN_SLICE_BUILD)/fault/iq_slice.v \
 	  --top iq_slice --chain 1 --position 100
 	cp $(SCAN_SLICE_BUILD)/chains.svh $(SCAN_SLICE_BUILD)/fault/chains.svh
 	printf '%s\n' $(abspath $(SCAN_BENCH) $(SCAN_SLICE_BUILD)/fault/iq_slice.v) $(CHECKS_CELLS) > $(SCAN_SLICE_BUILD)/fault/files.f
@@ -140,9 +140,9 @@ check-scan-top: $(SCAN_BENCH) $(SCAN_TOP_BUILD)/chains.svh
 	$(call checks_run,check-scan-top,$(SCAN_TOP_BUILD)/files.f,iq_scan_tb,$(SCAN_TOP_BUILD)/scan.log,SCAN PASS,-nospecify -DSCAN_TOP_LEVEL -I $(SCAN_TOP_BUILD))
 
 # A copy with one link of the top's chain 32 tied low
-check-scan-top-fault: $(SCAN_BENCH) $(SCAN_TOP_BUILD)/chains.svh tests/faults/scan_cut_link.py
+check-scan-top-fault: $(SCAN_BENCH) $(SCAN_TOP_BUILD)/chains.svh tests/cases/scan_cut_link.py
 	@mkdir -p $(SCAN_TOP_BUILD)/fault
-	python3 -B tests/faults/scan_cut_link.py $(SCAN_TOP_BUILD)/iq_top.v $(SCAN_TOP_BUILD)/fault/iq_top.v \
+	python3 -B tests/cases/scan_cut_link.py $(SCAN_TOP_BUILD)/iq_top.v $(SCAN_TOP_BUILD)/fault/iq_top.v \
 	  --top iq_top --chain 32 --position 10
 	cp $(SCAN_TOP_BUILD)/chains.svh $(SCAN_TOP_BUILD)/fault/chains.svh
 	printf '%s\n' $(abspath $(SCAN_BENCH) $(SCAN_TOP_BUILD)/fault/iq_top.v $(SCAN_SLICE_BUILD)/iq_slice.v) $(CHECKS_CELLS) \

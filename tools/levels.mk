@@ -70,8 +70,8 @@ check-flat: flat-timing
 	$(LEVELS_CHECK) slack $(FLAT_DIR) --runs func/SS func/FF shift/SS shift/FF --instances $(LEVELS_SLICES)
 
 # The functional constraints with the core clock at 1,000 ps
-check-flat-fault: tests/faults/flat_short_period.sdc
-	$(call levels_flat,check-flat-fault,func,SS,tests/faults/flat_short_period.sdc,$(LEVELS_BUILD)/flat-fault/func/SS)
+check-flat-fault: tests/cases/flat_short_period.sdc
+	$(call levels_flat,check-flat-fault,func,SS,tests/cases/flat_short_period.sdc,$(LEVELS_BUILD)/flat-fault/func/SS)
 	@if $(LEVELS_CHECK) slack $(LEVELS_BUILD)/flat-fault --runs func/SS --instances $(LEVELS_SLICES) | tee $(LEVELS_BUILD)/flat-fault/check.log; then \
 	  echo "check-flat-fault: FAIL, the check passed a clock 176 ps short"; exit 1; fi
 	@grep -q 'func/SS setup slack -' $(LEVELS_BUILD)/flat-fault/check.log || { \
@@ -88,12 +88,12 @@ check-clock:
 	  --levels top $(LEVELS_SLICES)
 
 # The same arrivals with one slice's branch 250 ps late
-check-clock-fault: tests/faults/flat_late_branch.py
+check-clock-fault: tests/cases/flat_late_branch.py
 	@test -f $(FLAT_DIR)/func/SS/clock_arrival.tsv || { echo "check-clock-fault: FAIL, run check-flat first"; exit 1; }
 	rm -rf $(LEVELS_BUILD)/clock-fault
 	for corner in SS FF; do \
 	  mkdir -p $(LEVELS_BUILD)/clock-fault/func/$$corner; \
-	  python3 -B tests/faults/flat_late_branch.py $(FLAT_DIR)/func/$$corner/clock_arrival.tsv \
+	  python3 -B tests/cases/flat_late_branch.py $(FLAT_DIR)/func/$$corner/clock_arrival.tsv \
 	    $(LEVELS_BUILD)/clock-fault/func/$$corner/clock_arrival.tsv --level u_slice5 --delay 250; \
 	done
 	@if $(LEVELS_CHECK) clock $(LEVELS_BUILD)/clock-fault --latency-corner SS --skew-corners SS FF --max-latency 595 --max-skew 100 \
@@ -116,7 +116,7 @@ check-ir-sum:
 # The top's drop on VDD made 50 times as deep, enough to put a slice over the limit
 IR_FAULT_FACTOR ?= 50
 
-check-ir-sum-fault: tests/faults/ir_scaled_drop.py
+check-ir-sum-fault: tests/cases/ir_scaled_drop.py
 	@test -f $(LEVELS_TOP_SIGNOFF)/ir/VDD.voltage.csv || { \
 	  echo "check-ir-sum-fault: FAIL, $(LEVELS_TOP_SIGNOFF)/ir/VDD.voltage.csv is missing"; exit 1; }
 	rm -rf $(LEVELS_BUILD)/ir-fault
@@ -124,7 +124,7 @@ check-ir-sum-fault: tests/faults/ir_scaled_drop.py
 	cp $(LEVELS_TOP_SIGNOFF)/layout/final.def $(LEVELS_BUILD)/ir-fault/top/layout/
 	cp $(LEVELS_TOP_SIGNOFF)/power/instances.tsv $(LEVELS_BUILD)/ir-fault/top/power/
 	cp $(LEVELS_TOP_SIGNOFF)/ir/VDD.tcl $(LEVELS_TOP_SIGNOFF)/ir/VDD.log $(LEVELS_TOP_SIGNOFF)/ir/VSS.log $(LEVELS_TOP_SIGNOFF)/ir/VSS.voltage.csv $(LEVELS_BUILD)/ir-fault/top/ir/
-	python3 -B tests/faults/ir_scaled_drop.py $(LEVELS_TOP_SIGNOFF)/ir/VDD.voltage.csv $(LEVELS_BUILD)/ir-fault/top/ir/VDD.voltage.csv \
+	python3 -B tests/cases/ir_scaled_drop.py $(LEVELS_TOP_SIGNOFF)/ir/VDD.voltage.csv $(LEVELS_BUILD)/ir-fault/top/ir/VDD.voltage.csv \
 	  --supply 0.7 --factor $(IR_FAULT_FACTOR)
 	@if $(LEVELS_IR) sum --top $(LEVELS_BUILD)/ir-fault/top --block-run $(LEVELS_SLICE_SIGNOFF) $(IR_SUM_OPTIONS) \
 	  --report $(LEVELS_BUILD)/ir-fault/sum.tsv | tee $(LEVELS_BUILD)/ir-fault/check.log; then \
