@@ -21,6 +21,7 @@ include tools/flow.mk
 include tools/flow_top.mk
 include tools/checks.mk
 include tools/levels.mk
+include tools/handoff.mk
 
 SIGNOFF_JOBS ?= 8
 
@@ -63,24 +64,34 @@ signoff-checks: signoff-top
 
 signoff: signoff-checks
 
-# Hand-off views of both levels, from the signed-off layouts
+# Hand-off views of both levels
+# The target takes the layouts and sign-off runs that make signoff leaves and
+# does not run them again. It stops on any file that is missing or empty, and
+# lists each file with its size, hash and the commit checked out.
 HANDOFF := build/handoff
 SLICE_SIGNOFF_OUT := build/signoff/iq_slice
 TOP_SIGNOFF_OUT := build/signoff/iq_top
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_PARASITICS := SS TT FF
+HANDOFF_LEVELS := iq_slice iq_top
 
-handoff: signoff-top activity ir-maps
-	@echo "handoff: collecting views in $(HANDOFF)"
-	mkdir -p $(HANDOFF)/iq_slice $(HANDOFF)/iq_top
-	cp build/iq_slice/flow/results/asap7/iq_slice/base/6_final.gds $(HANDOFF)/iq_slice/iq_slice.gds
-	cp build/iq_slice/views/iq_slice.lef build/iq_slice/views/iq_slice_*.lib $(HANDOFF)/iq_slice/
-	cp $(SLICE_SIGNOFF_OUT)/layout/final.v $(HANDOFF)/iq_slice/iq_slice.v
-	for corner in SS TT FF; do cp $(SLICE_SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/iq_slice/iq_slice_$$corner.spef; done
-	cp constraints/iq_slice.sdc constraints/iq_slice_func.sdc constraints/iq_slice_shift.sdc $(HANDOFF)/iq_slice/
-	cp build/iq_top/results/asap7/iq_top/base/6_final.gds $(HANDOFF)/iq_top/iq_top.gds
-	cp $(TOP_SIGNOFF_OUT)/layout/final.v $(HANDOFF)/iq_top/iq_top.v
-	for corner in SS TT FF; do cp $(TOP_SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/iq_top/iq_top_$$corner.spef; done
-	cp constraints/iq_top.sdc constraints/iq_top_func.sdc constraints/iq_top_shift.sdc $(HANDOFF)/iq_top/
-	@echo "handoff: done"
+# Name in the hand-off and source of each file of a level
+# Arguments: level, layout results, views, sign-off output
+handoff_level = $(1)/$(1).gds=$(2)/6_final.gds $(1)/$(1).lef=$(3)/$(1).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib=$(3)/$(1)_$(corner).lib) \
+  $(1)/$(1).v=$(4)/layout/final.v \
+  $(foreach corner,$(HANDOFF_PARASITICS),$(1)/$(1)_$(corner).spef=$(4)/parasitics/$(corner).spef) \
+  $(foreach sdc,$(1) $(1)_func $(1)_shift,$(1)/$(sdc).sdc=constraints/$(sdc).sdc)
+
+HANDOFF_FILES = $(call handoff_level,iq_slice,$(SLICE_RESULTS),$(SLICE_VIEWS),$(SLICE_SIGNOFF_OUT)) \
+  $(call handoff_level,iq_top,$(TOP_RESULTS),$(TOP_VIEWS),$(TOP_SIGNOFF_OUT)) \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach rail,VDD VSS,ir/$(level)_$(rail).png=$(IR_MAPS)/$(level)_$(rail).png)) \
+  $(foreach run,$(ACTIVITY_RUNS),activity/$(run).vcd=$(ACTIVITY_DIR)/$(run).vcd)
+HANDOFF_NAMES = $(foreach file,$(HANDOFF_FILES),$(firstword $(subst =, ,$(file))))
+
+handoff: top-views activity ir-maps
+	@echo "handoff: collecting $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
+	python3 -B scripts/handoff.py collect $(HANDOFF) $(HANDOFF_FILES)
 
 # Replay models, outside CI
 model:

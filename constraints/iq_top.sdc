@@ -49,7 +49,11 @@ set fabric_scan_out [get_ports {scan_out[40]}]
 set scan_enable [get_ports scan_en]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views are written with no driver, because write_timing_model would
+# count the clock port's driving cell into every arc of the view.
+if {![info exists ::abstract_view] || !$::abstract_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Port budgets from the mean clock arrival at the registers
