@@ -132,7 +132,7 @@ slice-final: $(SLICE_RESULTS)/6_final.def
 $(SLICE_VIEWS)/iq_slice.lef: $(SLICE_RESULTS)/6_final.def flow/scripts/write_views.tcl $(SLICE_SDC)
 	for corner in slow typical fast; do \
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS) || exit 1; \
+	    CORNERS=$$corner VIEW_NAME=iq_slice VIEW_DIR=$(CURDIR)/$(SLICE_VIEWS) VIEW_SDC=$(CURDIR)/constraints/iq_slice.sdc || exit 1; \
 	done
 
 slice-views: $(SLICE_VIEWS)/iq_slice.lef
