@@ -95,6 +95,25 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/top_post_cts.tcl
+export TOP_CLOCK_GROUPS = flow/scripts/top_clock_groups.tcl
+
+# Clock ECO after detailed routing, on extracted wires
+# Routing leaves some clock nets much slower than the tree builder's estimate.
+# Up to three rounds give every clock net whose wire takes over 20 ps a larger
+# driver and double width. One round then puts BUFx2 delay buffers, about
+# 20 ps each at SS, in front of leaves more than 20 ps before the median of
+# the top's registers, and sizes up the drivers of leaves more than 20 ps
+# after it. Timing is repaired last with 30 ps of setup margin, because the
+# two-corner session places the port budgets' reference register up to 20 ps
+# off the slow corner's mean, and 10 ps of hold margin.
+export POST_DETAIL_ROUTE_TCL = flow/scripts/top_clock_eco.tcl
+export CLOCK_ECO_WIRE_LIMIT = 20
+export CLOCK_ECO_WIRE_ROUNDS = 3
+export CLOCK_ECO_LEAF_ROUNDS = 1
+export CLOCK_ECO_WINDOW = 20
+export CLOCK_ECO_DELAY_STEP = 20
+export CLOCK_ECO_SETUP_MARGIN = 30
+export CLOCK_ECO_HOLD_MARGIN = 10
 
 # Routing and finishing
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/top_port_buffers.tcl

@@ -6,9 +6,11 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
-# Report the tree before repair
+# Report the tree before repair, and the schedule's register groups
 report_clock_skew
 report_clock_min_period
+source $::env(TOP_CLOCK_GROUPS)
+report_clock_groups built [slice_insertion $::env(SLICE_SLOW_LIB)]
 
 # Repair setup and hold at both corners
 repair_timing_helper
