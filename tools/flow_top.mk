@@ -2,7 +2,7 @@
 # flow, checks. Included by the project Makefile, run from the repository root.
 
 TOP_BUILD ?= build/iq_top
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 TOP_NETLIST = $(TOP_BUILD)/synth/iq_top.v
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/iq_top/base
 TOP_SLICE_VIEWS ?= build/iq_slice/views
