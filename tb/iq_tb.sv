@@ -268,6 +268,21 @@ module iq_tb;
   bit        reserved_status = 0;
   longint    last_virus_kill = -2;
 
+  // Virus shape: chain distance in chain ops, the divides that start the chains, load groups and
+  // their loads, distance in ops from a load to its reader, and kills of one load. Both distances
+  // must stay within rename's window of NAMED_WINDOW registers, and the run already holds nearly
+  // all 255 registers, so neither can grow much.
+  localparam int VIRUS_CHAIN = 56;
+  localparam int VIRUS_SEED = 8;
+  localparam int VIRUS_LOAD_PERIOD = 5;
+  localparam int VIRUS_LOADS = 2;
+  localparam int VIRUS_READ_DELAY = 62;
+  localparam int VIRUS_KILLS = 5;
+
+  int virus_chain_ops [$];
+  int virus_loads [$];
+  int virus_group = 0;
+
   // Figures
   longint    window_start = -1;
   longint    window_end = -1;
@@ -567,7 +582,7 @@ module iq_tb;
   // Status that the load pipe gives a report
   function automatic bit [1:0] load_status(int port, longint k, int id, bit [3:0] column, inout bit killed);
     if (virus_kills) begin
-      if (!killed && k >= last_virus_kill + 2 && op_issues[id] <= 5 && report_accepted(port, k, column)) begin
+      if (!killed && k >= last_virus_kill + 2 && op_issues[id] <= VIRUS_KILLS && report_accepted(port, k, column)) begin
         last_virus_kill = k;
         killed = 1;
         return chance(70) ? 2'd1 : 2'd2;
@@ -1033,42 +1048,71 @@ module iq_tb;
     check_counters();
   endtask
 
-  // Virus shape: chain distance, one load in so many ops, and one chain op in so many that also
-  // reads the newest load. Shorter chains or more loads starve the select or the columns.
-  localparam int VIRUS_CHAIN = 40;
-  localparam int VIRUS_LOAD_EVERY = 20;
-  localparam int VIRUS_LOAD_READS = 8;
-
-  // Fill every slice with single-cycle chains. Each chain op reads the one VIRUS_CHAIN chain ops
-  // before it, so a slice holds many chains at once and nearly always has a ready op, and each grant
-  // wakes the next op of its chain, which waits in an entry or on the way in. Loads stand outside
-  // the chains and go to slices 0 to 2. Some chain ops also read the newest load, so that entries
-  // stay until its hit and the kills re-arm them.
-  task automatic virus_traffic(int cycles);
-    int chain_ops [$];
-    int newest_load;
-    int sent;
-    newest_load = -1;
-    sent = 0;
-    repeat (cycles) begin
-      while (send_queue.size() < 32) begin
-        int n;
-        int chain;
-        sent++;
-        if (sent % VIRUS_LOAD_EVERY == 0) begin
-          newest_load = push_op(LOAD);
-          continue;
-        end
-        n = chain_ops.size();
-        chain = n >= VIRUS_CHAIN ? chain_ops[n - VIRUS_CHAIN] : -1;
-        // alternate the source slots so that both sources of an entry carry the chains
-        if (n % VIRUS_LOAD_READS == 1)
-          chain_ops.push_back(n % 16 == 1 ? push_op(ALU, newest_load, chain) : push_op(ALU, chain, newest_load));
-        else
-          chain_ops.push_back(n % 2 == 0 ? push_op(ALU, chain) : push_op(ALU, -1, chain));
+  // Each chain op reads the chain op VIRUS_CHAIN before it, so VIRUS_CHAIN chains run side by
+  // side and each broadcast wakes the one op that reads it. Every VIRUS_LOAD_PERIOD groups of
+  // eight ops, a group ends in VIRUS_LOADS loads with no sources, which take slices 0 upwards.
+  // The chain op VIRUS_READ_DELAY ops after a load also reads it, late enough that the load has
+  // issued before the rest of that chain, so a kill re-arms only the reader and the part of its
+  // chain that issued before the kill. The first chain ops wait for a chain of divides, so the
+  // slices fill before the chains begin to issue.
+  function automatic void push_virus_group();
+    bit load_group;
+    load_group = virus_group % VIRUS_LOAD_PERIOD == VIRUS_LOAD_PERIOD - 1;
+    for (int place = 0; place < 8; place++) begin
+      int n;
+      int producer;
+      int load;
+      if (load_group && place >= 8 - VIRUS_LOADS) begin
+        virus_loads.push_back(push_op(LOAD));
+        continue;
       end
+      n = virus_chain_ops.size();
+      if (n < VIRUS_SEED) producer = n > 0 ? virus_chain_ops[n - 1] : -1;
+      else if (n < VIRUS_SEED + VIRUS_CHAIN) producer = virus_chain_ops[VIRUS_SEED - 1];
+      else producer = virus_chain_ops[n - VIRUS_CHAIN];
+      load = -1;
+      if (virus_loads.size() > 0 && next_id - virus_loads[0] >= VIRUS_READ_DELAY) load = virus_loads.pop_front();
+      // rename would send a source beyond its window as ready, and the chain would break there
+      if ((producer > 0 && next_id - producer > NAMED_WINDOW) || (load > 0 && next_id - load > NAMED_WINDOW))
+        fail($sformatf("virus op %0d reads beyond rename's window", next_id));
+      // alternate the source slots so that both sources of an entry carry the chains
+      if (n < VIRUS_SEED) virus_chain_ops.push_back(push_op(DIV, producer));
+      else if (virus_group % 2 == 0) virus_chain_ops.push_back(push_op(ALU, producer, load));
+      else virus_chain_ops.push_back(push_op(ALU, load, producer));
+    end
+    while (virus_chain_ops.size() > VIRUS_SEED + VIRUS_CHAIN) void'(virus_chain_ops.pop_front());
+    virus_group++;
+  endfunction
+
+  task automatic virus_traffic(int cycles);
+    repeat (cycles) begin
+      while (send_queue.size() < 32) push_virus_group();
       wait_cycles(1);
     end
+  endtask
+
+  // The chains keep the slices at 19 to 21 entries, so their last entries seldom issue. After its
+  // figures the run wakes the second source of the op in entry 21 of slice 5 back to back from
+  // entry 20, with a broadcast that carries the column of a load that then misses, so the kill
+  // must find the op still in its entry and re-arm it. Entries 0 to 19 wait on a slow chain in
+  // slice 3 until the case is over.
+  task automatic virus_last_entry_case();
+    int gate;
+    int early;
+    int load;
+    int producer;
+    int consumer;
+    gate = -1;
+    early = -1;
+    $display("cycle %0d: virus: second source of entry 21 woken back to back", cycle);
+    for (int n = 0; n < 24; n++) send_to_slice(3, DIV, gate, -1, gate);
+    for (int n = 0; n < 12; n++) send_to_slice(3, DIV, early, -1, early);
+    load = push_op(LOAD, early, -1, 1);
+    wait_cycles(1);
+    for (int n = 0; n < 20; n++) send_to_slice(5, ALU, gate, -1, consumer);
+    send_to_slice(5, ALU, load, -1, producer);
+    send_to_slice(5, ALU, -1, producer, consumer);
+    drain();
   endtask
 
   task automatic run_virus();
@@ -1080,6 +1124,7 @@ module iq_tb;
       begin
         wait_cycles(200);
         first = cycle;
+        $display("cycle %0d: virus: slices filled, measuring %0d cycles", cycle, 2700);
         measuring = 1;
         wait_cycles(2700);
         measuring = 0;
@@ -1093,6 +1138,7 @@ module iq_tb;
     $display("FIGURE virus_full_share %0.3f", real'(full_both_cycles) / real'(occupancy_cycles));
     $display("FIGURE virus_entries_mean %0.1f", real'(occupancy_sum) / real'(occupancy_cycles));
     $display("FIGURE virus_kill_share %0.3f", real'(kill_report_cycles) / real'(occupancy_cycles));
+    virus_last_entry_case();
     check_counters();
   endtask
 
