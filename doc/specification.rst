@@ -436,14 +436,102 @@ Clocking
 
 ``clk`` enters at the middle of the north edge and is buffered to the spine
 and to the eight slice clock pins. Each slice builds its own tree from its
-pin; the top's tree balances to the slices' internal latency as their timing
-views give it. The insertion budget is 595 ps from ``clk`` to any flip-flop,
-split as about 200 ps inside a slice and the rest in the top, and skew is at
-most 100 ps across all flip-flops of both levels.
+pin, and its timing view gives that tree's insertion (172 to 178 ps at SS,
+100 to 104 ps at FF). The top's tree balances the slices' pins against the
+top's own registers by that insertion, so that every flip-flop of both
+levels is clocked at one common latency. ``hclk`` has a tree of its own.
 
 Clock gates gate each entry's payload, each lane FIFO word and the counters.
 Each is the kit's integrated clock gate behind the ``iq_clock_gate``
 wrapper, with its test enable on ``scan_en``.
+
+Latency schedule
+~~~~~~~~~~~~~~~~
+
+The schedule follows from three limits at the 1,176 ps period: every
+flip-flop of both levels within 100 ps of every other, the port registers
+within 5% of the period (58.8 ps) of their own mean, and at most 595 ps from
+``clk`` to any flip-flop. The common latency is the median of the top's own
+registers, about 350 ps at SS and 205 ps at FF, where the tree builder
+places it. Each register group has the same window around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Window at SS
+     - Window at FF
+   * - Slices, every flip-flop
+     - 8 slice pins plus the slice's own tree
+     - median -10 to +10 ps
+     - median -10 to +10 ps
+   * - Lane FIFOs, words and pointers
+     - ``g_lane[*].u_fifo``
+     - median -25 to +60 ps
+     - median -25 to +60 ps
+   * - Dispatch and steering
+     - ``u_dispatch``
+     - median -25 to +60 ps
+     - median -25 to +60 ps
+   * - Column allocator
+     - ``u_column_alloc``
+     - median -25 to +60 ps
+     - median -25 to +60 ps
+   * - Kill registers and report filter
+     - ``u_report_filter``
+     - median -25 to +60 ps
+     - median -25 to +60 ps
+   * - Counters and their clock gates
+     - ``u_counters``, the core half of ``u_counter_bridge``
+     - median -25 to +60 ps
+     - median -25 to +60 ps
+   * - Reset synchronizers and start-up count
+     - ``u_*reset*``, top-level registers
+     - median -25 to +60 ps
+     - median -25 to +60 ps
+   * - Bus slave and fabric synchronizers
+     - ``u_ahb_slave``, fabric half of ``u_counter_bridge``
+     - ``hclk`` tree, no window
+     - ``hclk`` tree, no window
+
+Every window lies inside median -25 to +60 ps, so all flip-flops stay
+within 70 ps of each other and 30 ps of the 100 ps limit is left to the
+difference between the flow's extraction and sign-off's. The port registers
+(lane FIFO words and write pointers, credit registers, report filter inputs
+and the slices' issue registers) then lie within 50 ps of their mean. The
+latest flip-flop is at most about 400 ps at SS, under the 595 ps limit.
+
+The windows are asymmetric because routing only makes a clock net slower
+than the tree builder's estimate. An early leaf can be delayed by a buffer
+of about 20 ps, but a late one can only be sped up by a larger driver, which
+loads the net above it.
+
+D1 launches from the dispatch registers and is captured by the slices' edge
+registers, so an early launch of the dispatch group by ``e`` would add ``e``
+to D1's setup slack. The schedule gives no early launch (``e`` = 0), because
+the paths into the dispatch registers (the slices' free counts and the lane
+heads) would lose the same ``e``: on the current layout both sides have
++30 ps at SS (D1 +30.0 ps, into dispatch +30.8 ps). The hold cost of an
+early launch would fall on D1, which has +131.8 ps of hold at FF.
+
+How the top builds to the schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. The tree builder builds the tree from ``clk`` through the spine to the
+   register groups and the eight slice pins with a 40 ps limit. On its own
+   estimate every flip-flop lies within 30 ps. The flow reports each group's
+   window after the tree.
+#. After detailed routing, on extracted wires, every clock net whose wire
+   takes over 20 ps gets a driver one size larger and double width and
+   spacing on M4 to M7, in up to three rounds.
+#. Each leaf more than 20 ps before the median gets delay buffers in front
+   of its driver, and each leaf more than 20 ps after it a driver one size
+   larger.
+#. Setup and hold are repaired on the moved clocks, and each change is
+   routed incrementally.
+
+The run record (runs, top clock schedule) gives the figures of each step.
 
 Power
 -----
@@ -457,6 +545,96 @@ bumps to the slice pins and the top's own cells). Static drop scales with
 current, so the limits at the virus power itself are 0.6% at the slice and
 1.8% at the top, and the sum at each slice instance must stay at or below
 2.4%.
+
+Power workload
+~~~~~~~~~~~~~~
+
+The power and static drop figures of both levels are taken with the virus
+workload, the testbench run ``+test=virus``. In the virus every slice is
+full, every slice grants an op in every cycle, the wakeup of every grant
+matches a waiting source in the next cycle, and a load report is killed in
+every other cycle. The rules below keep any stimulus from reaching all of
+this at once, so the virus comes as close as they allow.
+
+Entries
+  A slice that takes ``r`` new ops a cycle holds at most about ``24 - 4r``
+  valid entries, because an entry that a grant frees stays empty for four
+  cycles (Slice, Free count and events, and Dispatch, Rotation and
+  steering). Take an op with no load dependence that is granted in cycle
+  ``k``. Its entry is freed at the end of ``k`` and is not valid in
+  ``k + 1``. In ``k + 2`` ``free_count`` shows it, in ``k + 3`` D1 counts it
+  and sends an op to the slice, and in ``k + 4`` the dispatch register
+  writes that op, which is valid from ``k + 5``. A slice that takes a new op
+  in every cycle always has four entries on this path and holds 20 of its 24.
+  Only a replayed grant needs no new entry, so a full slice and a new op
+  granted in every cycle exclude each other.
+
+Grants and wakeups
+  A kill holds back every op that depends on the killed column (Slice,
+  Request and own-slice bypass, and Kill in an entry). Suppose that the load
+  pipe reports a miss of load ``L`` on column ``c`` in cycle ``k``. In
+  ``k + 2`` the kill mask applies. No entry whose merged vector holds ``c``
+  may request, and every such entry that has issued returns to not issued.
+  In ``k + 3`` ``L`` requests and is granted again, in ``k + 4`` its wakeup
+  reaches the op that reads it, and that op is ready from ``k + 5``, since a
+  load's latency is 2. A slice whose ready ops all hold ``c`` grants nothing
+  in one of the cycles ``k + 2`` to ``k + 4``, and its wakeup bus is idle in
+  the cycle after. A stimulus can only keep enough ops without ``c`` ready in
+  every slice. Longer chains would keep more, but the virus already holds
+  nearly all of the 256 physical registers in flight.
+
+Kills
+  A kill in every other cycle needs an accepted report in every other cycle,
+  and the report rule accepts a report only for a load that its issue port
+  showed five cycles earlier (Kill and clear, Report filter). A killed load
+  keeps its column and issues again. If the report of ``L`` in cycle ``k``
+  is a miss, the kill mask re-arms ``L`` in ``k + 2``. In ``k + 3`` ``L``
+  requests, and as it is nearly always the oldest requesting op of its
+  slice, it is granted at once. Its port shows it in ``k + 4``, and the load
+  pipe reports it again in ``k + 9``. Nine is odd. With kills in ``k``,
+  ``k + 2``, ``k + 4``, ``k + 6`` and ``k + 8``, the new report of ``L``
+  comes one cycle after a kill and cannot be killed itself. Loads that issue
+  again after a kill can therefore fill at most four cycles in nine, and the
+  other kills need new loads. A new load takes its column in D1 and keeps it
+  until a hit clears it, two cycles after the hit's report (Dispatch,
+  Columns). It first waits behind the older ready ops of its slice, 22.8
+  cycles on average in the virus, so it holds its column for about 32 cycles
+  even when it hits at its first report. With 16 columns the virus can take
+  one load in 20 ops. At one in 16 a load head often finds no free column
+  and stops dispatch for the cycle, and the share of cycles with eight
+  grants and eight matching wakeups falls to 0.246.
+
+The shares below were measured with ``+test=virus`` on commit 9319fe8, over
+2,700 cycles after 200 cycles of filling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Definition
+     - Measured
+   * - Cycles with eight grants
+     - 1.0
+     - 0.994
+   * - Cycles with eight matching wakeups
+     - 1.0
+     - 0.993
+   * - Cycles with both
+     - 1.0
+     - 0.989
+   * - Valid entries in all slices, mean
+     - 192
+     - 158.2
+   * - Cycles with a kill
+     - 0.5
+     - 0.404
+
+The virus dispatches 6.87 new ops a cycle, so the entries rule allows about
+164.5 entries, and the run holds 158.2. Every missed grant of the run falls
+in a cycle in which a kill mask applies or in the three after it. Reports are
+accepted in 63% of the cycles, and after 1,081 of 1,088 kills the killed load
+is reported again exactly nine cycles later.
+
 
 Scan
 ----
