@@ -25,6 +25,10 @@ include tools/handoff.mk
 
 SIGNOFF_JOBS ?= 8
 
+# Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that
+# moves the main figures
+SIGNOFF_FLAGS ?=
+
 .PHONY: ci ci-function ci-flow ci-early signoff signoff-slice signoff-top signoff-checks handoff model lock
 
 # Function checks of both levels
@@ -50,11 +54,11 @@ ci: ci-function ci-flow ci-early
 # Whole sign-off runs, one at a time, from a clean checkout to GDS
 signoff-slice: slice-views
 	@echo "signoff: slice"
-	signoff run signoff/iq_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/iq_slice
+	signoff run signoff/iq_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/iq_slice
 
 signoff-top: signoff-slice top-final
 	@echo "signoff: top"
-	signoff run signoff/iq_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/iq_top
+	signoff run signoff/iq_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/iq_top
 
 # The project's own checks of what sign-off does not measure
 signoff-checks: signoff-top
