@@ -160,6 +160,9 @@ design, bench, coverage and mutant checks pass at both levels.
      - 19 of 20
 
 The survivors are those of the last draw in the mutant record (runs, Mutants).
+``make activity`` wrote the virus and workload activity files from the new
+run. The virus file covers the whole run, with the fill, the drain and the
+directed case as well as the measured window.
 
 Not checked
 -----------
