@@ -69,8 +69,14 @@ top-final: top-netlist
 	$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/top_write_def.tcl RUN_LOG_NAME_STEM=6_def \
 		TOP_STAGE=6_final TOP_DEF=$(abspath $(TOP_BUILD))/iq_top_final.def
 
-top-check:
-	python3 scripts/check_top.py $(TOP_BUILD)/iq_top_placed.def --slice-def build/iq_slice/iq_slice_placed.def
+# The scan chains are traced on the placed DEFs, before hold buffers sit in
+# the shift paths
+$(TOP_BUILD)/iq_top_placed.def: $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/top_write_def.tcl RUN_LOG_NAME_STEM=3_def \
+		TOP_STAGE=3_place TOP_DEF=$(abspath $@)
+
+top-check: $(TOP_BUILD)/iq_top_placed.def $(SLICE_BUILD)/iq_slice_placed.def
+	python3 scripts/check_top.py $(TOP_BUILD)/iq_top_placed.def --slice-def $(SLICE_BUILD)/iq_slice_placed.def
 
 # Whole sign-off of the top, after the slice's own whole run, then the
 # project's checks on the routed top with flat timing over both levels
