@@ -137,3 +137,48 @@ of each decision is in the file named in the last column.
      - 0
      - 34,843 synthesized, 8,507 um2
      - signoff_iq_top.txt, checks_own.txt
+   * - slice 11
+     - GDS, sign-off PASS
+     - +26.8
+     - 0
+     - +9.0
+     - -
+     - 0
+     - 21,086 synthesized, 3,575 um2
+     - signoff_iq_slice.txt
+   * - top 7
+     - GDS, flow extraction
+     - -1.1
+     - -
+     - +21.3 (SS)
+     - -
+     - -
+     - trunk rule, 4 threads
+     - top_clock_schedule.rst
+   * - top 8
+     - GDS, flow extraction
+     - -153.3
+     - -
+     - -
+     - -
+     - -
+     - trunk rule, 8 threads
+     - top_clock_schedule.rst
+   * - top 9
+     - GDS, flow extraction
+     - -23.5
+     - -
+     - -
+     - -
+     - -
+     - trunks on M5 to M7
+     - top_clock_schedule.rst
+   * - top 10
+     - routed, ECO trials
+     - +11.8
+     - -
+     - -
+     - -
+     - -
+     - ECO forms on top 6's routing
+     - top_clock_schedule.rst
