@@ -1,11 +1,11 @@
 name,figure,value
 iq_slice,bench_issues_per_cycle,7.981
 iq_slice,bench_kill_cycles,2
-iq_slice,bench_virus_entries_mean,161.1
-iq_slice,bench_virus_full_grant_share,0.861
-iq_slice,bench_virus_full_share,0.769
-iq_slice,bench_virus_full_wakeup_share,0.86
-iq_slice,bench_virus_kill_share,0.403
+iq_slice,bench_virus_entries_mean,158.2
+iq_slice,bench_virus_full_grant_share,0.994
+iq_slice,bench_virus_full_share,0.989
+iq_slice,bench_virus_full_wakeup_share,0.993
+iq_slice,bench_virus_kill_share,0.404
 iq_slice,cell_area_um2,3575.22
 iq_slice,core_area_um2,6127.24
 iq_slice,die_area_um2,6368.69
@@ -13,28 +13,28 @@ iq_slice,excepted_endpoints,0
 iq_slice,exceptions,2
 iq_slice,hold_slack_ns,0.009005
 iq_slice,period_ns,1.176
-iq_slice,power_mw,5.66606
+iq_slice,power_mw,5.56846
 iq_slice,setup_slack_ns,0.026815
 iq_slice,synth_cells,21086
 iq_slice,timed_endpoints,12942
 iq_slice,wire_length_um,219734
 iq_top,bench_issues_per_cycle,7.981
 iq_top,bench_kill_cycles,2
-iq_top,bench_virus_entries_mean,161.1
-iq_top,bench_virus_full_grant_share,0.861
-iq_top,bench_virus_full_share,0.769
-iq_top,bench_virus_full_wakeup_share,0.86
-iq_top,bench_virus_kill_share,0.403
-iq_top,cell_area_um2,8507.2
+iq_top,bench_virus_entries_mean,158.2
+iq_top,bench_virus_full_grant_share,0.994
+iq_top,bench_virus_full_share,0.989
+iq_top,bench_virus_full_wakeup_share,0.993
+iq_top,bench_virus_kill_share,0.404
+iq_top,cell_area_um2,8535.92
 iq_top,core_area_um2,25916.8
 iq_top,die_area_um2,83202
 iq_top,excepted_endpoints,3740
 iq_top,exceptions,8
-iq_top,hold_slack_ns,0.008829
+iq_top,hold_slack_ns,0.00959
 iq_top,max_delays_ns,1.176
 iq_top,period_ns,1.176
-iq_top,power_mw,61.3
-iq_top,setup_slack_ns,0.019075
+iq_top,power_mw,60.361
+iq_top,setup_slack_ns,0.030981
 iq_top,synth_cells,34843
 iq_top,timed_endpoints,25208
-iq_top,wire_length_um,1.0667e+06
+iq_top,wire_length_um,1.06773e+06
