@@ -1,11 +1,55 @@
 Integration notes
 =================
 
-Perch-IQ is delivered as one hardened block, ``iq_top``, that contains eight
-placed copies of the hardened slice ``iq_slice``. You place it between rename
-and the execution units of the core, and connect it to the fabric for its
-counters. This page lists what you must provide around it. The port list and
-protocols are in Perch-IQ interface.
+Perch-IQ is delivered as one hardened block, ``iq_top``, of 470.44 by
+176.86 um. It holds eight placed copies of the hardened slice ``iq_slice``
+around a spine of its own logic. You place it between rename and the
+execution units of the core, feed it from the core's clock tree and power
+bumps, and connect its bus slave to the fabric. This page gives what you need
+to do that. The ports and protocols are in Perch-IQ interface, and the
+behaviour behind them in Perch-IQ specification.
+
+Each figure below names its source. The layout is that of runs top 11 and
+slice 11 (runs, run table). Figures marked "flow" come from the layout
+flow's own extraction of it, and those marked "sign-off" from the sign-off
+run or the project's flat check of the same layout.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Block
+     - Slice
+   * - Layout
+     - ``iq_top.gds``, with the slices merged
+     - ``iq_slice.gds``
+   * - Abstract
+     - ``iq_top.lef``
+     - ``iq_slice.lef``
+   * - Timing, slow, typical and fast
+     - ``iq_top_slow.lib``, ``iq_top_typical.lib``, ``iq_top_fast.lib``
+     - ``iq_slice_slow.lib``, ``iq_slice_typical.lib``, ``iq_slice_fast.lib``
+   * - Netlist
+     - ``iq_top.v``, with each slice as an instance of ``iq_slice``
+     - ``iq_slice.v``
+   * - Parasitics, SS, TT and FF
+     - ``iq_top_SS.spef`` and the others
+     - ``iq_slice_SS.spef`` and the others
+   * - Constraints
+     - ``iq_top.sdc`` for layout, ``iq_top_func.sdc`` and ``iq_top_shift.sdc``
+       for the two modes
+     - ``iq_slice.sdc``, ``iq_slice_func.sdc``, ``iq_slice_shift.sdc``
+
+The hand-off also holds the static drop maps of both levels at the virus
+power and the activity of the virus and sustained-workload runs. Its
+manifest lists every file with its size, SHA-256 and commit.
+
+Each timing view was written in a session that loaded its corner alone, from
+the constraints without input drivers. Time the block with your own drivers
+and loads.
 
 Clocks
 ------
@@ -18,40 +62,263 @@ Clocks
      - Functional
      - Scan shift
    * - Core
-     - ``clk``
+     - ``clk``, north edge at x = 234.83 um, M7
      - 1.176 ns (850 MHz)
      - 10 ns
    * - Fabric
-     - ``hclk``
+     - ``hclk``, west edge at y = 85.69 um, M4
      - 2.000 ns (500 MHz), asynchronous to ``clk``
      - 10 ns
 
-The block's clock insertion from ``clk`` to any flip-flop is at most 595 ps,
-so that it balances with rename and execution. Your clock tree must deliver
-``clk`` to the block's port with the latency that the core's tree gives the
-rename and execution flops at their boundary. The only paths between
-``clk`` and ``hclk`` are inside the counter handshake, behind two-flop
-synchronizers.
+The only paths between ``clk`` and ``hclk`` are inside the counter
+handshake, behind two-flop synchronizers.
 
-Resets
-------
+Clock latency at the port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` and ``hresetn`` are active low and may be asserted asynchronously.
-Each is synchronized inside the block. Rename must start counting credits
-within 16 cycles after ``rst_n`` rises (Perch-IQ interface, Credit protocol),
-and the load pipes may report at any time: reports for loads issued before a
-reset are dropped.
+The table gives the clock arrival from the ``clk`` or ``hclk`` pin at the
+registers that the ports meet. The issue registers sit inside the slices, so
+their figure is the arrival at the slice's clock pin plus the insertion that
+the slice's timing view gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - SS, mean (range) ps
+     - FF, mean (range) ps
+     - Source
+   * - Rename lane inputs
+     - 2,944
+     - 351.2 (329.5 to 398.9)
+     - 203.3 (190.2 to 252.8)
+     - flow
+   * - Credit outputs
+     - 8
+     - 353.8 (334.9 to 372.4)
+     - 214.4 (196.8 to 234.3)
+     - flow
+   * - Load-pipe reports
+     - 21
+     - 356.0 (350.5 to 363.8)
+     - 210.7 (207.1 to 216.1)
+     - flow
+   * - Issue outputs, in the slices
+     - 8
+     - 341.0 (337.9 to 343.2)
+     - 204.3 (200.8 to 208.0)
+     - flow
+   * - All ``clk`` port registers
+     - 2,981
+     - 351.2 (329.5 to 398.9)
+     - 203.3 (190.2 to 252.8)
+     - flow
+   * - All ``clk`` port registers, sign-off extraction
+     - 2,980
+     - 331.4, the farthest 38.8 from the mean
+     - 196.0, the farthest 40.1 from the mean
+     - sign-off
+   * - Bus slave, on ``hclk``
+     - 78
+     - 59.9 (59.2 to 60.4)
+     - 35.5 (34.9 to 36.2)
+     - flow
+
+Balancing with rename and execution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the block's port
+registers. Deliver ``clk`` to the block's pin early by that mean, 331.4 ps at
+SS and 196.0 ps at FF in sign-off's extraction, compared with the rename and
+execution flops that face the ports, so that both sides see the same edge.
+The timing views carry the block's insertion as its clock tree path on
+``clk``, 275.4 to 379.4 ps at the slow corner, 204.4 to 298.2 ps at typical
+and 164.3 to 252.3 ps at fast. A tree builder that reads them balances the
+pin for you.
+
+The block follows the clock latency schedule of the specification
+(Clocking, Latency schedule). The project's flat check over both levels
+measured 407.1 ps of insertion at SS (limit 595 ps) and 74.9 ps of skew at
+SS and 68.9 ps at FF over all 29,941 flops (limit 100 ps), and sign-off
+found the port registers within 40.1 ps of their mean at every corner
+(limit 58.8 ps).
+
+Ports and budgets
+-----------------
+
+Budgets are in ps from the mean clock arrival at the port registers, with
+35 ps of setup uncertainty. An input budget is the latest arrival that the
+block accepts, and an output budget is the time that your side keeps, so an
+issue word is valid by 1,176 - 35 - 590 = 551 ps after that mean. The
+constraints drive every input with a ``BUFx4`` and load every output with
+4 fF. Signal pins are on M7 on the north and south edges and on M4 on the west
+edge, at least three tracks apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge, x or y in um
+     - Clock
+     - Budget, max and min
+   * - ``rn0`` to ``rn7``, valid and data
+     - North, lanes 0 to 7 from x = 123.5 to 346.4
+     - ``clk``
+     - Input at 530, at least 20
+   * - ``rn0_credit`` to ``rn7_credit``
+     - North, beside their lanes
+     - ``clk``
+     - Output 590, at least 0
+   * - ``ld0`` to ``ld2``
+     - South, x = 231.2 to 235.0
+     - ``clk``
+     - Input at 640, at least 20
+   * - ``iss0`` to ``iss7``
+     - South, ports s and s + 4 under slice column s, x = 34.8 to 425.9
+     - ``clk``
+     - Output 590, at least 0
+   * - ``ahb_*`` inputs
+     - West, y = 65.4 to 112.8
+     - ``hclk``
+     - Input at 800, at least 40
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - West, y = 69.6 to 108.6
+     - ``hclk``
+     - Output 800, at least 0
+   * - ``rst_n``
+     - North, x = 232.34
+     - none
+     - At most 1,176 to the synchronizers, no hold check
+   * - ``hresetn``
+     - West, y = 66.97
+     - none
+     - At most 1,176 to the synchronizers, no hold check
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - West, y = 59.5 to 117.4
+     - ``clk``, chain 40 on ``hclk``
+     - 5,000 each way in shift, 100 in functional mode
+
+Power
+-----
+
+The block takes its supply from bumps placed straight over it. It owns every
+metal layer over its whole outline, and its abstract blocks M1 to M9 there,
+so route nothing of your own across it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - What the block puts there
+   * - M9
+     - Three straps 1.6 um wide under each bump column, 5.6 um apart, from
+       y = 1.07 um to within about 1 um of the north edge. They are the
+       block's VDD and VSS pins, 15 straps for each rail.
+   * - M8
+     - Straps 1.6 um wide across the die, VDD and VSS alternating every
+       4 um. They join the M9 straps to the M7 straps.
+   * - M7
+     - Straps 0.544 um wide, VDD and VSS alternating every 5.4 um, over the
+       spine and across every slice, where they land on the slice's M6 strap
+       pins.
+   * - M1 to M6
+     - The spine's rails and M5 and M6 straps, and each slice's own grid.
+
+The bumps sit on a 50 um array centred on the die, ten columns by four rows.
+VDD and VSS alternate by column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump columns, x in um
+     - Bump rows, y in um
+   * - VDD
+     - 10.22, 110.22, 210.22, 310.22, 410.22
+     - 13.43, 63.43, 113.43, 163.43
+   * - VSS
+     - 60.22, 160.22, 260.22, 360.22, 460.22
+     - 13.43, 63.43, 113.43, 163.43
+
+The block expects a bump at each of the 40 sites, with a pad at least 16 um
+wide so that it covers all three M9 straps of its column, and 0.7 V between
+the rails. Its drop analysis feeds each pad at nine points on those straps as
+an ideal source, so the drop in the bumps, the package and your grid is not
+in its budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static drop at the virus power
+     - Limit
+     - Figure
+     - Source
+   * - Block's own cells and grid, VDD and VSS
+     - 1.8%
+     - 0.854%, 0.768%
+     - sign-off
+   * - Inside a slice
+     - 0.6%
+     - 0.131%, 0.137%
+     - sign-off
+   * - Sum at the worst slice
+     - 2.4%
+     - 0.985%, ``u_slice4`` on VDD
+     - sign-off
+   * - Power of the block at the virus activity
+     -
+     - 60.4 mW at TT, from the virus run
+     - sign-off
+
+The drop and power figures come from the virus run, which holds eight
+grants and eight matching wakeups in 0.989 of its cycles and a kill in 0.404
+of them (Perch-IQ specification, Power workload). Scale them if your own
+worst case differs.
+
+Reset and start-up
+------------------
+
+Keep both clocks running through reset. No ASAP7 scan flop has an
+asynchronous reset, so the block enters reset through its synchronizers
+too.
+
+1. Assert ``rst_n`` and ``hresetn``, in either order. Each is synchronized
+   inside the block, and a reset of one domain never leaves the other
+   waiting.
+2. Hold ``rst_n`` low for at least four ``clk`` cycles.
+3. Release ``rst_n``. If it is first sampled high at the end of cycle 1, every
+   core register of both levels leaves reset in cycle 4.
+4. The block returns each lane's four credits in cycles 20 to 23, that is
+   16 to 19 cycles after the core domain leaves reset. Rename starts with no
+   credits and must count them from cycle 16 after ``rst_n`` rises at the
+   latest (Perch-IQ interface, Credit protocol).
+5. Bus transfers get ERROR while the core domain is in reset and for four
+   ``hclk`` cycles after ``rst_n`` rises.
+
+Reports that arrive after reset for loads issued before it are dropped, so
+the load pipes need no reset order of their own.
 
 Rename
 ------
 
-Rename fills the eight lanes in a fixed rotation from lane 0, sends a lane
-word only with a credit, and builds the ready state of each source from the
-issue and report ports alone, following the ready-state contract and the
-report rule of the interface. Two points are easy to miss:
+Rename fills the eight lanes in a fixed rotation from lane 0 and sends a lane
+word only with a credit. It builds the ready state of each of the 256
+physical registers from the issue and report ports alone, following the
+ready-state contract and the report rule (Perch-IQ interface, Rename
+ready-state contract and Report rule).
 
-- a report of cycle ``k`` applies to every issue shown up to cycle ``k + 2``;
-- a report that the block drops must be dropped by rename too.
+- An issue in cycle ``i`` with destination ``p``, latency ``L`` and vector
+  ``V`` makes ``p`` ready in cycle ``i + max(L - 1, 1)`` with vector ``V``.
+- An accepted hit on column ``c`` in cycle ``k`` removes ``c`` from every
+  vector whose state comes from an issue up to cycle ``k + 2``.
+- An accepted miss, bank conflict or reserved status on ``c`` puts every such
+  register whose vector holds ``c`` back to waiting.
+- A lane word sent in cycle ``n`` shows each source as it stands in ``n``,
+  counting issues and reports up to ``n - 1``. The block applies everything
+  from ``n`` on.
+
+A report that the block drops must be dropped by rename too.
 
 Load pipes
 ----------
@@ -65,22 +332,86 @@ by a change of the block.
 Execution
 ---------
 
-An issue word can be a replay of an op already issued. Execution must
-accept the replay in place of the earlier issue. Every op whose vector holds a
+An issue word can be a replay of an op already issued. Execution must accept
+the replay in place of the earlier issue. Every op whose vector holds a
 killed column is reissued by the block.
 
-Physical views
---------------
-
-The block is handed off as GDS, a LEF abstract, Liberty views at the slow and
-fast corners, the netlist, SPEF and the SDC of both modes. Signals use M1 to
-M7 and the block's supply pins are its M9 straps; M8 and M9 carry power only.
-VDD and VSS bumps sit on a 50 um array over the whole outline, alternating
-by column.
-
-Test
+Scan
 ----
 
-``scan_en`` high shifts all 41 chains together (Perch-IQ interface, Scan
-chains). Both clocks run at 10 ns in shift. Hold ``scan_en`` low in
-functional mode.
+``scan_en`` high shifts all 41 chains together, with both clocks at 10 ns.
+Hold ``scan_en`` low in functional mode. Every scan flop drives the chain
+from its inverted output, so a chain of odd length inverts its data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Chain
+     - Flops
+     - Shift clock
+   * - 4s to 4s + 3, for slice s from 0 to 7
+     - Slice s, chains 0 to 3
+     - 791, 792, 791, 792
+     - ``clk``
+   * - 32 to 38
+     - Top core chains
+     - 577 each
+     - ``clk``
+   * - 39
+     - Top core chain
+     - 574
+     - ``clk``
+   * - 40
+     - Top fabric chain
+     - 60
+     - ``hclk``
+
+The lengths are those of the layout of top 11, which stitches the chains by
+placement, so they can move by a few flops from one layout to the next.
+
+Slice abstract
+--------------
+
+The slice is 112.86 by 56.43 um and is placed only inside the block, four
+to a row with its pin edge facing the spine. Every signal pin is on M5 on the
+south edge, 24 nm wide, from west to east in the order of the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - x in um
+   * - ``disp_valid``, ``disp_column``, ``disp_data``, ``free_count``
+     - 1.98 to 31.16
+   * - ``iss_valid``, ``iss_data``, ``event_replay``, ``event_kill_count``
+     - 31.60 to 48.97
+   * - ``wk_out_valid``, ``wk_out_tag``, ``wk_out_vector``, ``wk_out_latency``
+     - 49.40 to 55.21
+   * - ``clk``
+     - 56.41
+   * - ``wk_in_valid``, ``wk_in_tag``, ``wk_in_vector``, ``wk_in_latency``
+     - 57.61 to 99.47
+   * - ``kill_mask``, ``clear_mask``, ``rst_n``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - 99.95 to 109.07
+
+The supply pins are 16 M6 straps of each rail, 0.288 um wide, across the core
+from x = 1.08 to 111.78 um. The abstract blocks M1 to M6 over the whole
+outline. M7 stays free, and the block crosses the slices on M7 alone, with
+both its signals and its power straps.
+
+What was not checked
+--------------------
+
+- The timing views leave out the path exceptions that name ``-through`` or
+  ``-to`` points, so they can be tighter than the block. They were not
+  compared with a flat timing run of both levels.
+- The constraints source the sign-off command's port budget procedures, so
+  they read only where that command is installed.
+- The abstract was not routed to from a core-level floorplan, and no DRC or
+  LVS was run with the block in the core.
+- The drop analysis is static and takes each bump as ideal. Bumps, package
+  and the core's own grid are not in it.
+- The activity files come from RTL simulation of the virus and workload
+  tests, not from the netlist.

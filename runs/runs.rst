@@ -182,3 +182,12 @@ of each decision is in the file named in the last column.
      - -
      - ECO forms on top 6's routing
      - top_clock_schedule.rst
+   * - top 11
+     - GDS, sign-off PASS (release)
+     - +31.0, +36.6 flat
+     - 0
+     - +9.6, +9.0 flat
+     - -
+     - 0
+     - 34,843 synthesized, 70,547 placed, 8,536 um2
+     - top_clock_schedule.rst, signoff_iq_top.txt

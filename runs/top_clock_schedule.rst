@@ -87,6 +87,63 @@ sizes up the drivers of leaves more than 20 ps after it, and then repairs
 setup and hold on the moved clocks, routing each change incrementally. The
 schedule that it holds is in the specification (Clocking).
 
+Result
+------
+
+Run top 11 is the flow with the ECO from synthesis to GDS. The ECO took the
+flow's figure from 126.6 ps to 76.6 ps:
+
+.. code-block:: text
+
+   top_clock_eco: window 350.214661 +- 20 ps
+   top_clock_eco: 4 slow clock nets widened, 7 nets routed again
+     all               4621    316.1             402.6  spread 86.5
+   top_clock_eco: 2 slow clock nets widened, 4 nets routed again
+     all               4621    316.1             397.0  spread 80.9
+   top_clock_eco: 2 slow clock nets widened, 3 nets routed again
+     all               4621    316.1             409.8  spread 93.7
+   top_clock_eco: 40 sized up, 14 delay buffers, 76 nets routed again
+     all               4621    330.1             405.5  spread 75.4
+   clock groups: repaired
+     all               4621    329.4             406.1  spread 76.6
+
+Its first sign-off run passed every check but one: the clocks check failed
+on the pending row of the port skew, under which nothing failed any more,
+and the row was removed. The project's flat check and the sign-off run on
+the same layout gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - top 6
+     - top 11
+   * - Skew over all flip-flops, flat, SS
+     - 100 ps
+     - 125.9 ps
+     - 74.9 ps
+   * - Skew over all flip-flops, flat, FF
+     - 100 ps
+     - 94.9 ps
+     - 68.9 ps
+   * - Insertion, flat, SS
+     - 595 ps
+     - 444.7 ps
+     - 407.1 ps
+   * - Port registers from their mean, SS, TT, FF
+     - 58.8 ps
+     - 81.5, 73.8, 69.3 ps
+     - 38.8, 39.3, 40.1 ps
+   * - Setup, func SS, sign-off and flat
+     - 0
+     - +19.1, +25.3 ps
+     - +31.0, +36.6 ps
+   * - Hold, func FF, sign-off and flat
+     - 0
+     - +8.8, +4.7 ps
+     - +9.6, +9.0 ps
+
 What was not checked: the ECO's own slack figures come from a session with
 both corners loaded, which places the port budgets' reference register up to
 20 ps off the slow corner's mean; the flow therefore repairs with a 30 ps
