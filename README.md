@@ -77,7 +77,11 @@ What is open: nothing is pending in [signoff/pending](signoff/pending). The
 Murphi models check 2 columns, 3 entries and up to 2 misses, not the full
 sizes (doc/replay_models.rst says what they leave out). The mutants that
 survive at the top (5, 9, 11, 16 and 106) are judged unreachable from the
-ports, without a proof (runs/mutants.rst).
+ports, without a proof (runs/mutants.rst). The clock ECO reads its own slack
+in a session with both corners loaded, which places the port budgets'
+reference register up to 20 ps off the slow corner's mean, so the flow
+repairs with a 30 ps setup margin; only the sign-off runs and the flat check
+judge the result.
 
 ## Documents
 
