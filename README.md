@@ -22,8 +22,12 @@ slice 11 and the top's is run top 11 in [runs/runs.rst](runs/runs.rst).
 Excerpts of the sign-off reports are in
 [runs/signoff_iq_slice.txt](runs/signoff_iq_slice.txt) and
 [runs/signoff_iq_top.txt](runs/signoff_iq_top.txt), and those of the
-project's own checks in [runs/checks_own.txt](runs/checks_own.txt). The RTL
-is frozen at commit c7a7eb3.
+project's own checks in [runs/checks_own.txt](runs/checks_own.txt). A
+second `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit
+628b027 rebuilt both levels and gave SIGNOFF PASS at both, every project
+check passing and every recorded figure within the record check's 2%; its
+lock check was not applicable in that clone. The RTL is frozen at commit
+c7a7eb3.
 
 | Target | Limit | Slice | Top | Met |
 |---|---|---|---|---|
