@@ -495,12 +495,24 @@ places it. Each register group has the same window around it.
      - ``hclk`` tree, no window
      - ``hclk`` tree, no window
 
-Every window lies inside median -25 to +60 ps, so all flip-flops stay
-within 70 ps of each other and 30 ps of the 100 ps limit is left to the
-difference between the flow's extraction and sign-off's. The port registers
-(lane FIFO words and write pointers, credit registers, report filter inputs
-and the slices' issue registers) then lie within 50 ps of their mean. The
-latest flip-flop is at most about 400 ps at SS, under the 595 ps limit.
+Every window lies inside median -25 to +60 ps, a span of 85 ps, so all
+flip-flops stay within 85 ps of each other, and 15 ps of the 100 ps limit is
+left to the difference between the flow's extraction and sign-off's. On top
+11 that difference was 1.7 ps (76.6 ps in the flow, 74.9 ps in the flat check
+at SS). The latest flip-flop is at most about 410 ps at SS, under the 595 ps
+limit.
+
+The windows do not bound the port registers (lane FIFO words and write
+pointers, credit registers, report filter inputs and the slices' issue
+registers) to the 58.8 ps limit. With every port register somewhere in the
+85 ps span, one register can lie up to 85 ps from the mean of the others.
+Even with their mean at the median, a port register at the window's late
+edge would be 60 ps from it. The limit is therefore not derived from the
+schedule. It holds on the present layout because the port registers lie
+close to the median (the lane FIFO words have a mean of +1.2 ps and 90% of
+them are below +18.4 ps in the flat check of top 11 at SS), and the sign-off
+run measures it on each layout (clocks check, port skew). On top 11 the worst
+port register lay 38.8 ps from the mean at SS and 40.1 ps at FF.
 
 The windows are asymmetric because routing only makes a clock net slower
 than the tree builder's estimate. An early leaf can be delayed by a buffer
