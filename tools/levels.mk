@@ -106,7 +106,9 @@ check-clock-fault: tests/cases/flat_late_branch.py
 # IR-drop sum at each slice instance, and the maps of both levels
 IR_DIR := $(LEVELS_BUILD)/ir
 IR_MAPS ?= build/handoff/ir
-IR_SUM_OPTIONS = --supply 0.7 --limit 2.4 --scale 1.25 --scaled-limit 3.0 --block iq_slice
+# The supply of the power run's corner: 0.7 V at TT, 0.77 V at FF
+IR_SUPPLY ?= 0.7
+IR_SUM_OPTIONS = --supply $(IR_SUPPLY) --limit 2.4 --scale 1.25 --scaled-limit 3.0 --block iq_slice
 
 check-ir-sum:
 	@mkdir -p $(IR_DIR)
