@@ -80,3 +80,131 @@ handoff-fault:
 	    echo "handoff-fault: FAIL, the failed step left a manifest in $(HANDOFF_FAULT)/$$case"; exit 1; }; \
 	done
 	@echo "handoff-fault: PASS, the manifest step failed on the empty and the missing view as it must"
+
+# Resolved constraints of both levels and modes
+
+# Run from the repository root. make handoff-sdc writes them, and
+# make check-handoff-sdc compares them with the project's constraints. The
+# layouts, parasitics and flat timing come from levels.mk.
+HANDOFF_SDC ?= build/handoff-sdc
+HANDOFF_SDC_LEVELS := iq_slice iq_top
+HANDOFF_SDC_MODES := func shift
+HANDOFF_SDC_CORNERS := SS TT FF
+HANDOFF_SDC_FILES := $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),$(HANDOFF_SDC)/$(level)_$(mode).sdc))
+HANDOFF_SDC_CHECK = python3 -B scripts/check_handoff_sdc.py
+SIGNOFF_HOME ?= /opt/signoff
+
+.PHONY: handoff-sdc check-handoff-sdc check-handoff-sdc-fault
+
+# Layout, parasitics and cells of a level at one corner
+# The top reads each slice by its abstract and the timing view of the corner.
+# The views are named by their full path, so that make takes them as plain
+# inputs here and never rebuilds them.
+handoff_sdc_signoff = $(if $(filter iq_top,$(1)),$(LEVELS_TOP_SIGNOFF),$(LEVELS_SLICE_SIGNOFF))
+handoff_sdc_view = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
+handoff_sdc_lefs = $(LEVELS_LEFS) $(if $(filter iq_top,$(1)),$(abspath $(TOP_SLICE_VIEWS))/iq_slice.lef)
+handoff_sdc_libs = $(call levels_libs,$(2)) \
+  $(if $(filter iq_top,$(1)),$(abspath $(TOP_SLICE_VIEWS))/iq_slice_$(call handoff_sdc_view,$(2)).lib)
+handoff_sdc_inputs = $(call handoff_sdc_signoff,$(1))/layout/final.def $(call handoff_sdc_lefs,$(1)) \
+  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(call handoff_sdc_signoff,$(1))/parasitics/$(corner).spef \
+    $(call handoff_sdc_libs,$(1),$(corner)))
+handoff_sdc_mode = $(lastword $(subst _, ,$(1)))
+handoff_sdc_level = $(patsubst %_$(call handoff_sdc_mode,$(1)),%,$(1))
+
+# Hide the sign-off command's folder from the timer where a mount namespace
+# can be had, and else rely on the refusal of source alone
+HANDOFF_SDC_HIDDEN = unshare -m sh -c 'mount -t tmpfs none $(SIGNOFF_HOME) && exec "$$0" "$$@"'
+handoff_sdc_hide = $(if $(1),if unshare -m true 2> /dev/null; then hide=($(HANDOFF_SDC_HIDDEN)); \
+  echo "$(2): $(SIGNOFF_HOME) is hidden from the timer"; else hide=(); \
+  echo "$(2): no mount namespace here$(comma) so $(SIGNOFF_HOME) stays visible and only source is refused"; fi;,hide=();)
+
+# Time one level at every corner in one session
+# Arguments: name, level, mode, constraints, report folder, resolved file to
+# write or nothing, folder that source may read or nothing
+define handoff_sdc_timing
+	@echo "$(1): $(2) $(3) from $(4), reports in $(5)"
+	@for file in $(4) $(call handoff_sdc_inputs,$(2)); do \
+	  test -s $$file || { echo "$(1): FAIL, $$file is missing"; exit 1; }; \
+	done
+	@rm -rf $(5)
+	@mkdir -p $(5)
+	@$(call handoff_sdc_hide,$(7),$(1)) \
+	LEVEL_NAME=$(2) LEVEL_MODE=$(3) LEVEL_CORNERS="$(HANDOFF_SDC_CORNERS)" LEVEL_OUT=$(abspath $(5)) LEVEL_SDC=$(4) \
+	LEVEL_LEFS="$(call handoff_sdc_lefs,$(2))" LEVEL_DEF=$(call handoff_sdc_signoff,$(2))/layout/final.def \
+	$(foreach corner,$(HANDOFF_SDC_CORNERS),LEVEL_LIBS_$(corner)="$(call handoff_sdc_libs,$(2),$(corner))" \
+	  LEVEL_SPEF_$(corner)=$(call handoff_sdc_signoff,$(2))/parasitics/$(corner).spef) \
+	LEVEL_RESOLVE=$(6) LEVEL_SOURCE_ONLY=$(if $(7),$(abspath $(7))) \
+	  "$${hide[@]}" $(LEVELS_TIMER) scripts/level_timing.tcl > $(5)/level.log 2>&1 \
+	  || { grep -E '^level:|ERROR|Error' $(5)/level.log | tail -20; echo "$(1): FAIL, the timer stopped on $(2) $(3)"; exit 1; }
+	@grep -E '^level: (.* WNS|resolved)' $(5)/level.log
+endef
+
+# Write one level and mode from the project's constraints
+HANDOFF_SDC_INPUTS := $(wildcard $(foreach level,$(HANDOFF_SDC_LEVELS),$(call handoff_sdc_inputs,$(level))))
+
+$(HANDOFF_SDC_FILES): $(HANDOFF_SDC)/%.sdc: scripts/level_timing.tcl scripts/resolve_sdc.tcl $(wildcard constraints/*.sdc) \
+    $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc_timing,handoff-sdc,$(call handoff_sdc_level,$*),$(call handoff_sdc_mode,$*),constraints/$*.sdc,$(HANDOFF_SDC)/project/$*,$@,)
+
+handoff-sdc: $(HANDOFF_SDC_FILES)
+
+# Read each resolved file where the port budget procedures cannot be sourced, time
+# both levels, and compare with the project's constraints, also flat
+HANDOFF_SDC_FLAT := $(HANDOFF_SDC)/flat
+
+check-handoff-sdc: handoff-sdc
+	@echo "check-handoff-sdc: the project's constraints where only $(HANDOFF_SDC) may be sourced, which must stop"
+	@LEVEL_NAME=iq_slice LEVEL_MODE=func LEVEL_CORNERS=SS LEVEL_OUT=$(abspath $(HANDOFF_SDC))/guard LEVEL_SDC=constraints/iq_slice_func.sdc \
+	LEVEL_LEFS="$(LEVELS_LEFS)" LEVEL_DEF=$(LEVELS_SLICE_SIGNOFF)/layout/final.def LEVEL_LIBS_SS="$(call levels_libs,SS)" \
+	LEVEL_SPEF_SS=$(LEVELS_SLICE_SIGNOFF)/parasitics/SS.spef LEVEL_SOURCE_ONLY=$(abspath constraints) \
+	  $(LEVELS_TIMER) scripts/level_timing.tcl > $(HANDOFF_SDC)/guard.log 2>&1 \
+	  && { echo "check-handoff-sdc: FAIL, the project's constraints read without the port budget procedures"; exit 1; } || true
+	@grep -q 'source of $(SIGNOFF_HOME)/sdc.tcl refused' $(HANDOFF_SDC)/guard.log || { \
+	  grep '^level:' $(HANDOFF_SDC)/guard.log; echo "check-handoff-sdc: FAIL, the read stopped, but not on the port budget procedures"; exit 1; }
+	@grep '^level: FAIL' $(HANDOFF_SDC)/guard.log
+	$(call handoff_sdc_timing,check-handoff-sdc,iq_slice,func,$(HANDOFF_SDC)/iq_slice_func.sdc,$(HANDOFF_SDC)/resolved/iq_slice_func,,$(HANDOFF_SDC))
+	$(call handoff_sdc_timing,check-handoff-sdc,iq_slice,shift,$(HANDOFF_SDC)/iq_slice_shift.sdc,$(HANDOFF_SDC)/resolved/iq_slice_shift,,$(HANDOFF_SDC))
+	$(call handoff_sdc_timing,check-handoff-sdc,iq_top,func,$(HANDOFF_SDC)/iq_top_func.sdc,$(HANDOFF_SDC)/resolved/iq_top_func,,$(HANDOFF_SDC))
+	$(call handoff_sdc_timing,check-handoff-sdc,iq_top,shift,$(HANDOFF_SDC)/iq_top_shift.sdc,$(HANDOFF_SDC)/resolved/iq_top_shift,,$(HANDOFF_SDC))
+	$(call levels_flat,check-handoff-sdc,func,SS,constraints/iq_top_func.sdc,$(HANDOFF_SDC_FLAT)/project/func/SS)
+	$(call levels_flat,check-handoff-sdc,func,SS,$(HANDOFF_SDC)/iq_top_func.sdc,$(HANDOFF_SDC_FLAT)/resolved/func/SS)
+	$(call levels_flat,check-handoff-sdc,func,FF,constraints/iq_top_func.sdc,$(HANDOFF_SDC_FLAT)/project/func/FF)
+	$(call levels_flat,check-handoff-sdc,func,FF,$(HANDOFF_SDC)/iq_top_func.sdc,$(HANDOFF_SDC_FLAT)/resolved/func/FF)
+	$(call levels_flat,check-handoff-sdc,shift,SS,constraints/iq_top_shift.sdc,$(HANDOFF_SDC_FLAT)/project/shift/SS)
+	$(call levels_flat,check-handoff-sdc,shift,SS,$(HANDOFF_SDC)/iq_top_shift.sdc,$(HANDOFF_SDC_FLAT)/resolved/shift/SS)
+	$(call levels_flat,check-handoff-sdc,shift,FF,constraints/iq_top_shift.sdc,$(HANDOFF_SDC_FLAT)/project/shift/FF)
+	$(call levels_flat,check-handoff-sdc,shift,FF,$(HANDOFF_SDC)/iq_top_shift.sdc,$(HANDOFF_SDC_FLAT)/resolved/shift/FF)
+	$(HANDOFF_SDC_CHECK) $(HANDOFF_SDC) --cases $(notdir $(basename $(HANDOFF_SDC_FILES))) --corners $(HANDOFF_SDC_CORNERS) \
+	  --flat $(HANDOFF_SDC_FLAT) --flat-runs func/SS func/FF shift/SS shift/FF
+
+# Check two edited copies of the slice's functional file, which must fail:
+# one counts from another register near the mean, and one gives the remote
+# wakeup inputs 10 ps more
+HANDOFF_SDC_FAULT := $(HANDOFF_SDC)/fault
+HANDOFF_SDC_FAULT_REGISTER ?= g_entry[21].u_entry.word[37]$$_DFF_P_/CLK
+
+check-handoff-sdc-fault: handoff-sdc tests/cases/handoff_edited_sdc.py
+	@rm -rf $(HANDOFF_SDC_FAULT)
+	@mkdir -p $(HANDOFF_SDC_FAULT)/reference $(HANDOFF_SDC_FAULT)/budget
+	python3 -B tests/cases/handoff_edited_sdc.py $(HANDOFF_SDC)/iq_slice_func.sdc $(HANDOFF_SDC_FAULT)/reference/iq_slice_func.sdc \
+	  --reference clk '$(HANDOFF_SDC_FAULT_REGISTER)'
+	python3 -B tests/cases/handoff_edited_sdc.py $(HANDOFF_SDC)/iq_slice_func.sdc $(HANDOFF_SDC_FAULT)/budget/iq_slice_func.sdc \
+	  --budget 'wk_in_valid[*]' max 460
+	$(call handoff_sdc_timing,check-handoff-sdc-fault,iq_slice,func,$(HANDOFF_SDC_FAULT)/reference/iq_slice_func.sdc,$(HANDOFF_SDC_FAULT)/reference/resolved/iq_slice_func,,$(HANDOFF_SDC_FAULT)/reference)
+	$(call handoff_sdc_timing,check-handoff-sdc-fault,iq_slice,func,$(HANDOFF_SDC_FAULT)/budget/iq_slice_func.sdc,$(HANDOFF_SDC_FAULT)/budget/resolved/iq_slice_func,,$(HANDOFF_SDC_FAULT)/budget)
+	@for case in reference budget; do \
+	  echo "check-handoff-sdc-fault: the $$case case, which must fail"; \
+	  if $(HANDOFF_SDC_CHECK) $(HANDOFF_SDC) --cases iq_slice_func --corners $(HANDOFF_SDC_CORNERS) \
+	      --sdc-folder $(HANDOFF_SDC_FAULT)/$$case --resolved-folder $(HANDOFF_SDC_FAULT)/$$case/resolved \
+	      > $(HANDOFF_SDC_FAULT)/$$case/check.log; then \
+	    cat $(HANDOFF_SDC_FAULT)/$$case/check.log; \
+	    echo "check-handoff-sdc-fault: FAIL, the check passed the $$case case"; exit 1; fi; \
+	  sed -n '/FAIL/,$$p' $(HANDOFF_SDC_FAULT)/$$case/check.log; \
+	done
+	@grep -q 'the reference register of clk is .* and at_mean_arrival chose' $(HANDOFF_SDC_FAULT)/reference/check.log || { \
+	  echo "check-handoff-sdc-fault: FAIL, the check failed, but not on the swapped register"; exit 1; }
+	@grep -q 'endpoints differ' $(HANDOFF_SDC_FAULT)/reference/check.log || { \
+	  echo "check-handoff-sdc-fault: FAIL, the swapped register moved no endpoint's slack"; exit 1; }
+	@grep -q 'iq_slice_func SS setup: .* endpoints differ' $(HANDOFF_SDC_FAULT)/budget/check.log || { \
+	  echo "check-handoff-sdc-fault: FAIL, the check failed, but not on the slack of the changed budget"; exit 1; }
+	@echo "check-handoff-sdc-fault: PASS, the check failed on the swapped register and the changed budget as it must"
