@@ -29,7 +29,7 @@ SIGNOFF_JOBS ?= 8
 # moves the main figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-function ci-flow ci-early signoff signoff-slice signoff-top signoff-checks handoff model lock
+.PHONY: ci ci-function ci-flow ci-early signoff signoff-slice signoff-top signoff-checks signoff-power-fast handoff model lock
 
 # Function checks of both levels
 ci-function:
@@ -60,11 +60,36 @@ signoff-top: signoff-slice top-final
 	@echo "signoff: top"
 	signoff run signoff/iq_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/iq_top
 
+# Virus power and drop at the fast corner, the highest supply of the three
+# The sign-off runs take the typical corner. These runs repeat power and drop
+# at FF (0.77 V) on the layouts that the sign-off runs leave, and build
+# nothing. The top's configuration is written here, with each slice at the
+# power of the slice's FF run.
+SIGNOFF_FAST := build/signoff-power-fast
+SLICE_POWER_MW = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+  assert report["checks"]["power"]["status"] == "pass", "the power check did not pass"; \
+  print(report["figures"]["power_mw"])'
+
+signoff-power-fast:
+	@echo "signoff: virus power and drop of the slice at FF"
+	signoff run signoff/iq_slice_power_fast.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_FAST)/iq_slice
+	@power=$$($(SLICE_POWER_MW) $(SIGNOFF_FAST)/iq_slice/report.json) || { \
+	  echo "signoff-power-fast: FAIL, no slice power in $(SIGNOFF_FAST)/iq_slice/report.json"; exit 1; }; \
+	printf '%s\n' "# Written by make signoff-power-fast from the slice's FF run" \
+	  'include = "signoff/iq_top_power_fast.toml"' '' '[power]' "macro_mw.iq_slice = $$power" \
+	  > $(SIGNOFF_FAST)/iq_top_power_fast.toml; \
+	echo "signoff-power-fast: each slice counts with $$power mW"
+	@echo "signoff: virus power and drop of the top at FF"
+	signoff run $(SIGNOFF_FAST)/iq_top_power_fast.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_FAST)/iq_top
+	$(MAKE) --no-print-directory check-ir-sum LEVELS_SLICE_SIGNOFF=$(SIGNOFF_FAST)/iq_slice \
+	  LEVELS_TOP_SIGNOFF=$(SIGNOFF_FAST)/iq_top IR_DIR=build/checks/ir-fast IR_SUPPLY=0.77
+
 # The project's own checks of what sign-off does not measure
 signoff-checks: signoff-top
 	@echo "signoff: own checks"
 	$(MAKE) --no-print-directory -k check-xprop check-scan-slice check-scan-top top-check \
-	  check-flat check-clock check-ir-sum ir-maps activity
+	  check-flat check-clock check-ir-sum ir-maps activity check-handoff-sdc check-handoff-sdc-fault \
+	  signoff-power-fast
 
 signoff: signoff-checks
 

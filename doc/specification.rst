@@ -558,6 +558,17 @@ current, so the limits at the virus power itself are 0.6% at the slice and
 1.8% at the top, and the sum at each slice instance must stay at or below
 2.4%.
 
+The limits hold at every corner that the design is timed at. The sign-off
+runs take power and drop at the typical corner (TT libraries, 0.7 V, 25 C),
+and each drop percentage is the drop divided by that corner's supply of
+0.7 V. The fast corner (FF libraries, 0.77 V, 0 C) has the highest supply of
+the three and draws the most power, so the virus power and drop are also
+taken there, with each percentage divided by 0.77 V. The slow corner (0.63 V,
+100 C) is not run. By estimate, its switching and internal power are about
+0.81 times the typical corner's (the square of the supply ratio), and its
+leakage, about seven times the typical 0.5 mW of the whole block, does not
+make up the difference.
+
 Power workload
 ~~~~~~~~~~~~~~
 
