@@ -14,22 +14,38 @@ kill or a clear in the same cycle.
      - First bench
      - Virus, counters, stress run
      - Directed column cases, full-slice stress
+     - Counter carries, checks of the readings
    * - Slice, all modules
      - 21 of 30
      - 23 of 30
      - 27 of 30
+     - 27 of 30
    * - Slice, control logic
      - 19 of 20
+     - 20 of 20
      - 20 of 20
      - 20 of 20
    * - Top, all modules
      - 21 of 30
      - 22 of 30
      - 26 of 30
+     - 27 of 30
    * - Top, control logic
      - 19 of 20
      - not run
      - 19 of 20
+     - 19 of 20
+
+The last column comes from two runs on 2026-12-20, each into an output
+folder of its own (``top`` and ``slice``)::
+
+   signoff run signoff/iq_top.toml --only design,bench,coverage,mutants -j 5 --out top
+   signoff run signoff/iq_slice.toml --only design,bench,coverage,mutants -j 5 --out slice
+
+Both passed design, bench, coverage and mutants. Coverage stayed at 99.4% of
+lines and 99.1% of branches at the top and 100% of both at the slice. The
+bench passed in Verilator and in the four-state simulator (``make bench``
+and ``make bench-four-state``).
 
 Each survivor was answered with a better test, never with a change of the
 design or the draw. The directed cases place an op in a chosen entry of a
@@ -40,34 +56,170 @@ columns are held, and near tags in a full slice. The full-slice stress phase
 fills every slice to its last entries with slow chains and loads read
 through both source slots.
 
-The survivors that remain were read and judged out of reach; no tool proved
-them equivalent:
+Survivors and their checks
+--------------------------
+
+The survivors of the earlier draws were read and judged out of reach. Each
+reading now has a check that runs in every bench run and fails the run
+(``BENCH FAIL``) when its condition is broken, or a proof. Each check was
+seen to fail once on a bad input: a change to a scratch copy of the RTL or
+of the bench, never to the design or the bench themselves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 30 30
+
+   * - Level and mutant
+     - Reading
+     - Check that stands
+     - Seen to fail on
+   * - Top 5
+     - Wrong: the carry of ``carry_q[1]`` leaves the low byte, every 256
+       replays, not 65,536.
+     - Caught by the bus run's counter carry phase (below).
+     - RTL copy whose counter 19 drops ``carry_q[1]`` from its pending
+       flag: 136 reads of the run return a value 256 short, the first
+       ``counter 19 reads 512, model 762 to 775 in cycles 4392 to 4405``.
+   * - Top 9
+     - Wrong in part. The bus rule holds, but a short core reset could
+       leave a request behind (Core reset and counter requests, below).
+     - Assertion ``transfer to 0x.. taken while the slave holds the last
+       one``: the slave takes no transfer while its ready is low. Run
+       ``reset_write`` reaches the reset case, which failed on the RTL of
+       release 1.0 and passes since the slave was mended.
+     - Scratch bench with ``ahb_hready`` tied high and the address phase
+       held through the data phase: workload run, ``ERROR cycle 3050:
+       transfer to 0x00 taken while the slave holds the last one``.
+   * - Top 11
+     - Holds: the first cycle after reset carries no lane word and no
+       load-port issue, and a report then finds no held load.
+     - Assertions ``lane word in the first cycle after reset`` and ``load
+       port issue in the first cycle after reset``, in the cycle in which
+       the core domain leaves reset.
+     - Scratch bench whose rename drives its reset-time words one cycle
+       longer: core_reset run, ``ERROR cycle 169: lane word in the first
+       cycle after reset, rn_valid 11111111``.
+   * - Top 16 and control 106
+     - Holds: loads are steered to slices 0 to 2 only (the specification,
+       Rotation and steering).
+     - Check ``load on issue port N``, on every issue of every run. Every
+       op sent issues before its run drains, unless a core reset flushes
+       it, so a load steered elsewhere shows there.
+     - RTL copy with the dispatch connections (valid, word, column, free
+       count) of slices 0 and 4 swapped: workload run, ``ERROR cycle 34:
+       load on issue port 4``; with slices 0 and 6, ``load on issue port
+       6``.
+   * - Slice 10
+     - Holds: a ready source with a count of 1 for one cycle reaches the
+       same next state.
+     - Proof (below).
+     - The same proof with the constant set to 2 instead of 1 fails at the
+       first step.
+   * - Slice 22 and 26
+     - Holds: a waiting source of an issued entry matches a remote bus only
+       if two buses carry one register in one cycle.
+     - Assertion ``ports S and T broadcast register R in one cycle``. The
+       buses are the registered grants, so each shows on its issue port in
+       the same cycle.
+     - Scratch bench that gives op 3 the destination register of op 2:
+       transit run, ``ERROR cycle 36: ports 5 and 6 broadcast register 2 in
+       one cycle``.
+
+Slice 10 was proved with sby (smtbmc with Yices, k-induction, 4 s). A
+miter holds the entry with the mutated second source beside the original.
+Both start from the same state, and every input is free. The word register
+is written on ``write`` in place of its clock gate, in both copies. The
+proved relation keeps every register equal but the second source's count,
+which may be 1 where the original holds 0 with the source ready, and keeps
+every output equal. Since the entry with the mutant is equivalent to the
+original in any context, the slice is too.
+
+Counter carries
+---------------
+
+Counter 19 counts the replays of slice 3. After the bus run's own checks, a
+phase sends three loads that miss until the phase ends and 24 stores in
+slice 3 that read them. The loads re-arm their readers every nine cycles and
+take turns, so slice 3 grants a replayed store in nearly every cycle. The
+bus reads counter 19 back to back. A read that would still be on its way at
+the next carry is aimed at it: it starts when the count is a few short of
+the carry. The value that it returns shows the cycle in which it took the
+counter, and the aim follows from one read to the next. Each read is
+compared with the model over its window, as every counter read is, so a
+value one byte short fails the run. At the end the loads hit, the run
+drains, and every counter is compared exactly at a quiet point.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level and mutant
-     - Reading
-   * - Slice 10
-     - Leaves a ready source with a count of 1 for one cycle; the next state
-       is the same.
-   * - Slice 22 and 26
-     - Act on the live flag of a remote bus, which matters only for an
-       issued entry with a waiting source. A waiting source can be granted
-       only through its own slice's bus.
-   * - Top 5
-     - The carry into the third byte of a replay counter needs more than
-       65,535 replays, far beyond a run of the bench's length.
-   * - Top 9
-     - Differs only when a new read is pending while the old request is
-       still up, which the slave never allows.
-   * - Top 11
-     - Acts on in-transit ops in the first cycle after reset, when there are
-       none.
-   * - Top 16 and control 106
-     - Load logic in slices 4 and 6, which never receive loads.
+   * - Figure of the bus run
+     - Value
+   * - Replays in slice 3 during the phase
+     - 66,575 (counter 19 from 1 to 66,576) in 66,639 cycles
+   * - Carries out of the low byte, into the third byte
+     - 260, 1
+   * - Reads of counter 19
+     - 4,161, of which 260 span a carry out of the low byte
+   * - Aimed reads that took the counter while a carry was pending or in
+       the cycle after
+     - 130 of 260, one of them at the carry into the third byte
+   * - RTL copy without ``carry_q[1]`` in the pending flag
+     - 136 reads a byte short
+   * - RTL copy without ``carry_q[2]`` in the pending flag
+     - 1 read short by 65,536: ``counter 19 reads 1, model 65531 to 65544``
+   * - Whole run
+     - 70,613 cycles
+   * - Time, Verilator
+     - 14.9 s
+   * - Time, four-state simulator
+     - 12.1 s with 3 threads (31 s of processor time); 8.3 s with 1
+       thread (15 s)
 
-Note that the directed cases depend on the present dispatch and grant timing.
-A legitimate change of that timing leaves them passing but may stop them
-catching these mutants, so the mutant scores must be run again after any RTL
-change.
+The other nine runs take 0.1 to 1.9 s each in Verilator and 0.8 to 3.9 s in
+the four-state simulator with 3 threads. Sign-off counted 19.7 s of simulation for all ten runs
+at the top (6.8 s before). Gate-level runs of the bus run take longer: at
+the 1.3 us of simulated time per second that the present gate-level runs
+reach, the bus run's 83 us take about a minute for each of its eight
+gate-level runs. This is an estimate; gatesim was not run.
+
+Test gap: the carry into the fourth byte (``carry_q[3]``) needs 16,777,216
+replays, over 16 million cycles, far beyond a run. The phase stops after
+1,000 cycles without a replay, or short of its count, with ``BENCH FAIL``.
+
+Core reset and counter requests
+-------------------------------
+
+The check on mutant 9 found a fault in the RTL of release 1.0. A core reset
+could leave a counter request behind, and the read after it then returned a
+value from before the reset. A ``rst_n`` held low for four ``clk`` cycles,
+the least that the specification allows (Reset), is seen in ``hclk`` for two
+or three edges. A ``CONTROL`` write whose address phase met the first edge
+that saw it was accepted as a normal write, because the slave's copy of the
+reset lags one more edge. In the next edge the slave raised the clear's
+start from its write-data state without looking at the reset, and the
+fabric half took that start once its own reset had ended. The transfer
+ended with ERROR, but the clear's request stayed up. The read that followed
+completed on that request's acknowledge and returned the value held from the
+last read before the reset. Perch-IQ interface (AHB-Lite registers, Resets)
+requires the counter's value in the read's window and a normal answer to the
+first transfer after a reset.
+
+Run ``reset_write`` shows it: 48 trials of a four-cycle core reset, with a
+``CONTROL`` write or a read started over eight cycles around it and counter
+0 read before and after. On the RTL of release 1.0, 4 of the 24 write trials
+returned 20 to 23, counter 0 before the reset, where the model holds 0, in
+both simulators. The 24 read trials passed. The run is the only one that
+reaches the slave's ERROR branch for a transfer that waits when the core
+reset arrives.
+
+The slave now ends a write in its data phase with ERROR when the core side
+has gone into reset, and raises no start. With that change all 48 trials
+pass in both simulators, and the run is in the bench's run list.
+
+The bench's own core resets of two and three ``clk`` cycles (core_reset and
+credit runs) are shorter than the four that the specification asks for.
+
+The directed cases and the counter carry phase depend on the present
+dispatch and grant timing. A legitimate change of that timing leaves them
+passing but may stop them catching these mutants, so the mutant scores must
+be run again after any RTL change.

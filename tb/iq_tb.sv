@@ -491,6 +491,7 @@ module iq_tb;
     total_issues++;
     if (window_start >= 0 && cycle >= window_start && (window_end < 0 || cycle < window_end)) window_issues++;
 
+    // Loads are steered to slices 0 to 2 only, so the load logic of slices 3 to 7 stays idle
     if (word[51] && s > 2) fail($sformatf("load on issue port %0d", s));
     if (id <= 0 || id >= next_id || !(op_state[id] == SENT || op_state[id] == ISSUED || op_state[id] == DONE)) begin
       fail($sformatf("port %0d issued unknown op %0d", s, id));
@@ -638,6 +639,23 @@ module iq_tb;
       if (!rst_seen[4] && (iss_valid[s] !== 1'b0 || rn_credit[s] !== 1'b0))
         fail($sformatf("lane or issue port %0d active during reset", s));
     end
+
+    // The first cycle after the core domain leaves reset carries no op in transit: no lane word
+    // arrives and no load port issues, so the masks that the report filter holds from its reset
+    // meet no op. Reports may still arrive, but a report finds no held load in that cycle.
+    if (reset_end == cycle) begin
+      if (rn_valid !== 8'd0) fail($sformatf("lane word in the first cycle after reset, rn_valid %b", rn_valid));
+      if (iss_valid[2:0] !== 3'd0) fail($sformatf("load port issue in the first cycle after reset, iss_valid %b", iss_valid));
+    end
+
+    // Wakeup buses are the registered grants, so each bus shows in its issue port's cycle. No two
+    // carry the same register in one cycle, so a source that waits matches at most one bus, and
+    // when it is granted through its own slice's bypass, no remote bus matches it.
+    for (int s = 0; s < 8; s++)
+      for (int t = s + 1; t < 8; t++)
+        if (cycle >= 6 && iss_valid[s] === 1'b1 && iss_valid[t] === 1'b1 && words[s][24] && words[t][24]
+            && words[s][32:25] == words[t][32:25])
+          fail($sformatf("ports %0d and %0d broadcast register %0d in one cycle", s, t, words[s][32:25]));
 
     // Issues of this cycle
     for (int s = 0; s < 8; s++) if (!in_reset && iss_valid[s] === 1'b1) observe_issue(s, words[s]);
@@ -972,6 +990,13 @@ module iq_tb;
     if (expect_error == 0 && response) fail($sformatf("write of 0x%02h got ERROR", address));
     if (expect_error == 1 && !response) fail($sformatf("write of 0x%02h got OKAY, ERROR expected", address));
   endtask
+
+  // The slave takes a transfer only while it shows ready, as on an AHB-Lite bus whose ready is the
+  // slave's own. A new counter read therefore never starts while the core side of the last one is
+  // still up.
+  always @(posedge hclk)
+    if (hresetn && ahb_hsel && ahb_htrans[1] && ahb_hready === 1'b1 && ahb_hreadyout !== 1'b1)
+      fail($sformatf("transfer to 0x%02h taken while the slave holds the last one", ahb_haddr));
 
   // Idle bus must show ready and OKAY
   task automatic ahb_idle_check(int cycles);
@@ -1680,6 +1705,172 @@ module iq_tb;
     read_all_counters();
   endtask
 
+  // Counter 19 is the replay counter of slice 3. Its bytes carry into each other through
+  // registers, and a bus read waits while a carry is still on its way, so a read that lands in
+  // that cycle returns the value of the next cycle and never one short by a byte. The phase keeps
+  // replays in slice 3 dense enough to carry the low byte out every 256 cycles, past 65,535 into
+  // the third byte, and reads the counter back to back all the while, so that reads fall before,
+  // across and after each carry.
+  localparam int CARRY_COUNTER = 19;
+  localparam int CARRY_LOADS = 3;
+  localparam int CARRY_READERS = 24;
+  localparam int CARRY_MISSES = 1 << 30;
+  localparam int CARRY_READ_CYCLES = 16;
+  localparam int CARRY_STALL_CYCLES = 1000;
+
+  longint carry_target = 66560;
+  int     carry_aim = 8;
+  int     carry_reads = 0;
+  int     carry_spans = 0;
+  int     carry_aimed = 0;
+  int     carry_met = 0;
+  int     carry_third_byte = 0;
+
+  // Read one counter and compare it with the model at every cycle of the read's window
+  task automatic poll_counter(int index, output bit [31:0] rdata, output longint first_cycle,
+                              output longint last_cycle);
+    bit        response;
+    bit        found;
+    bit [31:0] at_first;
+    bit [31:0] at_last;
+    ahb_transfer(0, 8'(4 * index), 3'd2, 0, rdata, response, first_cycle, last_cycle);
+    carry_reads++;
+    if (response) begin
+      fail($sformatf("read of counter %0d got ERROR", index));
+      return;
+    end
+    found = 0;
+    for (longint c = first_cycle; c <= last_cycle; c++)
+      if (model.counter_at(c, index) == rdata) found = 1;
+    at_first = model.counter_at(first_cycle, index);
+    at_last = model.counter_at(last_cycle, index);
+    if (!found)
+      fail($sformatf("counter %0d reads %0d, model %0d to %0d in cycles %0d to %0d", index, rdata, at_first,
+                     at_last, first_cycle, last_cycle));
+    if (at_first[31:8] != at_last[31:8]) carry_spans++;
+  endtask
+
+  // A read that would still be on its way at the next carry waits until the count is a few
+  // short of it. The value it returns shows the cycle in which it took the counter: a read in a
+  // cycle in which the carry is pending, or in the cycle after, returns the value of that cycle
+  // after. The aim moves by one after a read that came early or late, and every other read tries
+  // one earlier, so that the aim settles on the earliest cycle that still meets the carry, the
+  // cycle of the carry itself, whatever the phase of hclk against clk. A carry is pending for one
+  // cycle for each byte that it leaves; the carry into the third byte, pending for two, takes the
+  // settled aim.
+  task automatic aimed_read(longint boundary, ref bit polling);
+    bit [31:0] rdata;
+    longint    first_cycle;
+    longint    last_cycle;
+    longint    carry;
+    int        pending;
+    int        aim;
+    pending = 1 + int'(boundary[15:0] == 0) + int'(boundary[23:0] == 0);
+    aim = carry_aim + int'(carry_aimed % 2 == 1 && pending == 1);
+    while (polling && model.counter[CARRY_COUNTER] < boundary - aim) wait_cycles(1);
+    if (!polling) return;
+    poll_counter(CARRY_COUNTER, rdata, first_cycle, last_cycle);
+    carry_aimed++;
+    carry = -1;
+    for (longint c = last_cycle; c >= first_cycle; c--)
+      if (model.counter_at(c, CARRY_COUNTER) >= boundary) carry = c;
+    if (rdata < boundary) begin
+      if (aim == carry_aim && carry_aim > 1) carry_aim--;
+    end else if (carry < 0 || carry + pending > last_cycle
+                 || rdata > model.counter_at(carry + pending, CARRY_COUNTER)) begin
+      if (carry_aim < CARRY_READ_CYCLES) carry_aim++;
+    end else begin
+      carry_met++;
+      if (pending > 1) carry_third_byte++;
+      carry_aim = aim;
+    end
+  endtask
+
+  // Loads that miss until the phase ends re-arm their readers in slice 3 every nine cycles, and the
+  // three loads take turns, so that slice 3 grants a replayed store in nearly every cycle
+  task automatic replay_carry_phase(longint target);
+    int        loads [CARRY_LOADS];
+    int        unused;
+    bit        polling;
+    longint    first;
+    bit [31:0] start_count;
+    bit [31:0] rdata;
+    longint    first_cycle;
+    longint    last_cycle;
+    first = cycle;
+    start_count = model.counter[CARRY_COUNTER];
+    for (int p = 0; p < CARRY_LOADS; p++) begin
+      loads[p] = push_op(LOAD, -1, -1, CARRY_MISSES);
+      wait_cycles(3);
+    end
+    for (int n = 0; n < CARRY_READERS; n++) send_to_slice(3, STORE, loads[n % CARRY_LOADS], -1, unused);
+    polling = 1;
+    fork
+      begin
+        longint moved;
+        bit [31:0] last_count;
+        moved = cycle;
+        last_count = model.counter[CARRY_COUNTER];
+        while (model.counter[CARRY_COUNTER] < target && cycle - moved < CARRY_STALL_CYCLES) begin
+          wait_cycles(1);
+          if (model.counter[CARRY_COUNTER] != last_count) moved = cycle;
+          last_count = model.counter[CARRY_COUNTER];
+        end
+        polling = 0;
+      end
+      while (polling) begin
+        bit [31:0] count;
+        longint    boundary;
+        count = model.counter[CARRY_COUNTER];
+        boundary = longint'(count[31:8] + 1) << 8;
+        if (boundary - count <= carry_aim + CARRY_READ_CYCLES) aimed_read(boundary, polling);
+        else poll_counter(CARRY_COUNTER, rdata, first_cycle, last_cycle);
+      end
+    join
+    for (int p = 0; p < CARRY_LOADS; p++) op_misses[loads[p]] = 0;
+    drain();
+    poll_counter(CARRY_COUNTER, rdata, first_cycle, last_cycle);
+    $display("cycle %0d: counter %0d went from %0d to %0d in %0d cycles, with %0d reads, %0d of them across a carry out of the low byte",
+             cycle, CARRY_COUNTER, start_count, model.counter[CARRY_COUNTER], cycle - first, carry_reads, carry_spans);
+    $display("cycle %0d: %0d of %0d aimed reads took counter %0d while a carry was pending or in the cycle after, %0d at the carry into the third byte",
+             cycle, carry_met, carry_aimed, CARRY_COUNTER, carry_third_byte);
+    if (model.counter[CARRY_COUNTER] < target)
+      fail($sformatf("counter %0d stopped at %0d, short of %0d", CARRY_COUNTER, model.counter[CARRY_COUNTER], target));
+  endtask
+
+  // A core reset of four clk cycles is seen in hclk for two or three edges. A CONTROL write whose
+  // address phase meets the first edge that sees it, or a read, must leave no request behind: the
+  // read that follows the reset returns the counter's value in its window, as after any reset.
+  // Counter 0 is read before each reset, so that a value left from before it would show. Writes
+  // and reads take turns in blocks of eight trials, the transfer's start moves over eight clk
+  // cycles, and the phase of hclk against clk drifts from one trial to the next.
+  task automatic run_reset_write();
+    knob_load = 12;
+    start_block();
+    for (int trial = 0; trial < 48; trial++) begin
+      traffic(20);
+      drain();
+      ahb_read_check(8'h00, 0);
+      fork
+        begin
+          wait_cycles(trial % 8);
+          if (trial % 16 < 8) ahb_write_check(8'h60, 32'h1, 2);
+          else ahb_read_check(8'h04, 2);
+          ahb_read_check(8'h00, 2);
+          ahb_read_check(8'h04, 2);
+        end
+        begin
+          wait_cycles(2);
+          core_reset(4);
+        end
+      join
+      wait_rename();
+      repeat (8) @(posedge hclk);
+      ahb_read_check(8'h00, 0);
+    end
+    read_all_counters();
+  endtask
+
   task automatic run_bus();
     knob_miss = 8;
     knob_load = 12;
@@ -1715,11 +1906,16 @@ module iq_tb;
     traffic(300);
     drain();
     read_all_counters();
+    replay_carry_phase(carry_target);
+    check_counters();
   endtask
 
-  // Watchdog
+  // Watchdog, with a longer limit for the run that carries counter 19 into its third byte
+  real       watchdog_ns = 30000.0;
+
   initial begin
     #(30000.0);
+    while ($realtime < watchdog_ns) #(watchdog_ns - $realtime);
     $display("watchdog expired at cycle %0d", cycle);
     $display("BENCH FAIL");
     $finish;
@@ -1729,6 +1925,8 @@ module iq_tb;
     if ($value$plusargs("test=%s", test_name)) begin end
     if ($value$plusargs("debug_from=%d", debug_from)) debug_to = debug_from + 12;
     if ($value$plusargs("seed=%d", rand_state)) rand_state = rand_state * 64'h9e37_79b9_7f4a_7c15 + 1;
+    if ($value$plusargs("carry_target=%d", carry_target)) begin end
+    if (test_name == "bus") watchdog_ns = 30000.0 + 1.5 * period_ns * real'(carry_target);
     $display("run %s, clk period %0.3f ns", test_name, period_ns);
     case (test_name)
       "workload": run_workload();
@@ -1740,6 +1938,7 @@ module iq_tb;
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
       "bus": run_bus();
+      "reset_write": run_reset_write();
       "stress": run_stress();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
