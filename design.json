@@ -62,6 +62,7 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=bus",
+      "+test=reset_write",
       "+test=stress"
     ]
   },
