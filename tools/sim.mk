@@ -1,7 +1,7 @@
 # Simulator recipes for the testbench
 
 BENCH_TOP := iq_tb
-BENCH_RUNS := workload virus kill columns transit credit core_reset fabric_reset bus stress
+BENCH_RUNS := workload virus kill columns transit credit core_reset fabric_reset bus reset_write stress
 BENCH_PERIOD_NS ?= 1.176
 BENCH_SEED ?= 1
 BENCH_THREADS ?= 3
