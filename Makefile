@@ -22,6 +22,7 @@ include tools/flow_top.mk
 include tools/checks.mk
 include tools/levels.mk
 include tools/handoff.mk
+include tests/formal/formal.mk
 
 SIGNOFF_JOBS ?= 8
 
@@ -87,11 +88,27 @@ signoff-power-fast:
 # The project's own checks of what sign-off does not measure
 signoff-checks: signoff-top
 	@echo "signoff: own checks"
-	$(MAKE) --no-print-directory -k check-xprop check-scan-slice check-scan-top top-check \
+	$(MAKE) --no-print-directory -k bench-four-state check-xprop check-scan-slice check-scan-top top-check \
 	  check-flat check-clock check-ir-sum ir-maps activity check-handoff-sdc check-handoff-sdc-fault \
-	  signoff-power-fast
+	  check-formal check-formal-fault check-eco-bench signoff-power-fast
 
 signoff: signoff-checks
+
+# Staged repair of the counter slave
+# The repair is held as a patch until a layout takes it, and the bench runs
+# on a patched copy of the RTL to show it.
+ECO_BUILD := build/eco
+ECO_SLAVE := $(ECO_BUILD)/rtl/iq_ahb_slave.v
+
+$(ECO_SLAVE): rtl/iq_ahb_slave.v eco/iq_ahb_slave_write_reset.patch
+	@mkdir -p $(dir $@)
+	patch -s -F 0 -r - -o - rtl/iq_ahb_slave.v < eco/iq_ahb_slave_write_reset.patch > $@
+
+.PHONY: check-eco-bench
+check-eco-bench: $(ECO_SLAVE)
+	@echo "check-eco-bench: every run with the repaired slave"
+	$(MAKE) --no-print-directory bench BENCH_BUILD=$(ECO_BUILD)/bench \
+	  BENCH_SOURCES="model/iq_model.sv tb/iq_tb.sv $(filter-out rtl/iq_ahb_slave.v,$(sort $(wildcard rtl/*.v))) $(ECO_SLAVE)"
 
 # Hand-off views of both levels
 # The target takes the layouts and sign-off runs that make signoff leaves and

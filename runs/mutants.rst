@@ -85,8 +85,8 @@ of the bench, never to the design or the bench themselves.
        leave a request behind (Core reset and counter requests, below).
      - Assertion ``transfer to 0x.. taken while the slave holds the last
        one``: the slave takes no transfer while its ready is low. Run
-       ``reset_write`` reaches the reset case, which failed on the RTL of
-       release 1.0 and passes since the slave was mended.
+       ``reset_write`` reaches the reset case, which fails on the
+       committed slave and passes with the staged repair.
      - Scratch bench with ``ahb_hready`` tied high and the address phase
        held through the data phase: workload run, ``ERROR cycle 3050:
        transfer to 0x00 taken while the slave holds the last one``.
@@ -112,7 +112,7 @@ of the bench, never to the design or the bench themselves.
    * - Slice 10
      - Holds: a ready source with a count of 1 for one cycle reaches the
        same next state.
-     - Proof (below).
+     - Proof (Proofs, below).
      - The same proof with the constant set to 2 instead of 1 fails at the
        first step.
    * - Slice 22 and 26
@@ -124,15 +124,6 @@ of the bench, never to the design or the bench themselves.
      - Scratch bench that gives op 3 the destination register of op 2:
        transit run, ``ERROR cycle 36: ports 5 and 6 broadcast register 2 in
        one cycle``.
-
-Slice 10 was proved with sby (smtbmc with Yices, k-induction, 4 s). A
-miter holds the entry with the mutated second source beside the original.
-Both start from the same state, and every input is free. The word register
-is written on ``write`` in place of its clock gate, in both copies. The
-proved relation keeps every register equal but the second source's count,
-which may be 1 where the original holds 0 with the source ready, and keeps
-every output equal. Since the entry with the mutant is equivalent to the
-original in any context, the slice is too.
 
 Counter carries
 ---------------
@@ -212,9 +203,49 @@ both simulators. The 24 read trials passed. The run is the only one that
 reaches the slave's ERROR branch for a transfer that waits when the core
 reset arrives.
 
-The slave now ends a write in its data phase with ERROR when the core side
-has gone into reset, and raises no start. With that change all 48 trials
-pass in both simulators, and the run is in the bench's run list.
+The repair is one branch of the slave: a write in its data phase ends with
+ERROR when the core side has gone into reset, and raises no start. With it
+all 48 trials pass in both simulators (``make check-eco-bench`` runs them in
+Verilator). A top
+layout rebuilt with it missed its clock and setup limits (runs, top slave
+repair), so the repair is held as a patch in eco/ for a routed ECO. The run
+is in the bench's run list and fails on the committed slave, and the fault
+is listed in signoff/pending.
+
+Proofs
+------
+
+Slice mutant 10 and the reading of top mutant 9 are proved with sby.
+``make check-formal`` runs the proofs in about 5 s, and
+``make check-formal-fault`` shows the slice proof failing on a faulted copy.
+The mutated and faulted copies are made in the build folder from patches to
+the RTL (tests/formal).
+
+The slice proof is a miter of two copies of the entry, one whose second
+source uses the mutated source update. Both start from the same state,
+every input is free, and both write the word register on ``write`` in place
+of its clock gate. It proves by k-induction (smtbmc with Yices, depth 3,
+4 s) that every output stays equal, and every register too, except the
+second source's count, which may be 1 where the original holds 0 while the
+source is ready. The same miter with the constant set to 2 fails at the
+first step.
+
+The handshake proof holds the bus slave and the counter bridge as the top
+connects them, with the slave's own ready as ``ahb_hready``, so a master
+presents a transfer only while that ready is high. It states that the
+bridge's fabric half never holds a pending read while an older request is
+up, the only state in which mutant 9 acts. The resets enter as synchronizer
+outputs in ``hclk``, and the core reset seen there stays low for at least
+two edges once it falls, the least that a four-cycle ``rst_n`` allows. The
+core half's reset, both clocks and the counter inputs are free. On the
+committed slave the proof fails with a counterexample of ten ``hclk`` edges,
+the ``reset_write`` case above (listed in signoff/pending). With the repair
+it holds (abc pdr, under 1 s, ``make check-formal-counter-handshake-eco``).
+A cover run, not kept in the project, reached a completed read, a completed
+clear and a ``CONTROL`` write in its data phase under a two-edge core reset.
+With a core reset seen for one edge only, shorter than the specification
+allows, the repaired slave fails too, so the proof has no margin below the
+four-cycle minimum.
 
 The bench's own core resets of two and three ``clk`` cycles (core_reset and
 credit runs) are shorter than the four that the specification asks for.

@@ -191,3 +191,12 @@ of each decision is in the file named in the last column.
      - 0
      - 34,843 synthesized, 70,547 placed, 8,536 um2
      - top_clock_schedule.rst, signoff_iq_top.txt
+   * - top 12
+     - GDS, flow extraction
+     - -92.4
+     - -
+     - +1.2
+     - 8,278
+     - 0
+     - 34,994 synthesized; the slave's repair, clock spread 133.0 ps
+     - top_slave_repair.rst

@@ -1,0 +1,87 @@
+# Formal checks of mutant judgements
+#
+# Run from the repository root, for example: make -f tests/formal/formal.mk check-formal
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FORMAL_BUILD ?= build/formal
+FORMAL_JOBS ?= 2
+
+FORMAL_SBY = sby -f -j $(FORMAL_JOBS)
+FORMAL_PATCH = patch -s -F 0 -r - --no-backup-if-mismatch
+FORMAL_SUMMARY = sed -nE 's/^SBY +[0-9:]+ \[[^]]*\] (summary: |DONE)/  \1/p'
+
+.PHONY: check-formal check-formal-fault
+.PHONY: check-formal-source-count check-formal-source-count-fault
+.PHONY: check-formal-counter-handshake check-formal-counter-handshake-eco
+
+check-formal: check-formal-source-count check-formal-counter-handshake check-formal-counter-handshake-eco
+check-formal-fault: check-formal-source-count-fault
+
+# Patch a copy of an RTL file
+# Arguments: name, patch, RTL file, copy
+define formal_patch
+	@echo "$(1): $(3) with $(notdir $(2)) into $(4)"
+	@mkdir -p $(dir $(4))
+	@$(FORMAL_PATCH) -o - $(3) < $(2) > $(4) || { echo "$(1): FAIL, $(2) does not apply to $(3)"; exit 1; }
+endef
+
+# Run a proof, which must end in PASS
+# Arguments: name, sby file and task, work folder, folder of patched copies if any
+define formal_prove
+	@echo "$(1): proving, log in $(3).log"
+	@mkdir -p $(dir $(3))
+	@$(if $(4),FORMAL_COPY=$(abspath $(4))) $(FORMAL_SBY) -d $(3) $(2) > $(3).log 2>&1 && status=0 || status=$$?; \
+	$(FORMAL_SUMMARY) $(3).log; \
+	if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS, rc=0)' $(3).log; then \
+	  tail -5 $(3).log; echo "$(1): FAIL, sby exit $$status"; exit 1; \
+	fi
+	@echo "$(1): PASS"
+endef
+
+# Run a proof on a faulted copy, which must end in FAIL with a counterexample
+# Arguments: name, sby file and task, work folder, folder of patched copies
+define formal_refute
+	@echo "$(1): proving on the faulted copy, which must fail, log in $(3).log"
+	@mkdir -p $(dir $(3))
+	@FORMAL_COPY=$(abspath $(4)) $(FORMAL_SBY) -d $(3) $(2) > $(3).log 2>&1 && status=0 || status=$$?; \
+	$(FORMAL_SUMMARY) $(3).log; \
+	if [ $$status -ne 2 ] || ! grep -q 'DONE (FAIL, rc=2)' $(3).log || ! grep -q 'summary: counterexample trace' $(3).log; then \
+	  tail -5 $(3).log; echo "$(1): FAIL, sby exit $$status and no counterexample on the faulted copy"; exit 1; \
+	fi
+	@echo "$(1): PASS, the proof failed on the faulted copy as it must"
+endef
+
+# Slice mutant 10 against the original entry
+SOURCE_COUNT_BUILD := $(FORMAL_BUILD)/source_count
+SOURCE_COUNT_FILES := tests/formal/source_count.sby tests/formal/source_count_miter.sv tests/formal/slice_entry_state.patch \
+  rtl/iq_slice_entry.v rtl/iq_source_update.v
+
+check-formal-source-count: $(SOURCE_COUNT_FILES) tests/formal/source_count_mutant.patch
+	rm -rf $(SOURCE_COUNT_BUILD)/proof_rtl
+	$(call formal_patch,$@,tests/formal/slice_entry_state.patch,rtl/iq_slice_entry.v,$(SOURCE_COUNT_BUILD)/proof_rtl/iq_slice_entry.v)
+	$(call formal_patch,$@,tests/formal/source_count_mutant.patch,rtl/iq_source_update.v,$(SOURCE_COUNT_BUILD)/proof_rtl/iq_source_update.v)
+	$(call formal_prove,$@,tests/formal/source_count.sby,$(SOURCE_COUNT_BUILD)/proof,$(SOURCE_COUNT_BUILD)/proof_rtl)
+
+# The same miter with a count of 2
+check-formal-source-count-fault: $(SOURCE_COUNT_FILES) tests/formal/source_count_fault.patch
+	rm -rf $(SOURCE_COUNT_BUILD)/fault_rtl
+	$(call formal_patch,$@,tests/formal/slice_entry_state.patch,rtl/iq_slice_entry.v,$(SOURCE_COUNT_BUILD)/fault_rtl/iq_slice_entry.v)
+	$(call formal_patch,$@,tests/formal/source_count_fault.patch,rtl/iq_source_update.v,$(SOURCE_COUNT_BUILD)/fault_rtl/iq_source_update.v)
+	$(call formal_refute,$@,tests/formal/source_count.sby,$(SOURCE_COUNT_BUILD)/fault,$(SOURCE_COUNT_BUILD)/fault_rtl)
+
+# Top mutant 9, counter handshake through a core reset of two hclk edges
+COUNTER_HANDSHAKE_BUILD := $(FORMAL_BUILD)/counter_handshake
+COUNTER_HANDSHAKE_FILES := tests/formal/counter_handshake.sby tests/formal/counter_handshake.sv \
+  rtl/iq_sync.v rtl/iq_ahb_slave.v rtl/iq_counter_bridge.v
+
+check-formal-counter-handshake: $(COUNTER_HANDSHAKE_FILES)
+	$(call formal_prove,$@,tests/formal/counter_handshake.sby proof,$(COUNTER_HANDSHAKE_BUILD)/proof,)
+
+# The slave with the staged repair of eco/, which ends a write whose data
+# phase meets a core reset
+check-formal-counter-handshake-eco: $(COUNTER_HANDSHAKE_FILES) eco/iq_ahb_slave_write_reset.patch
+	rm -rf $(COUNTER_HANDSHAKE_BUILD)/eco_rtl
+	$(call formal_patch,$@,eco/iq_ahb_slave_write_reset.patch,rtl/iq_ahb_slave.v,$(COUNTER_HANDSHAKE_BUILD)/eco_rtl/iq_ahb_slave.v)
+	$(call formal_prove,$@,tests/formal/counter_handshake.sby eco,$(COUNTER_HANDSHAKE_BUILD)/eco,$(COUNTER_HANDSHAKE_BUILD)/eco_rtl)
