@@ -4,10 +4,13 @@ Design review
 The plan was reviewed before any design work by readers who had only the
 requirements and the plan, each hunting one kind of failure: ordinary
 operation; limits, errors and mode changes; and the budgets. A second reading
-of the plan added rows 14 to 16. Each row gives the failing case, its
-severity, the fix that the specification now carries and the testbench run,
-replay model or flow run that covers it. Runs are named by their ``+test``
-plusarg; the replay models are described in Replay models.
+of the plan added rows 14 to 16. Rows 17 to 21 are the faults that the
+closure of the layouts found, and rows 22 to 27 those that a reading of
+release 1.0 found, the last by one of its new checks. Each row gives the
+failing case, its severity, the fix that the specification now carries (or
+why it is still open) and the testbench run, replay model or flow run that
+covers it. Runs are named by their ``+test`` plusarg; the replay models are
+described in Replay models.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +150,112 @@ plusarg; the replay models are described in Replay models.
      - The first credit comes 16 to 24 cycles after ``rst_n`` rises, and
        rename must count from cycle 16.
      - ``credit`` run
+   * - 17
+     - The dispatch path from D1 into the slices met setup on top 6 only
+       because its launch and capture clocks happened to sit about 90 ps
+       apart, a skew that no document allowed for. The same layout had
+       125.9 ps of flat skew and port registers 81.5 ps from their mean,
+       both over their limits.
+     - serious
+     - The specification gives a clock latency schedule, a window for every
+       register group around the median of the top's registers, with no
+       early launch for D1 (Clocking, Latency schedule). A scripted clock
+       ECO after detailed routing holds the top to it.
+     - top 11 sign-off run (clocks check) and the flat check: 74.9 ps of
+       skew at SS, port registers within 40.1 ps, setup +31.0 ps
+   * - 18
+     - The virus run had eight grants and eight matching wakeups in only
+       0.769 of its cycles, so the power and drop figures rested on a
+       workload well short of its definition.
+     - serious
+     - The virus stimulus keeps six to nine ops ready in every slice, and
+       the specification states the three design rules that bound each
+       share, with cycle examples (Power, Power workload).
+     - ``virus`` run: 0.989 of cycles with both, kills in 0.404, 158.2
+       entries
+   * - 19
+     - The README's cell row compared the synthesized counts with the size
+       check's ceiling of 1.5 times the locked count, so a level 40% over
+       its planned size would have read as met.
+     - minor
+     - The row gives the planned sizes (26,000 for the slice, a corrected
+       35,000 for the top) and the synthesized and placed counts of each
+       level, and the block's placed total against about 224,000.
+     - README targets table, release 1.0 runs
+   * - 20
+     - The bad inputs of the project's checks lay outside tests/cases, so a
+       reader could not tell test inputs from design files.
+     - minor
+     - Every bad input is in tests/cases, and no test input is taken from
+       elsewhere.
+     - the ``-fault`` targets of each project check
+   * - 21
+     - No document said at which corner, supply and temperature the virus
+       power and the drop percentages are taken; the drop sum printed only
+       "VDD at 0.7 V".
+     - medium
+     - The specification (Power) states the corner and the supply that each
+       percentage divides by, and every drop figure names its corner.
+     - README targets table, integration notes, runs/
+   * - 22
+     - The review table ended at row 16, though the closure work had
+       answered five more faults.
+     - medium
+     - Rows 17 to 27 give each fault with its failing case, fix and run.
+     - this table
+   * - 23
+     - Power and drop were run only at the typical corner, while the fast
+       corner has the highest supply and draws the most power.
+     - medium
+     - A variant of each level's sign-off configuration takes the virus
+       power and drop at FF, with the top counting each slice by the slice's
+       FF run, and the drop sum is taken on those runs at 0.77 V.
+     - ``make signoff`` (fast-corner power and drop runs)
+   * - 24
+     - The latency schedule said that windows of median -25 to +60 ps keep
+       every flip-flop within 70 ps of every other, with 30 ps of the
+       100 ps limit left. That span is 85 ps, and the port register bound
+       of 50 ps did not follow from the windows either.
+     - low
+     - The schedule gives the span of 85 ps and a margin of 15 ps, and says
+       that the port register limit is measured on each layout rather than
+       derived from the windows.
+     - top 11 sign-off run (clocks check): port registers within 40.1 ps
+   * - 25
+     - Mutant 5 of the top survived because no run carried counter 19 out
+       of its low byte while a bus read was waiting. Mutants 9, 11, 16 and
+       control mutant 106 of the top were judged unreachable by reading
+       alone.
+     - medium
+     - The bus run carries counter 19 past 65,535 with reads aimed at each
+       carry, which catches mutant 5. Each reading of the others has a
+       check: testbench assertions of the bus rule (9) and of the first
+       cycle after reset (11), the check that loads issue only on ports 0
+       to 2 (16, 106), and a proof of the counter handshake (9).
+     - ``bus`` run; mutants of both levels in the release run;
+       ``make check-formal``
+   * - 26
+     - The hand-off's constraints sourced the sign-off command's port budget
+       procedures, so an integrator without that command could not read
+       them.
+     - medium
+     - The hand-off carries each level's constraints of both modes in
+       resolved form, written from the final layout, with each port budget's
+       reference register named. The project's own constraints are
+       unchanged.
+     - ``make check-handoff-sdc``: the resolved files read with the sign-off
+       command hidden, and give the same slack as the project's at every
+       endpoint of each level at SS, TT and FF
+   * - 27
+     - A core reset of four ``clk`` cycles is seen in ``hclk`` for two
+       edges. A ``CONTROL`` write accepted at the first of them starts its
+       clear after the counter bridge's reset has ended, so the request
+       stays up, and the next read returns a counter value from before the
+       reset.
+     - medium
+     - Open. The slave's repair (a write whose data phase meets a core
+       reset ends with ERROR and starts no clear) is held in eco/, because a
+       top rebuilt with it missed setup and clock skew (runs, top slave
+       repair). It is to go in as a routed ECO.
+     - ``reset_write`` run, which fails on the committed slave;
+       ``make check-eco-bench`` and the handshake proof with the repair
