@@ -38,18 +38,148 @@ Views
    * - Parasitics, SS, TT and FF
      - ``iq_top_SS.spef`` and the others
      - ``iq_slice_SS.spef`` and the others
-   * - Constraints
-     - ``iq_top.sdc`` for layout, ``iq_top_func.sdc`` and ``iq_top_shift.sdc``
-       for the two modes
-     - ``iq_slice.sdc``, ``iq_slice_func.sdc``, ``iq_slice_shift.sdc``
+   * - Constraints, resolved
+     - ``iq_top_func.sdc``, ``iq_top_shift.sdc``
+     - ``iq_slice_func.sdc``, ``iq_slice_shift.sdc``
 
 The hand-off also holds the static drop maps of both levels at the virus
-power and the activity of the virus and sustained-workload runs. Its
+power at the typical corner and the activity of the virus and sustained-workload runs. Its
 manifest lists every file with its size, SHA-256 and commit.
 
 Each timing view was written in a session that loaded its corner alone, from
 the constraints without input drivers. Time the block with your own drivers
 and loads.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints of both modes of each level are handed off in resolved form.
+They are plain SDC and read without the sign-off command. Times are in ps
+and loads in fF, as in the ASAP7 libraries. The clocks are left ideal, so
+propagate them when you time the layout. The layout flow's own constraint
+file is not handed off.
+
+Every port budget counts from the clock arrival at one named register, given
+with ``-clock`` and ``-reference_pin`` and named again in a comment above each
+group of ports. It is the register whose arrival, midway between early and
+late, is nearest the mean over all registers of its clock at SS, TT and FF at
+once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Reference register
+     - Arrival (mean) at SS
+     - Arrival (mean) at TT
+     - Arrival (mean) at FF
+   * - ``iq_slice``
+     - ``clk``
+     - ``g_entry[15].u_entry.word[51]$_DFF_P_/CLK``
+     - 176.3 ps (176.3)
+     - 128.2 ps (128.3)
+     - 101.4 ps (101.4)
+   * - ``iq_top``
+     - ``clk``
+     - ``u_counters.g_counter[2].count_q[11]$_SDFF_PP0_/CLK``
+     - 331.8 ps (331.4)
+     - 244.4 ps (244.9)
+     - 195.5 ps (196.0)
+   * - ``iq_top``
+     - ``hclk``
+     - ``u_ahb_slave.ahb_hrdata[4]$_SDFF_PP0_/CLK``
+     - 54.7 ps (54.8)
+     - 40.8 ps (40.8)
+     - 32.8 ps (32.8)
+
+``make handoff-sdc`` writes the files. It reads the final layout of each
+level with its parasitics at SS, TT and FF in one timing session, the top
+with the slices by their abstract and timing views, and sources the
+project's constraints of the mode. Each constraint is written as the timer
+received it, with its values, its port patterns and the resolved register.
+Repeated runs, also on one thread, gave the same files.
+
+``make check-handoff-sdc`` reads each resolved file in a session that cannot
+see the sign-off command and refuses to source any file outside the
+hand-off folder. Every file read with no warning or error, and the project's
+own constraints stopped in the same kind of session. The check compares the
+constraints as the timer holds them and the slack of every endpoint with a
+session that read the project's constraints, and both were identical at
+every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mode
+     - Setup WNS, SS
+     - Hold WNS, SS
+     - Setup WNS, FF
+     - Hold WNS, FF
+   * - ``iq_slice``, functional
+     - 26.8 ps
+     - 22.4 ps
+     - 83.6 ps
+     - 9.0 ps
+   * - ``iq_slice``, scan shift
+     - 8,850.8 ps
+     - 22.4 ps
+     - 8,907.7 ps
+     - 9.0 ps
+   * - ``iq_top``, functional
+     - 31.0 ps
+     - 31.6 ps
+     - 298.0 ps
+     - 9.6 ps
+   * - ``iq_top``, scan shift
+     - 355.4 ps
+     - 31.6 ps
+     - 713.7 ps
+     - 9.6 ps
+
+The same target times both levels flat with the project's and the resolved
+top constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS, project's file
+     - Setup WNS, resolved
+     - Hold WNS, project's file
+     - Hold WNS, resolved
+   * - Functional, SS
+     - 36.6 ps
+     - 36.0 ps
+     - 22.4 ps
+     - 22.4 ps
+   * - Functional, FF
+     - 298.1 ps
+     - 298.0 ps
+     - 9.0 ps
+     - 9.0 ps
+   * - Scan shift, SS
+     - 355.4 ps
+     - 355.4 ps
+     - 22.4 ps
+     - 22.4 ps
+   * - Scan shift, FF
+     - 713.7 ps
+     - 713.7 ps
+     - 9.0 ps
+     - 9.0 ps
+
+Only paths through a port differ. Read flat, the project's file takes the
+mean over the registers of both levels and counts from a register inside a
+slice, while sign-off and the resolved file count from the block's own
+registers (331.4 ps at SS). At SS the rename lanes' budgets therefore start
+7.3 ps later in the resolved file, and the path from ``rn4_data[39]`` becomes
+the worst at 36.0 ps. Every other path in both reports keeps its slack, and a
+port path moves only by its clock lines. The check holds every path to
+that rule.
+
+These figures come from ``make check-handoff-sdc`` on the layouts of runs
+top 11 and slice 11.
 
 Clocks
 ------
@@ -242,39 +372,49 @@ VDD and VSS alternate by column.
      - 13.43, 63.43, 113.43, 163.43
 
 The block expects a bump at each of the 40 sites, with a pad at least 16 um
-wide so that it covers all three M9 straps of its column, and 0.7 V between
-the rails. Its drop analysis feeds each pad at nine points on those straps as
-an ideal source, so the drop in the bumps, the package and your grid is not
-in its budget.
+wide so that it covers all three M9 straps of its column, and the corner's
+supply between the rails (0.7 V at TT). Its drop analysis feeds each pad at
+nine points on those straps as an ideal source, so the drop in the bumps,
+the package and your grid is not in its budget.
 
 .. list-table::
    :header-rows: 1
 
    * - Static drop at the virus power
      - Limit
-     - Figure
+     - TT, 0.7 V, 25 C
+     - FF, 0.77 V, 0 C
      - Source
    * - Block's own cells and grid, VDD and VSS
      - 1.8%
      - 0.854%, 0.768%
+     - 0.925%, 0.829%
      - sign-off
    * - Inside a slice
      - 0.6%
      - 0.131%, 0.137%
+     - 0.144%, 0.149%
      - sign-off
    * - Sum at the worst slice
      - 2.4%
      - 0.985%, ``u_slice4`` on VDD
+     - 1.069%, ``u_slice4`` on VDD
      - sign-off
    * - Power of the block at the virus activity
      -
-     - 60.4 mW at TT, from the virus run
+     - 60.4 mW
+     - 78.9 mW
      - sign-off
 
-The drop and power figures come from the virus run, which holds eight
-grants and eight matching wakeups in 0.989 of its cycles and a kill in 0.404
-of them (Perch-IQ specification, Power workload). Scale them if your own
-worst case differs.
+Each percentage is the drop divided by the supply of its corner. The typical
+corner is that of the sign-off runs, and the fast corner, which draws the
+most power, is run as a variant of them (Perch-IQ specification, Power). At
+the fast corner each slice counts with the power of the slice's own fast
+run, which the sign-off command marks as an estimate. The drop and power
+figures come from the virus run, which holds eight grants and eight
+matching wakeups in 0.989 of its cycles and a kill in 0.404 of them
+(Perch-IQ specification, Power workload). Scale them if your own worst case
+differs.
 
 Reset and start-up
 ------------------
@@ -298,6 +438,16 @@ too.
 
 Reports that arrive after reset for loads issued before it are dropped, so
 the load pipes need no reset order of their own.
+
+Known fault in the counter slave
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``CONTROL`` write whose address phase meets the first ``hclk`` edge that
+sees a short core reset (four ``clk`` cycles, seen at two ``hclk`` edges) is
+answered with ERROR, but its clear request stays up. The next counter read
+then returns a value from before the reset. Reads alone are not affected.
+Until the repair goes in, do not write ``CONTROL`` while you assert
+``rst_n``: finish or hold off bus writes to the block before a core reset.
 
 Rename
 ------
@@ -407,8 +557,15 @@ What was not checked
 - The timing views leave out the path exceptions that name ``-through`` or
   ``-to`` points, so they can be tighter than the block. They were not
   compared with a flat timing run of both levels.
-- The constraints source the sign-off command's port budget procedures, so
-  they read only where that command is installed.
+- Sign-off counts each corner's budgets from the register nearest the mean
+  at that corner alone. The resolved files name one register for all three
+  corners, which moved the slice's setup WNS at SS from 26.81 to 26.75 ps
+  in OpenSTA.
+- The resolved files were read with the project's timer and with OpenSTA
+  only.
+- The project's flat check reads the project's constraints, whose budgets
+  count from the mean over both levels' registers, 7.3 ps off the block's
+  own mean at SS.
 - The abstract was not routed to from a core-level floorplan, and no DRC or
   LVS was run with the block in the core.
 - The drop analysis is static and takes each bump as ideal. Bumps, package
