@@ -65,8 +65,10 @@ The release layouts of top 11 and slice 11 stay, and the repair is held as a
 patch (eco/iq_ahb_slave_write_reset.patch) with the checks that show it
 (``make check-eco-bench``, ``make check-formal-counter-handshake-eco``).
 The fault stays open in signoff/pending. Because a new synthesis moves the
-whole top, the repair is to go in as a routed ECO on top 11's database: the
-slave's next state depends on ``state_q`` alone, and the repaired machine
-equals the old one fed a state whose bit 0 is set in the write-data state
-while the core side is in reset, so a few cells in front of that bit's loads
-carry it. That ECO was not written or run.
+whole top, the repair is to go in as a routed ECO on top 11's database. By
+reading, not by proof, the repaired machine equals the old one fed a state
+whose bit 0 is set in the write-data state while the core side is in reset:
+the old machine then takes its clear-wait branch, which ends the transfer
+with ERROR exactly as the repair does. An inverter and an OA31 cell in front
+of the functional loads of ``state_q[0]`` (its scan output excepted) would
+carry that. That ECO was not written or run.

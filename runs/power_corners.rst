@@ -1,0 +1,56 @@
+Power and drop at the typical and the fast corner
+=================================================
+
+The sign-off runs take the virus power and the static drop at the typical
+corner, and divide each drop by that corner's supply. The fast corner has the
+highest supply of the three corners that the design is timed at, so
+``make signoff-power-fast`` runs power and drop again at FF as a variant of
+each level's configuration (signoff/iq_slice_power_fast.toml and
+signoff/iq_top_power_fast.toml), each into a folder of its own. The top's
+variant counts each slice at the power of the slice's own FF run, through
+``power.macro_mw``, because that run checks only power and drop and names no
+GDS, and the top does not take its power unaided. The sign-off command marks
+the top's FF power and drop as estimates for that reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - TT, 0.7 V, 25 C
+     - FF, 0.77 V, 0 C
+   * - Slice power, virus
+     -
+     - 5.57 mW
+     - 7.30 mW
+   * - Slice drop, VDD and VSS
+     - 0.6%
+     - 0.131%, 0.137%
+     - 0.144%, 0.149%
+   * - Top power with eight slices, virus
+     -
+     - 60.36 mW
+     - 78.89 mW
+   * - Top's own power
+     -
+     - 15.81 mW
+     - 20.48 mW
+   * - Top drop, VDD and VSS
+     - 1.8%
+     - 0.854%, 0.768%
+     - 0.925%, 0.829%
+   * - Worst sum at a slice instance
+     - 2.4%
+     - 0.985%, ``u_slice4`` on VDD
+     - 1.069%, ``u_slice4`` on VDD
+   * - Worst sum at 1.25 times the virus power
+     - 3.0%
+     - 1.232%
+     - 1.336%
+
+Power rises by 31% from TT to FF, but at the higher supply the current rises
+by 19%, and the drop in volts with it (5.98 to 7.12 mV at the top's worst
+VDD point). Divided by the higher supply, each percentage rises by about 8%.
+Every figure stays within its limit at both corners.
+
+RUN_NOTE
