@@ -90,7 +90,7 @@ signoff-checks: signoff-top
 	@echo "signoff: own checks"
 	$(MAKE) --no-print-directory -k bench-four-state check-xprop check-scan-slice check-scan-top top-check \
 	  check-flat check-clock check-ir-sum ir-maps activity check-handoff-sdc check-handoff-sdc-fault \
-	  check-formal check-formal-fault check-eco-bench signoff-power-fast
+	  check-formal check-formal-fault check-eco-bench signoff-repaired signoff-power-fast
 
 signoff: signoff-checks
 
@@ -103,6 +103,29 @@ ECO_SLAVE := $(ECO_BUILD)/rtl/iq_ahb_slave.v
 $(ECO_SLAVE): rtl/iq_ahb_slave.v eco/iq_ahb_slave_write_reset.patch
 	@mkdir -p $(dir $@)
 	patch -s -F 0 -r - -o - rtl/iq_ahb_slave.v < eco/iq_ahb_slave_write_reset.patch > $@
+
+# Design files that name the repaired slave in place of the committed one
+ECO_DESIGNS := $(ECO_BUILD)/design.json $(ECO_BUILD)/iq_slice.json
+
+$(ECO_BUILD)/design.json: design.json
+$(ECO_BUILD)/iq_slice.json: designs/iq_slice.json
+$(ECO_DESIGNS):
+	@mkdir -p $(dir $@)
+	python3 -c 'import sys; text = open(sys.argv[1]).read(); assert text.count(sys.argv[2]) == 1; \
+	  open(sys.argv[4], "w").write(text.replace(sys.argv[2], sys.argv[3]))' $< rtl/iq_ahb_slave.v $(ECO_SLAVE) $@
+
+# Function checks of both levels on the repaired slave: the committed
+# slave fails run reset_write, which stops coverage and mutants there
+SIGNOFF_REPAIRED := build/signoff-repaired
+
+.PHONY: signoff-repaired
+signoff-repaired: $(ECO_SLAVE) $(ECO_DESIGNS)
+	@echo "signoff: function checks of the slice with the repaired slave"
+	signoff run signoff/iq_slice_repaired.toml --only design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  -D design=$(ECO_BUILD)/iq_slice.json --out $(SIGNOFF_REPAIRED)/iq_slice
+	@echo "signoff: function checks of the top with the repaired slave"
+	signoff run signoff/iq_top_repaired.toml --only design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  -D design=$(ECO_BUILD)/design.json --out $(SIGNOFF_REPAIRED)/iq_top
 
 .PHONY: check-eco-bench
 check-eco-bench: $(ECO_SLAVE)

@@ -1,4 +1,8 @@
 include = "signoff/iq_slice.limits.toml"
+design = "$design"
+
+# The variant with the counter slave repaired sets design by -D
+[vars]
 design = "designs/iq_slice.json"
 
 [files]

@@ -1,7 +1,9 @@
 include = "signoff/iq_top.limits.toml"
-design = "design.json"
+design = "$design"
 
+# The variant with the counter slave repaired sets design by -D
 [vars]
+design = "design.json"
 slice_views = "build/iq_slice/views"
 
 [files]
