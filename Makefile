@@ -38,6 +38,7 @@ ci-function:
 	signoff run signoff/iq_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/slice-function
 	@echo "ci: lock, design, bench, coverage and mutants of the top"
 	signoff run signoff/iq_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/top-function
+	$(MAKE) --no-print-directory signoff-repaired SIGNOFF_REPAIRED=build/ci/repaired
 
 # Slice through global placement, and its equivalence with the RTL
 ci-flow: slice-place-check slice-equivalence
