@@ -2,7 +2,7 @@ Mutants
 =======
 
 The sign-off command draws 30 mutants over all modules and 20 more in
-control logic at each level, and the ten testbench runs must catch 26 and 14
+control logic at each level, and the testbench runs must catch 26 and 14
 of them. The first draws left survivors that showed gaps in the stimulus:
 the high columns, the high entries of a full slice, and wakeups that meet a
 kill or a clear in the same cycle.
@@ -36,16 +36,15 @@ kill or a clear in the same cycle.
      - 19 of 20
      - 19 of 20
 
-The last column comes from two runs on 2026-12-20, each into an output
-folder of its own (``top`` and ``slice``)::
-
-   signoff run signoff/iq_top.toml --only design,bench,coverage,mutants -j 5 --out top
-   signoff run signoff/iq_slice.toml --only design,bench,coverage,mutants -j 5 --out slice
-
-Both passed design, bench, coverage and mutants. Coverage stayed at 99.4% of
+The last column comes from ``make signoff-repaired`` in the release run
+(``make signoff`` of commit 4ee4da9). It runs design, bench, coverage and
+mutants of each level with the counter slave repaired by the patch in eco/,
+because run ``reset_write`` fails on the committed slave, and a run that
+fails on the original stops coverage and the mutants (Core reset and counter
+requests, below). All eleven runs passed, and coverage stayed at 99.4% of
 lines and 99.1% of branches at the top and 100% of both at the slice. The
-bench passed in Verilator and in the four-state simulator (``make bench``
-and ``make bench-four-state``).
+earlier runs that first gave these scores, before ``reset_write`` joined the
+run list, gave the same.
 
 Each survivor was answered with a better test, never with a change of the
 design or the draw. The directed cases place an op in a chosen entry of a

@@ -53,4 +53,7 @@ by 19%, and the drop in volts with it (5.98 to 7.12 mV at the top's worst
 VDD point). Divided by the higher supply, each percentage rises by about 8%.
 Every figure stays within its limit at both corners.
 
-RUN_NOTE
+The figures come from ``make signoff`` of commit 4ee4da9 on the layouts of
+runs slice 11 and top 11: the sign-off runs for TT, and
+``signoff-power-fast`` for FF, whose drop sum ran at 0.77 V. The slow corner
+was not run (Perch-IQ specification, Power).

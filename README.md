@@ -14,40 +14,59 @@ replay counters.
 
 ## Status
 
-Release 1.0 is commit 628b027. Both levels were built from it by
-`make signoff`, and its sign-off runs with `--release` give **SIGNOFF PASS**
-at the slice and at the top, with nothing pending; the project's own checks
-pass too. The figures below come from those runs: the slice's layout is run
-slice 11 and the top's is run top 11 in [runs/runs.rst](runs/runs.rst).
-Excerpts of the sign-off reports are in
+Release 1.0.1 is commit 4ee4da9, and it is **not signed off**. One
+`make signoff` of that commit rebuilt both levels and gave **SIGNOFF OPEN**
+at the slice and at the top: every check passes but those on the pending
+list, which all come from one fault in the top's counter slave. The fault
+was found by a check added for this release. A CONTROL write that meets the
+start of a four-cycle core reset leaves its clear request up, and the read
+after the reset returns a counter value from before it. Run `reset_write`
+shows it and fails, so the bench, the gate-level runs, and through them
+coverage and the mutants, are open at both levels
+([signoff/pending](signoff/pending)). The repair is ready as
+[eco/iq_ahb_slave_write_reset.patch](eco/iq_ahb_slave_write_reset.patch).
+With it every run passes and the handshake proof holds, but a top rebuilt
+from synthesis with it (run top 12) missed setup by 92 ps and left 133 ps
+of clock spread in the flow's extraction, so it is to go in as a routed ECO
+on the release layout
+([runs/top_slave_repair.rst](runs/top_slave_repair.rst)). Until then, do
+not write CONTROL around a core reset (doc/integration.rst, Known fault in
+the counter slave).
+
+Release 1.0 is commit 628b027, signed off (SIGNOFF PASS at both levels with
+`--release`), with the same layouts and the same slave fault, which no run
+of its bench reached.
+
+The layouts of release 1.0.1 are those of release 1.0: run slice 11 and run
+top 11 in [runs/runs.rst](runs/runs.rst), rebuilt by make from the same RTL.
+The figures below come from that `make signoff` of commit 4ee4da9, and the
+last column names the part of it that made each. Excerpts of its sign-off reports are in
 [runs/signoff_iq_slice.txt](runs/signoff_iq_slice.txt) and
 [runs/signoff_iq_top.txt](runs/signoff_iq_top.txt), and those of the
-project's own checks in [runs/checks_own.txt](runs/checks_own.txt). A
-second `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit
-628b027 rebuilt both levels and gave SIGNOFF PASS at both, every project
-check passing and every recorded figure within the record check's 2%; its
-lock check was not applicable in that clone. The RTL is frozen at commit
-c7a7eb3.
+project's own checks in [runs/checks_own.txt](runs/checks_own.txt).
 
-| Target | Limit | Slice | Top | Met |
-|---|---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty, func and shift | > 0 | +26.8 ps | +31.0 ps, +36.6 ps flat over both levels | yes |
-| Hold at FF and SS, 10 ps uncertainty | > 0 | +9.0 ps | +9.6 ps, +9.0 ps flat over both levels | yes |
-| Clock insertion, `clk` to any flip-flop | 595 ps | 176 ps inside the slice | 407.1 ps flat | yes |
-| Clock skew over all flip-flops of both levels | 100 ps | 16 ps inside the slice | 74.9 ps at SS, 68.9 ps at FF, flat | yes |
-| Port registers from their mean clock arrival | 58.8 ps | 5 ps | 38.8 ps at SS, 40.1 ps at FF | yes |
-| Clock slew at the register pins, TT | 60 ps | 26.0 ps | 42.1 ps | yes |
-| Sustained issue rate, workload run | 7.95 a cycle | 7.981 | 7.981 | yes |
-| Kill to no dependent granted | 3 cycles | 2 | 2 | yes |
-| Outline | slice 6,300 to 6,400 um2, top 84,000 um2 | 6,368.7 um2 (112.86 x 56.43 um) | 83,202 um2 (470.44 x 176.86 um) | yes |
-| Channels between slices | 10 um |  | 4.98 to 5.03 um | yes |
-| SLVT share of placed cells | 32% | 8.1% | 0% (6.3% over the block) | yes |
-| Slice utilization | 52% | 51.8% at the floorplan, 58.7% final |  | yes |
-| Static IR drop at the virus power | slice 0.6%, top 1.8%, sum 2.4% | 0.131% VDD, 0.137% VSS | 0.854% VDD, 0.768% VSS; worst sum 0.985% at u_slice4 on VDD | yes |
-| Cells | planned 26,000 (slice) and 35,000 (top, corrected); about 224,000 for the block | 21,086 synthesized, 25,234 placed | 34,843 synthesized, 70,547 placed; block 272,419 placed | see below |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 27, 20 | 26, 19 | yes |
-| Line and branch coverage | 90% | 100%, 100% | 99.4%, 99.1% | yes |
-| Sign-off verdict | SIGNOFF PASS | **PASS** | **PASS** | yes |
+| Target | Limit | Slice | Top | Met | Run |
+|---|---|---|---|---|---|
+| Setup at SS, 5% OCV, 35 ps uncertainty, func and shift | > 0 | +26.8 ps | +31.0 ps, +36.6 ps flat over both levels | yes | sign-off runs; check-flat |
+| Hold at FF and SS, 10 ps uncertainty | > 0 | +9.0 ps | +9.6 ps, +9.0 ps flat over both levels | yes | sign-off runs; check-flat |
+| Clock insertion, `clk` to any flip-flop | 595 ps | 176 ps inside the slice | 407.1 ps flat | yes | sign-off (slice); check-clock |
+| Clock skew over all flip-flops of both levels | 100 ps | 16 ps inside the slice | 74.9 ps at SS, 68.9 ps at FF, flat | yes | sign-off (slice); check-clock |
+| Port registers from their mean clock arrival | 58.8 ps | 5 ps | 38.8 ps at SS, 40.1 ps at FF | yes | sign-off runs |
+| Clock slew at the register pins, TT | 60 ps | 26.0 ps | 42.1 ps | yes | sign-off runs |
+| Sustained issue rate, workload run | 7.95 a cycle | 7.981 | 7.981 | yes | sign-off runs |
+| Kill to no dependent granted | 3 cycles | 2 | 2 | yes | sign-off runs |
+| Outline | slice 6,300 to 6,400 um2, top 84,000 um2 | 6,368.7 um2 (112.86 x 56.43 um) | 83,202 um2 (470.44 x 176.86 um) | yes | sign-off runs |
+| Channels between slices | 10 um |  | 4.98 to 5.03 um | yes | top-check |
+| SLVT share of placed cells | 32% | 8.1% | 0% (6.3% over the block) | yes | top-check |
+| Slice utilization | 52% | 51.8% at the floorplan, 58.7% final |  | yes | slice flow |
+| Static IR drop at the virus power, TT (0.7 V, 25 C), of 0.7 V | slice 0.6%, top 1.8%, sum 2.4% | 0.131% VDD, 0.137% VSS | 0.854% VDD, 0.768% VSS; worst sum 0.985% at u_slice4 on VDD | yes | sign-off runs; check-ir-sum |
+| Static IR drop at the virus power, FF (0.77 V, 0 C), of 0.77 V | the same | 0.144% VDD, 0.149% VSS | 0.925% VDD, 0.829% VSS; worst sum 1.069% at u_slice4 on VDD | yes | signoff-power-fast |
+| Virus power | | 5.57 mW at TT, 7.30 mW at FF | 60.36 mW at TT, 78.89 mW at FF, eight slices included | | sign-off runs; signoff-power-fast |
+| Cells | planned 26,000 (slice) and 35,000 (top, corrected); about 224,000 for the block | 21,086 synthesized, 25,234 placed | 34,843 synthesized, 70,547 placed; block 272,419 placed | see below | sign-off runs |
+| Bench runs passing, sign-off bench | all 11 | 10 of 11 (`reset_write` fails) | 10 of 11 (`reset_write` fails) | **no** | sign-off runs |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 27, 20 with the repaired slave | 27, 19 with the repaired slave | with the repair | signoff-repaired |
+| Line and branch coverage | 90% | 100%, 100% with the repaired slave | 99.4%, 99.1% with the repaired slave | with the repair | signoff-repaired |
+| Sign-off verdict | SIGNOFF PASS | **OPEN** | **OPEN** | **no** | sign-off runs |
 
 The size check of the sign-off command holds each level's synthesized
 count to 1.5 times its locked ceiling, and both pass it. Against the
@@ -58,34 +77,65 @@ top's placement and routing added about 35,700 cells, 33,100 of them
 buffers: the repair of long wires and slew across the spine alone inserted
 about 14,000 at global routing.
 
-The power and drop figures rest on the virus run as the testbench now
-drives it: eight grants and eight matching wakeups in 0.989 of its cycles,
-a kill in 0.404 of them and 158.2 of 192 entries valid on average. The
-specification (Power, Power workload) gives the rules of the design that
-keep each share from its definition.
+The power and drop figures rest on the virus run: eight grants and eight
+matching wakeups in 0.989 of its cycles, a kill in 0.404 of them and 158.2
+of 192 entries valid on average (Perch-IQ specification, Power workload).
+Each drop percentage divides by the supply of its corner. The sign-off runs
+take the typical corner, and `make signoff-power-fast` repeats power and
+drop at the fast corner, where the top counts each slice with the slice's
+own FF run (runs/power_corners.rst).
 
-What is closed: the specification, with the clock latency schedule and the
-power workload's limits; the interface and the design review; the two
-replay models; the RTL of both levels at full size; the self-checking
-testbench with its reference model, ten runs passing in both simulators;
-the constraints by mode; both levels from synthesis to GDS, the top with the
-slices merged and a scripted clock ECO after routing (runs, top clock
-schedule); the abstract and the slow, typical and fast timing views of both
-levels; the project's own checks (scan shift through all 41 chains,
-four-state reset, flat timing of both modes at SS and FF, insertion and
-skew, IR sum, channels, SLVT share, floorplan and scan targets), each seen
-to fail on a bad input; the hand-off (`make handoff`) with its manifest; and
-the integration notes.
+What is closed in release 1.0.1:
+- The design review lists the five faults that closure answered and the
+  six that a reading of release 1.0 found, each with its failing case, fix
+  and run (rows 17 to 27).
+- The specification (Power) states the corner and supply of the power and
+  drop figures, each drop figure in the documents names its corner, and the
+  fast corner is run too.
+- The latency schedule's arithmetic is corrected: the windows span 85 ps
+  and leave 15 ps of the skew limit, and the port register limit is
+  measured on each layout, not derived from the windows.
+- Top mutant 5 is caught by a counter carry phase of the bus run, which
+  carries counter 19 past 65,535. Each reading of the other survivors has a
+  testbench assertion or a proof (runs/mutants.rst, `make check-formal`).
+- The hand-off carries each level's constraints of both modes in resolved
+  form, which read without the sign-off command and give the same slack at
+  every endpoint (`make check-handoff-sdc`, doc/integration.rst).
 
-What is open: nothing is pending in [signoff/pending](signoff/pending). The
-Murphi models check 2 columns, 3 entries and up to 2 misses, not the full
-sizes (doc/replay_models.rst says what they leave out). The mutants that
-survive at the top (5, 9, 11, 16 and 106) are judged unreachable from the
-ports, without a proof (runs/mutants.rst). The clock ECO reads its own slack
-in a session with both corners loaded, which places the port budgets'
-reference register up to 20 ps off the slow corner's mean, so the flow
-repairs with a 30 ps setup margin; only the sign-off runs and the flat check
-judge the result.
+Still closed from release 1.0: the specification, interface and replay
+models; the RTL of both levels at full size; the self-checking testbench
+with its reference model; the constraints by mode; both levels from
+synthesis to GDS with the top's scripted clock ECO; the abstracts and
+timing views; the project's own checks (scan shift through all 41 chains,
+four-state reset, flat timing, insertion and skew, IR sum, channels, SLVT
+share, floorplan and scan targets), each seen to fail on a bad input; the
+hand-off with its manifest; and the integration notes.
+
+What is open:
+- The counter slave's reset fault, above: the bench, gate-level runs,
+  coverage and mutants at both levels in signoff/pending, with the
+  four-state bench and the handshake proof on the committed slave. The
+  routed ECO that would carry the repair was not written.
+- The Murphi models check 2 columns, 3 entries and up to 2 misses, not the
+  full sizes (doc/replay_models.rst).
+- Mutant survivors: slice 22 and 26 and top 11, 16 and control 106 rest on
+  testbench assertions of their readings, not on proofs. The carry of a
+  counter into its fourth byte (16.8 million events) is beyond any run.
+- The bench's own core resets in the core_reset and credit runs are two and
+  three cycles long, shorter than the specification's four.
+- The check that loads issue only on ports 0 to 2 misses a load that a
+  core reset flushes before it issues.
+- The project's flat check reads the project's constraints, whose port
+  budgets it counts from the mean over both levels' registers, 7.3 ps off
+  the block's own mean at SS. The resolved hand-off constraints count from
+  the block's own registers and give +36.0 ps flat setup at SS against
+  +36.6 ps.
+- The resolved constraints name one reference register for all three
+  corners, where sign-off picks one a corner.
+- The clock ECO reads its own slack in a session with both corners loaded,
+  so the flow repairs with a 30 ps setup margin; only the sign-off runs and
+  the flat check judge the result. A top rebuilt from a changed netlist can
+  miss the clock limits (top 12).
 
 ## Documents
 
@@ -111,11 +161,14 @@ count.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks (lock, design, bench, coverage, mutants) of both levels, the slice from synthesis through global placement with its checks and equivalence proof, and the early constraint checks of both levels |
-| `make bench`, `make bench-four-state` | The ten testbench runs in two-state and four-state simulation |
+| `make ci` | The test command: function checks (lock, design, bench, coverage, mutants) of both levels, the same with the repaired counter slave, the slice from synthesis through global placement with its checks and equivalence proof, and the early constraint checks of both levels |
+| `make bench`, `make bench-four-state` | The eleven testbench runs in two-state and four-state simulation |
+| `make check-eco-bench`, `make signoff-repaired` | The bench, and the sign-off function checks, with the repaired counter slave of eco/ |
+| `make check-formal`, `make check-formal-fault` | The proofs of mutant readings in tests/formal, and the slice proof failing on a faulted copy |
 | `make model` | The Murphi replay models (needs the Debian package `rumur`) |
-| `make signoff` | Rebuilds both levels from RTL to GDS, runs the sign-off command at each level and the project's own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
-| `make handoff` | After `make signoff`: the hand-off views of both levels, the drop maps and the activity files, with a manifest, in build/handoff |
+| `make signoff` | Rebuilds both levels from RTL to GDS, runs the sign-off command at each level and the project's own checks, the fast-corner power and drop (`signoff-power-fast`), the repaired-slave variant and the resolved constraints' check; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make handoff` | After `make signoff`: the hand-off views of both levels, their resolved constraints, the drop maps and the activity files, with a manifest, in build/handoff |
+| `make check-handoff-sdc` | Reads the resolved constraints without the sign-off command and compares their slack with the project's constraints, at each level and flat |
 
 The tests' own inputs, such as the bad inputs that each project check must
 fail on, are in tests/cases. No test input is taken from elsewhere, so there
