@@ -69,6 +69,17 @@ top-final: top-netlist
 	$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/top_write_def.tcl RUN_LOG_NAME_STEM=6_def \
 		TOP_STAGE=6_final TOP_DEF=$(abspath $(TOP_BUILD))/iq_top_final.def
 
+# Counter slave repair on the routed top, as a flow variant of its own
+# It stops at the routed database: fill, the final report, the GDS and a
+# sign-off configuration for it are not written yet.
+TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/iq_top/eco
+
+.PHONY: top-slave-eco
+top-slave-eco: $(TOP_RESULTS)/5_2_route.odb flow/scripts/slave_eco.tcl
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ECO_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/slave_eco.tcl RUN_LOG_NAME_STEM=5_2_slave_eco
+
 # The scan chains are traced on the placed DEFs, before hold buffers sit in
 # the shift paths
 $(TOP_BUILD)/iq_top_placed.def: $(TOP_RESULTS)/3_place.odb
