@@ -69,6 +69,29 @@ whole top, the repair is to go in as a routed ECO on top 11's database. By
 reading, not by proof, the repaired machine equals the old one fed a state
 whose bit 0 is set in the write-data state while the core side is in reset:
 the old machine then takes its clear-wait branch, which ends the transfer
-with ERROR exactly as the repair does. An inverter and an OA31 cell in front
-of the functional loads of ``state_q[0]`` (its scan output excepted) would
-carry that. That ECO was not written or run.
+with ERROR exactly as the repair does.
+
+ECO trial
+---------
+
+``make top-slave-eco`` runs flow/scripts/slave_eco.tcl as a flow variant on
+top 11's routed database. It adds two inverters and an OA31 cell that
+compute the complement of that bit, QN0 & (QN2 | Q1 | ``core_ready_q``),
+moves the four functional loads of ``state_q[0]`` to it and leaves the scan
+input of the next flop on the flop. The new cells were placed 5.2 um from
+the flop with every other cell held, and the touched nets were routed again
+with no violation, in 8 s:
+
+.. code-block:: text
+
+   slave_eco: u_ahb_slave.start_clear$_DFFE_PP_/SI stays on the flop
+   slave_eco: 4 functional loads of state_q[0]
+   [INFO DRT-0199]   Number of violations = 0.
+   u_ahb_slave.ahb_hrdata[16]$_SDFF_PP0_/D (SDFHx3_ASAP7_75t_L) 1995.67  527.84 1467.83 (MET)
+   u_ahb_slave.state_q[0]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)   45.95  102.37   56.42 (MET)
+
+The slack is from the router's estimate at the slow corner. The trial stops
+at the routed database. Not written or run yet: fill, the final report and
+GDS of the variant, a synthesized netlist of the repaired RTL for the
+equivalence check, a proof that the edited netlist equals the repaired RTL,
+and a sign-off configuration of the ECO with a [frozen] table.
