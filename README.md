@@ -115,7 +115,10 @@ What is open:
 - The counter slave's reset fault, above: the bench, gate-level runs,
   coverage and mutants at both levels in signoff/pending, with the
   four-state bench and the handshake proof on the committed slave. The
-  routed ECO that would carry the repair was not written.
+  routed ECO that would carry the repair (`make top-slave-eco`) was run as
+  far as the routed database, with no routing violation; its fill, GDS,
+  equivalence proof and sign-off configuration are not written
+  (runs/top_slave_repair.rst).
 - The Murphi models check 2 columns, 3 entries and up to 2 misses, not the
   full sizes (doc/replay_models.rst).
 - Mutant survivors: slice 22 and 26 and top 11, 16 and control 106 rest on
