@@ -128,6 +128,26 @@ signoff-repaired: $(ECO_SLAVE) $(ECO_DESIGNS)
 	signoff run signoff/iq_top_repaired.toml --only design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  -D design=$(ECO_BUILD)/design.json --out $(SIGNOFF_REPAIRED)/iq_top
 
+# Sign-off of the repair as an ECO on the routed top
+# The slice's layout is unchanged, and it is run whole on the repaired
+# design, so that the top's levels check finds a run on the same RTL.
+SIGNOFF_ECO := build/signoff-eco
+
+.PHONY: signoff-eco signoff-eco-checks
+signoff-eco: top-slave-eco $(ECO_DESIGNS)
+	@echo "signoff: slice on the repaired design"
+	signoff run signoff/iq_slice_repaired.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  -D design=$(ECO_BUILD)/iq_slice.json --out $(SIGNOFF_ECO)/iq_slice
+	@echo "signoff: top with the slave's ECO"
+	signoff run signoff/iq_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  -D design=$(ECO_BUILD)/design.json -D top_synth=$(TOP_ECO_NETLIST) -D top_def=$(TOP_ECO_DEF) \
+	  -D top_gds=$(TOP_ECO_RESULTS)/6_final.gds -D slice_run=$(SIGNOFF_ECO)/iq_slice --out $(SIGNOFF_ECO)/iq_top
+
+# Flat timing, clock and drop sum of the ECO's layouts
+signoff-eco-checks:
+	$(MAKE) --no-print-directory -k check-flat check-clock check-ir-sum LEVELS_BUILD=build/checks-eco \
+	  LEVELS_SLICE_SIGNOFF=$(SIGNOFF_ECO)/iq_slice LEVELS_TOP_SIGNOFF=$(SIGNOFF_ECO)/iq_top
+
 .PHONY: check-eco-bench
 check-eco-bench: $(ECO_SLAVE)
 	@echo "check-eco-bench: every run with the repaired slave"

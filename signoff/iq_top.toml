@@ -1,15 +1,20 @@
 include = "signoff/iq_top.limits.toml"
 design = "$design"
 
-# The variant with the counter slave repaired sets design by -D
+# The variants with the counter slave repaired set design, the layout's
+# files and the slice's run by -D
 [vars]
 design = "design.json"
 slice_views = "build/iq_slice/views"
+slice_run = "build/signoff/iq_slice"
+top_synth = "build/iq_top/synth/iq_top.v"
+top_def = "build/iq_top/iq_top_final.def"
+top_gds = "build/iq_top/results/asap7/iq_top/base/6_final.gds"
 
 [files]
-synth = "build/iq_top/synth/iq_top.v"
-def = "build/iq_top/iq_top_final.def"
-gds = "build/iq_top/results/asap7/iq_top/base/6_final.gds"
+synth = "$top_synth"
+def = "$top_def"
+gds = "$top_gds"
 
 [[mode]]
 name = "func"
@@ -56,6 +61,7 @@ name = "iq_slice"
 lef = "build/iq_slice/views/iq_slice.lef"
 gds = "build/iq_slice/flow/results/asap7/iq_slice/base/6_final.gds"
 lib = { slow = "$slice_views/iq_slice_slow.lib", typical = "$slice_views/iq_slice_typical.lib", fast = "$slice_views/iq_slice_fast.lib" }
+report = "$slice_run/report.json"
 
 # Scan
 [[inserted]]
