@@ -93,7 +93,10 @@ signoff-checks: signoff-top
 	  check-flat check-clock check-ir-sum ir-maps activity check-handoff-sdc check-handoff-sdc-fault \
 	  check-formal check-formal-fault check-eco-bench signoff-repaired signoff-power-fast
 
-signoff: signoff-checks
+# The release is the top with the slave's ECO, signed off after the base
+# runs. The base runs keep the slave's fault open, so make goes on past them.
+signoff:
+	$(MAKE) --no-print-directory -k signoff-checks signoff-eco signoff-eco-checks
 
 # Staged repair of the counter slave
 # The repair is held as a patch until a layout takes it, and the bench runs
