@@ -253,9 +253,8 @@ described in Replay models.
        stays up, and the next read returns a counter value from before the
        reset.
      - medium
-     - Open. The slave's repair (a write whose data phase meets a core
-       reset ends with ERROR and starts no clear) is held in eco/, because a
-       top rebuilt with it missed setup and clock skew (runs, top slave
-       repair). It is to go in as a routed ECO.
-     - ``reset_write`` run, which fails on the committed slave;
-       ``make check-eco-bench`` and the handshake proof with the repair
+     - A write whose data phase meets a core reset ends with ERROR and
+       starts no clear (eco/). A top rebuilt with it missed setup, so it
+       went in as a routed ECO of three cells on top 11 (runs, top slave
+       repair).
+     - ``reset_write`` run; the handshake proof; the ECO's sign-off runs

@@ -10,7 +10,10 @@ to do that. The ports and protocols are in Perch-IQ interface, and the
 behaviour behind them in Perch-IQ specification.
 
 Each figure below names its source. The layout is that of runs top 11 and
-slice 11 (runs, run table). Figures marked "flow" come from the layout
+slice 11 (runs, run table); release 1.0.1 adds three cells beside the
+counter slave to top 11 by an ECO, which changes none of the figures here.
+The hand-off files of this page are still written from the layout without
+the ECO. Figures marked "flow" come from the layout
 flow's own extraction of it, and those marked "sign-off" from the sign-off
 run or the project's flat check of the same layout.
 
@@ -439,15 +442,16 @@ too.
 Reports that arrive after reset for loads issued before it are dropped, so
 the load pipes need no reset order of their own.
 
-Known fault in the counter slave
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Counter slave after a short core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A ``CONTROL`` write whose address phase meets the first ``hclk`` edge that
-sees a short core reset (four ``clk`` cycles, seen at two ``hclk`` edges) is
-answered with ERROR, but its clear request stays up. The next counter read
-then returns a value from before the reset. Reads alone are not affected.
-Until the repair goes in, do not write ``CONTROL`` while you assert
-``rst_n``: finish or hold off bus writes to the block before a core reset.
+In release 1.0, a ``CONTROL`` write whose address phase meets the first
+``hclk`` edge that sees a short core reset (four ``clk`` cycles, seen at two
+``hclk`` edges) is answered with ERROR, but its clear request stays up, and
+the next counter read returns a value from before the reset. Release 1.0.1
+repairs it by an ECO on the routed top: such a write ends with ERROR and
+starts no clear. If you still use release 1.0, do not write ``CONTROL``
+while you assert ``rst_n``.
 
 Rename
 ------

@@ -36,15 +36,14 @@ kill or a clear in the same cycle.
      - 19 of 20
      - 19 of 20
 
-The last column comes from ``make signoff-repaired`` in the release run
-(``make signoff`` of commit 4ee4da9). It runs design, bench, coverage and
-mutants of each level with the counter slave repaired by the patch in eco/,
-because run ``reset_write`` fails on the committed slave, and a run that
-fails on the original stops coverage and the mutants (Core reset and counter
-requests, below). All eleven runs passed, and coverage stayed at 99.4% of
-lines and 99.1% of branches at the top and 100% of both at the slice. The
-earlier runs that first gave these scores, before ``reset_write`` joined the
-run list, gave the same.
+The last column comes from the sign-off runs of release 1.0.1, which hold
+the counter slave repaired by the ECO (``make signoff-eco`` at commit
+0f37117). All eleven runs passed, and coverage rose to 100% of lines and
+branches at the top, since run ``reset_write`` reaches the slave's waiting
+ERROR branch, and stayed at 100% at the slice. On the committed slave, run
+``reset_write`` fails, and a run that fails on the original stops coverage
+and the mutants (Core reset and counter requests, below);
+``make signoff-repaired`` gives the same scores on the repaired design.
 
 Each survivor was answered with a better test, never with a change of the
 design or the draw. The directed cases place an op in a chosen entry of a
@@ -205,11 +204,11 @@ reset arrives.
 The repair is one branch of the slave: a write in its data phase ends with
 ERROR when the core side has gone into reset, and raises no start. With it
 all 48 trials pass in both simulators (``make check-eco-bench`` runs them in
-Verilator). A top
-layout rebuilt with it missed its clock and setup limits (runs, top slave
-repair), so the repair is held as a patch in eco/ for a routed ECO. The run
-is in the bench's run list and fails on the committed slave, and the fault
-is listed in signoff/pending.
+Verilator). A top layout rebuilt with it missed its clock and setup limits,
+so the repair is a patch in eco/ that a routed ECO on top 11 carries (runs,
+top slave repair). The run is in the bench's run list. It passes on the ECO
+and fails on the committed slave, whose base runs list the fault in
+signoff/pending.
 
 Proofs
 ------

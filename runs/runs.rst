@@ -200,3 +200,12 @@ of each decision is in the file named in the last column.
      - 0
      - 34,994 synthesized; the slave's repair, clock spread 133.0 ps
      - top_slave_repair.rst
+   * - top 11 with the slave's ECO
+     - GDS, sign-off PASS (release 1.0.1)
+     - +31.0
+     - 0
+     - +9.6
+     - -
+     - 0
+     - 3 cells added, 70,550 placed
+     - top_slave_repair.rst, signoff_iq_top_eco.txt

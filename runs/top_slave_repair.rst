@@ -61,18 +61,20 @@ incremental routes round them. The leaf round ended at 132.6 ps, over the
 Decision
 --------
 
-The release layouts of top 11 and slice 11 stay, and the repair is held as a
-patch (eco/iq_ahb_slave_write_reset.patch) with the checks that show it
-(``make check-eco-bench``, ``make check-formal-counter-handshake-eco``).
-The fault stays open in signoff/pending. Because a new synthesis moves the
-whole top, the repair is to go in as a routed ECO on top 11's database. By
-reading, not by proof, the repaired machine equals the old one fed a state
-whose bit 0 is set in the write-data state while the core side is in reset:
-the old machine then takes its clear-wait branch, which ends the transfer
-with ERROR exactly as the repair does.
+The base layouts of top 11 and slice 11 stay, built by make from the RTL of
+release 1.0, and the repair is held as a patch
+(eco/iq_ahb_slave_write_reset.patch) with the checks that show it
+(``make check-eco-bench``, ``make check-formal-counter-handshake-eco``). The
+base sign-off runs keep the fault open in signoff/pending. Because a new
+synthesis moves the whole top, the repair goes in as a routed ECO on top
+11's database. The repaired machine equals the old one fed a state whose bit
+0 is set in the write-data state while the core side is in reset: the old
+machine then takes its clear-wait branch, which ends the transfer with ERROR
+exactly as the repair does. This was first a reading; the sign-off rtl check
+below proves it for the edited netlist.
 
-ECO trial
----------
+ECO
+---
 
 ``make top-slave-eco`` runs flow/scripts/slave_eco.tcl as a flow variant on
 top 11's routed database. It adds two inverters and an OA31 cell that
@@ -80,7 +82,9 @@ compute the complement of that bit, QN0 & (QN2 | Q1 | ``core_ready_q``),
 moves the four functional loads of ``state_q[0]`` to it and leaves the scan
 input of the next flop on the flop. The new cells were placed 5.2 um from
 the flop with every other cell held, and the touched nets were routed again
-with no violation, in 8 s:
+with no violation, in 8 s. The variant then goes through fill, the final
+report, the GDS merge and a DEF as the base flow does. The repaired RTL is
+synthesized again (34,994 cells) as the reference of the equivalence check.
 
 .. code-block:: text
 
@@ -90,8 +94,55 @@ with no violation, in 8 s:
    u_ahb_slave.ahb_hrdata[16]$_SDFF_PP0_/D (SDFHx3_ASAP7_75t_L) 1995.67  527.84 1467.83 (MET)
    u_ahb_slave.state_q[0]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)   45.95  102.37   56.42 (MET)
 
-The slack is from the router's estimate at the slow corner. The trial stops
-at the routed database. Not written or run yet: fill, the final report and
-GDS of the variant, a synthesized netlist of the repaired RTL for the
-equivalence check, a proof that the edited netlist equals the repaired RTL,
-and a sign-off configuration of the ECO with a [frozen] table.
+A first sign-off run of the ECO top with only rtl, equiv and frozen proved
+the edited netlist equal to the repaired RTL and to the resynthesized
+netlist, and found the ports, placement, clock tree, pins and outline of
+top 11 unchanged:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 140 s
+   PASS  rtl          6 of 6 items passed, 244 s
+   PASS  frozen       5 of 5 items passed, 253 s
+
+The whole sign-off of the ECO (``make signoff-eco`` at commit 0f37117) first
+ran the slice on the repaired design, since the top's levels check needs a
+run of the block on the same RTL, and then the ECO top:
+
+.. code-block:: text
+
+   SIGNOFF PASS iq_slice_repaired: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   PASS  frozen       5 of 5 items passed, 385 s
+   PASS  rtl          6 of 6 items passed, 509 s
+   PASS  mutants      2 of 2 items passed, 2992 s
+   PASS  drc          3 of 3 items passed, 3220 s
+   SIGNOFF PASS iq_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top 11, base run
+     - top 11 with the ECO
+   * - Setup at SS, hold
+     - +31.0, +9.6 ps
+     - +31.0, +9.6 ps
+   * - Cells added, removed, moved; nets routed again
+     - 
+     - 3, 0, 0; 7
+   * - Placed cells
+     - 70,547
+     - 70,550
+   * - Bench runs passing, coverage of lines and branches
+     - 10 of 11, not measured
+     - 11 of 11, 100% and 100%
+   * - Mutants caught, all and control
+     - not measured
+     - 27 of 30, 19 of 20
+   * - Verdict
+     - SIGNOFF OPEN
+     - SIGNOFF PASS
+
+The record check wrote the two configurations' rows into runs/signoff.csv
+in these first runs (``--record``), which ``--release`` does not allow in the
+same run, so neither ran with ``--release``.
