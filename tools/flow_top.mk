@@ -69,35 +69,6 @@ top-final: top-netlist
 	$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/top_write_def.tcl RUN_LOG_NAME_STEM=6_def \
 		TOP_STAGE=6_final TOP_DEF=$(abspath $(TOP_BUILD))/iq_top_final.def
 
-# Counter slave repair on the routed top, as a flow variant of its own
-# The repaired RTL is synthesized again for the equivalence check, from a
-# folder that holds copies of the RTL with the repaired slave, since the
-# synthesis script reads rtl/ where it runs.
-TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/iq_top/eco
-TOP_ECO_BUILD = build/eco
-TOP_ECO_NETLIST = $(TOP_ECO_BUILD)/synth/iq_top.v
-TOP_ECO_DEF = $(TOP_BUILD)/iq_top_eco_final.def
-
-.PHONY: top-eco-synth top-slave-eco
-top-eco-synth: $(TOP_ECO_BUILD)/rtl/iq_ahb_slave.v
-	rm -rf $(TOP_ECO_BUILD)/synth_root
-	mkdir -p $(TOP_ECO_BUILD)/synth_root/rtl $(TOP_ECO_BUILD)/synth_root/constraints $(TOP_ECO_BUILD)/synth
-	cp rtl/*.v $(TOP_ECO_BUILD)/synth_root/rtl/
-	cp $(TOP_ECO_BUILD)/rtl/iq_ahb_slave.v $(TOP_ECO_BUILD)/synth_root/rtl/
-	cp constraints/iq_top.sdc $(TOP_ECO_BUILD)/synth_root/constraints/
-	cd $(TOP_ECO_BUILD)/synth_root && TOP_THREADS=$(TOP_THREADS) gatesyn --run-record $(abspath $(TOP_ECO_BUILD))/synth/record.json \
-		$(CURDIR)/tools/synth_top.tcl $(abspath $(TOP_ECO_BUILD))/synth $(abspath $(TOP_SLICE_SLOW_LIB)) \
-		> $(abspath $(TOP_ECO_BUILD))/synth.log 2>&1 || (tail -20 $(abspath $(TOP_ECO_BUILD))/synth.log; false)
-
-top-slave-eco: $(TOP_RESULTS)/5_2_route.odb flow/scripts/slave_eco.tcl top-eco-synth
-	rm -rf $(TOP_ECO_RESULTS)
-	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ECO_RESULTS)/
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/slave_eco.tcl RUN_LOG_NAME_STEM=5_2_slave_eco
-	$(TOP_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/top_write_def.tcl RUN_LOG_NAME_STEM=6_def \
-		TOP_STAGE=6_final TOP_DEF=$(abspath $(TOP_ECO_DEF))
-
 # The scan chains are traced on the placed DEFs, before hold buffers sit in
 # the shift paths
 $(TOP_BUILD)/iq_top_placed.def: $(TOP_RESULTS)/3_place.odb
