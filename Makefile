@@ -38,7 +38,6 @@ ci-function:
 	signoff run signoff/iq_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/slice-function
 	@echo "ci: lock, design, bench, coverage and mutants of the top"
 	signoff run signoff/iq_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/top-function
-	$(MAKE) --no-print-directory signoff-repaired SIGNOFF_REPAIRED=build/ci/repaired
 
 # Slice through global placement, and its equivalence with the RTL
 ci-flow: slice-place-check slice-equivalence
@@ -91,71 +90,12 @@ signoff-checks: signoff-top
 	@echo "signoff: own checks"
 	$(MAKE) --no-print-directory -k bench-four-state check-xprop check-scan-slice check-scan-top top-check \
 	  check-flat check-clock check-ir-sum ir-maps activity check-handoff-sdc check-handoff-sdc-fault \
-	  check-formal check-formal-fault check-eco-bench signoff-repaired signoff-power-fast
+	  check-formal check-formal-fault signoff-power-fast
 
-# The release is the top with the slave's ECO, signed off after the base
-# runs. The base runs keep the slave's fault open, so make goes on past them.
+# Both levels' sign-off runs, then the project's own checks; make goes on
+# past a failed check so that every one is reported
 signoff:
-	$(MAKE) --no-print-directory -k signoff-checks signoff-eco signoff-eco-checks
-
-# Staged repair of the counter slave
-# The repair is held as a patch until a layout takes it, and the bench runs
-# on a patched copy of the RTL to show it.
-ECO_BUILD := build/eco
-ECO_SLAVE := $(ECO_BUILD)/rtl/iq_ahb_slave.v
-
-$(ECO_SLAVE): rtl/iq_ahb_slave.v eco/iq_ahb_slave_write_reset.patch
-	@mkdir -p $(dir $@)
-	patch -s -F 0 -r - -o - rtl/iq_ahb_slave.v < eco/iq_ahb_slave_write_reset.patch > $@
-
-# Design files that name the repaired slave in place of the committed one
-ECO_DESIGNS := $(ECO_BUILD)/design.json $(ECO_BUILD)/iq_slice.json
-
-$(ECO_BUILD)/design.json: design.json
-$(ECO_BUILD)/iq_slice.json: designs/iq_slice.json
-$(ECO_DESIGNS):
-	@mkdir -p $(dir $@)
-	python3 -c 'import sys; text = open(sys.argv[1]).read(); assert text.count(sys.argv[2]) == 1; \
-	  open(sys.argv[4], "w").write(text.replace(sys.argv[2], sys.argv[3]))' $< rtl/iq_ahb_slave.v $(ECO_SLAVE) $@
-
-# Function checks of both levels on the repaired slave: the committed
-# slave fails run reset_write, which stops coverage and mutants there
-SIGNOFF_REPAIRED := build/signoff-repaired
-
-.PHONY: signoff-repaired
-signoff-repaired: $(ECO_SLAVE) $(ECO_DESIGNS)
-	@echo "signoff: function checks of the slice with the repaired slave"
-	signoff run signoff/iq_slice_repaired.toml --only design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	  -D design=$(ECO_BUILD)/iq_slice.json --out $(SIGNOFF_REPAIRED)/iq_slice
-	@echo "signoff: function checks of the top with the repaired slave"
-	signoff run signoff/iq_top_repaired.toml --only design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	  -D design=$(ECO_BUILD)/design.json --out $(SIGNOFF_REPAIRED)/iq_top
-
-# Sign-off of the repair as an ECO on the routed top
-# The slice's layout is unchanged, and it is run whole on the repaired
-# design, so that the top's levels check finds a run on the same RTL.
-SIGNOFF_ECO := build/signoff-eco
-
-.PHONY: signoff-eco signoff-eco-checks
-signoff-eco: top-slave-eco $(ECO_DESIGNS)
-	@echo "signoff: slice on the repaired design"
-	signoff run signoff/iq_slice_repaired.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	  -D design=$(ECO_BUILD)/iq_slice.json --out $(SIGNOFF_ECO)/iq_slice
-	@echo "signoff: top with the slave's ECO"
-	signoff run signoff/iq_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	  -D design=$(ECO_BUILD)/design.json -D top_synth=$(TOP_ECO_NETLIST) -D top_def=$(TOP_ECO_DEF) \
-	  -D top_gds=$(TOP_ECO_RESULTS)/6_final.gds -D slice_run=$(SIGNOFF_ECO)/iq_slice --out $(SIGNOFF_ECO)/iq_top
-
-# Flat timing, clock and drop sum of the ECO's layouts
-signoff-eco-checks:
-	$(MAKE) --no-print-directory -k check-flat check-clock check-ir-sum LEVELS_BUILD=build/checks-eco \
-	  LEVELS_SLICE_SIGNOFF=$(SIGNOFF_ECO)/iq_slice LEVELS_TOP_SIGNOFF=$(SIGNOFF_ECO)/iq_top
-
-.PHONY: check-eco-bench
-check-eco-bench: $(ECO_SLAVE)
-	@echo "check-eco-bench: every run with the repaired slave"
-	$(MAKE) --no-print-directory bench BENCH_BUILD=$(ECO_BUILD)/bench \
-	  BENCH_SOURCES="model/iq_model.sv tb/iq_tb.sv $(filter-out rtl/iq_ahb_slave.v,$(sort $(wildcard rtl/*.v))) $(ECO_SLAVE)"
+	$(MAKE) --no-print-directory -k signoff-checks
 
 # Hand-off views of both levels
 # The target takes the layouts and sign-off runs that make signoff leaves and

@@ -1,7 +1,6 @@
 include = "signoff/iq_slice.limits.toml"
 design = "$design"
 
-# The variant with the counter slave repaired sets design by -D
 [vars]
 design = "designs/iq_slice.json"
 

@@ -1,8 +1,7 @@
 include = "signoff/iq_top.limits.toml"
 design = "$design"
 
-# The variants with the counter slave repaired set design, the layout's
-# files and the slice's run by -D
+# A variant sets the layout's files and the slice's run by -D
 [vars]
 design = "design.json"
 slice_views = "build/iq_slice/views"

@@ -14,10 +14,10 @@ FORMAL_SUMMARY = sed -nE 's/^SBY +[0-9:]+ \[[^]]*\] (summary: |DONE)/  \1/p'
 
 .PHONY: check-formal check-formal-fault
 .PHONY: check-formal-source-count check-formal-source-count-fault
-.PHONY: check-formal-counter-handshake check-formal-counter-handshake-eco
+.PHONY: check-formal-counter-handshake check-formal-counter-handshake-fault
 
-check-formal: check-formal-source-count check-formal-counter-handshake check-formal-counter-handshake-eco
-check-formal-fault: check-formal-source-count-fault
+check-formal: check-formal-source-count check-formal-counter-handshake
+check-formal-fault: check-formal-source-count-fault check-formal-counter-handshake-fault
 
 # Patch a copy of an RTL file
 # Arguments: name, patch, RTL file, copy
@@ -79,9 +79,9 @@ COUNTER_HANDSHAKE_FILES := tests/formal/counter_handshake.sby tests/formal/count
 check-formal-counter-handshake: $(COUNTER_HANDSHAKE_FILES)
 	$(call formal_prove,$@,tests/formal/counter_handshake.sby proof,$(COUNTER_HANDSHAKE_BUILD)/proof,)
 
-# The slave with the staged repair of eco/, which ends a write whose data
-# phase meets a core reset
-check-formal-counter-handshake-eco: $(COUNTER_HANDSHAKE_FILES) eco/iq_ahb_slave_write_reset.patch
-	rm -rf $(COUNTER_HANDSHAKE_BUILD)/eco_rtl
-	$(call formal_patch,$@,eco/iq_ahb_slave_write_reset.patch,rtl/iq_ahb_slave.v,$(COUNTER_HANDSHAKE_BUILD)/eco_rtl/iq_ahb_slave.v)
-	$(call formal_prove,$@,tests/formal/counter_handshake.sby eco,$(COUNTER_HANDSHAKE_BUILD)/eco,$(COUNTER_HANDSHAKE_BUILD)/eco_rtl)
+# The slave of release 1.0, whose write data phase starts a clear even when
+# a core reset has begun, must fail the proof
+check-formal-counter-handshake-fault: $(COUNTER_HANDSHAKE_FILES) tests/formal/counter_handshake_fault.patch
+	rm -rf $(COUNTER_HANDSHAKE_BUILD)/fault_rtl
+	$(call formal_patch,$@,tests/formal/counter_handshake_fault.patch,rtl/iq_ahb_slave.v,$(COUNTER_HANDSHAKE_BUILD)/fault_rtl/iq_ahb_slave.v)
+	$(call formal_refute,$@,tests/formal/counter_handshake.sby fault,$(COUNTER_HANDSHAKE_BUILD)/fault,$(COUNTER_HANDSHAKE_BUILD)/fault_rtl)
