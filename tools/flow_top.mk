@@ -2,6 +2,7 @@
 # flow, checks. Included by the project Makefile, run from the repository root.
 
 TOP_BUILD ?= build/iq_top
+TOP_RTL ?= rtl
 TOP_THREADS ?= 8
 TOP_NETLIST = $(TOP_BUILD)/synth/iq_top.v
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/iq_top/base
@@ -22,10 +23,11 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(call content_stamp,top-synth,tools/synth_top.tcl constraints/iq_top.sdc $(wildcard rtl/*.v) $(TOP_SLICE_SLOW_LIB))
+$(TOP_NETLIST): $(call content_stamp,top-synth-$(notdir $(TOP_BUILD)),tools/synth_top.tcl constraints/iq_top.sdc \
+		$(wildcard $(TOP_RTL)/*.v) $(TOP_SLICE_SLOW_LIB))
 	mkdir -p $(TOP_BUILD)/synth
 	TOP_THREADS=$(TOP_THREADS) gatesyn --run-record $(TOP_BUILD)/synth/record.json \
-		tools/synth_top.tcl $(TOP_BUILD)/synth $(TOP_SLICE_SLOW_LIB) \
+		tools/synth_top.tcl $(TOP_BUILD)/synth $(TOP_SLICE_SLOW_LIB) $(TOP_RTL) \
 		> $(TOP_BUILD)/synth.log 2>&1 || (tail -20 $(TOP_BUILD)/synth.log; false)
 	grep -h "FLOW-040" $(TOP_BUILD)/synth.log || true
 
@@ -69,14 +71,14 @@ top-final: top-netlist
 	$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/top_write_def.tcl RUN_LOG_NAME_STEM=6_def \
 		TOP_STAGE=6_final TOP_DEF=$(abspath $(TOP_BUILD))/iq_top_final.def
 
-# The scan chains are traced on the placed DEFs, before hold buffers sit in
-# the shift paths
+# The top's chains are traced on the final DEF, since they are stitched
+# again after the clock tree, across the hold buffers in the shift paths
 $(TOP_BUILD)/iq_top_placed.def: $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/top_write_def.tcl RUN_LOG_NAME_STEM=3_def \
 		TOP_STAGE=3_place TOP_DEF=$(abspath $@)
 
-top-check: $(TOP_BUILD)/iq_top_placed.def $(SLICE_BUILD)/iq_slice_placed.def
-	python3 scripts/check_top.py $(TOP_BUILD)/iq_top_placed.def --slice-def $(SLICE_BUILD)/iq_slice_placed.def
+top-check: $(TOP_BUILD)/iq_top_final.def $(SLICE_BUILD)/iq_slice_placed.def
+	python3 scripts/check_top.py $(TOP_BUILD)/iq_top_final.def --slice-def $(SLICE_BUILD)/iq_slice_placed.def
 
 # Whole sign-off of the top, after the slice's own whole run, then the
 # project's checks on the routed top with flat timing over both levels
@@ -90,3 +92,20 @@ top-check-final:
 	python3 scripts/check_top.py $(TOP_BUILD)/iq_top_final.def \
 		--slice-def build/iq_slice/flow/results/asap7/iq_slice/base/6_final.def \
 		--flat $(TOP_SIGNOFF) $(SLICE_SIGNOFF)
+
+# Release 1.0's RTL through the same scripts, in a build folder of its own
+# The slave of release 1.0 differs from the committed one by a patch. The
+# netlist comes from another synthesis, so the variant shows whether the
+# layout closes on more than one netlist.
+TOP_RTL10_BUILD := build/iq_top_rtl10
+TOP_RTL10_SLAVE := $(TOP_RTL10_BUILD)/rtl/iq_ahb_slave.v
+
+.PHONY: top-rtl10
+$(TOP_RTL10_SLAVE): $(wildcard rtl/*.v) flow/iq_top/release10_slave.patch
+	rm -rf $(TOP_RTL10_BUILD)/rtl
+	mkdir -p $(TOP_RTL10_BUILD)/rtl
+	cp rtl/*.v $(TOP_RTL10_BUILD)/rtl/
+	patch -s -F 0 -r - -o $@ rtl/iq_ahb_slave.v < flow/iq_top/release10_slave.patch
+
+top-rtl10: $(TOP_RTL10_SLAVE)
+	$(MAKE) --no-print-directory top-final TOP_BUILD=$(TOP_RTL10_BUILD) TOP_RTL=$(TOP_RTL10_BUILD)/rtl

@@ -1,12 +1,16 @@
 # Top synthesis
 #
-# gatesyn tools/synth_top.tcl OUT_DIR [SLICE_LIB], from the repository root.
-# Without SLICE_LIB the slices are black boxes with guessed port times.
+# gatesyn tools/synth_top.tcl OUT_DIR [SLICE_LIB [RTL_DIR]], from the
+# repository root. Without SLICE_LIB the slices are black boxes with guessed
+# port times. RTL_DIR, rtl by default, names the folder of the RTL.
 
-lassign $argv out_dir slice_lib
+lassign $argv out_dir slice_lib rtl_dir
 if {$out_dir eq ""} {
-  puts stderr "usage: gatesyn tools/synth_top.tcl OUT_DIR \[SLICE_LIB\]"
+  puts stderr "usage: gatesyn tools/synth_top.tcl OUT_DIR \[SLICE_LIB \[RTL_DIR\]\]"
   exit 2
+}
+if {$rtl_dir eq ""} {
+  set rtl_dir rtl
 }
 file mkdir $out_dir
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -47,7 +51,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the RTL with the slice as a black box
-read_rtl -top iq_top -blackbox iq_slice [lsort [glob rtl/*.v]]
+read_rtl -top iq_top -blackbox iq_slice [lsort [glob $rtl_dir/*.v]]
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 read_sdc -read_dir /opt/signoff constraints/iq_top.sdc
 
