@@ -310,8 +310,15 @@ word is taken and no issue port is valid while the core domain is in reset.
 
 The bus slave's half of the read handshake is reset by ``hresetn`` or by
 ``rst_n``, each synchronized into ``hclk``; the core half by ``rst_n`` or by
-``hresetn`` synchronized into ``clk``. A transfer gets ERROR while the
-``rst_n`` seen in ``hclk`` is low.
+``hresetn`` synchronized into ``clk``. The slave answers with ERROR from
+the ``hclk`` edge after the ``rst_n`` seen in ``hclk`` falls until two edges
+after it rises, so a transfer completed in the first of those cycles is still
+answered normally. A write whose data phase meets that window ends with ERROR
+and starts no clear.
+
+The handshake relies on a core reset being seen at two or more ``hclk``
+edges. Four ``clk`` cycles (4.70 ns) give that at 500 MHz (4.0 ns for two
+edges), so a slower ``hclk`` needs a correspondingly longer ``rst_n`` pulse.
 
 Counters
 --------

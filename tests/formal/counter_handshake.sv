@@ -65,6 +65,7 @@ module counter_handshake (
   wire        clear;
   wire        pending_q;
   wire        request_q;
+  wire [2:0]  state_q;
 
   iq_ahb_slave slave (
     .hclk          (hclk),
@@ -80,6 +81,7 @@ module counter_handshake (
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
+    .state_q       (state_q),
     .start         (start),
     .start_clear   (start_clear),
     .start_index   (start_index),
@@ -111,6 +113,28 @@ module counter_handshake (
   always @* begin
     if (start_count == 2'd3 && !fabric_half_reset)
       assert (!(pending_q && request_q));
+  end
+
+  // An ERROR response takes two cycles, the first with HREADYOUT low
+  reg        past_valid = 1'b0;
+  reg        past_error_first;
+  reg        past_reset;
+  always @(posedge hclk) begin
+    past_valid <= 1'b1;
+    past_error_first <= ahb_hresp & ~ahb_hreadyout;
+    past_reset <= ~fabric_reset_n;
+  end
+
+  always @* begin
+    if (past_valid && !past_reset && !(~fabric_reset_n)) begin
+      if (past_error_first)
+        assert (ahb_hresp && ahb_hreadyout);
+      if (ahb_hresp && ahb_hreadyout)
+        assert (past_error_first);
+    end
+    // No request stands while the slave waits for none (IDLE, ERROR_LAST, WRITE_DATA)
+    if (start_count == 2'd3 && !fabric_half_reset && (state_q == 3'd0 || state_q == 3'd2 || state_q == 3'd4))
+      assert (!pending_q && !request_q);
   end
 
 endmodule

@@ -81,7 +81,7 @@ check-formal-counter-handshake: $(COUNTER_HANDSHAKE_FILES)
 
 # The slave of release 1.0, whose write data phase starts a clear even when
 # a core reset has begun, must fail the proof
-check-formal-counter-handshake-fault: $(COUNTER_HANDSHAKE_FILES) tests/formal/counter_handshake_fault.patch
+check-formal-counter-handshake-fault: $(COUNTER_HANDSHAKE_FILES) flow/iq_top/release10_slave.patch
 	rm -rf $(COUNTER_HANDSHAKE_BUILD)/fault_rtl
-	$(call formal_patch,$@,tests/formal/counter_handshake_fault.patch,rtl/iq_ahb_slave.v,$(COUNTER_HANDSHAKE_BUILD)/fault_rtl/iq_ahb_slave.v)
+	$(call formal_patch,$@,flow/iq_top/release10_slave.patch,rtl/iq_ahb_slave.v,$(COUNTER_HANDSHAKE_BUILD)/fault_rtl/iq_ahb_slave.v)
 	$(call formal_refute,$@,tests/formal/counter_handshake.sby fault,$(COUNTER_HANDSHAKE_BUILD)/fault,$(COUNTER_HANDSHAKE_BUILD)/fault_rtl)
