@@ -82,17 +82,39 @@ module iq_counters (
   endgenerate
 
   // Select the counter that the bus reads
-  integer i;
+  // Each slice's three counters are selected first, next to them, so that
+  // one word a slice crosses the spine rather than every counter's bits.
+  // Counters 24 to 31 do not exist and read as 0.
+  reg [255:0] slice_data;
+  reg [7:0]   slice_pending;
+  integer s;
 
   always @(*) begin
-    read_data = 32'd0;
-    read_pending = 1'b0;
-    for (i = 0; i < 24; i = i + 1) begin
-      if ({27'd0, read_index} == i) begin
-        read_data = count_flat[32*i +: 32];
-        read_pending = pending_flat[i];
-      end
+    for (s = 0; s < 8; s = s + 1) begin
+      case (read_index[4:3])
+        2'd0: begin
+          slice_data[32*s +: 32] = count_flat[32*s +: 32];
+          slice_pending[s] = pending_flat[s];
+        end
+        2'd1: begin
+          slice_data[32*s +: 32] = count_flat[32*(s+8) +: 32];
+          slice_pending[s] = pending_flat[s+8];
+        end
+        2'd2: begin
+          slice_data[32*s +: 32] = count_flat[32*(s+16) +: 32];
+          slice_pending[s] = pending_flat[s+16];
+        end
+        default: begin
+          slice_data[32*s +: 32] = 32'd0;
+          slice_pending[s] = 1'b0;
+        end
+      endcase
     end
+  end
+
+  always @(*) begin
+    read_data = slice_data[32*read_index[2:0] +: 32];
+    read_pending = slice_pending[read_index[2:0]];
   end
 
 endmodule

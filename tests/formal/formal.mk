@@ -15,9 +15,10 @@ FORMAL_SUMMARY = sed -nE 's/^SBY +[0-9:]+ \[[^]]*\] (summary: |DONE)/  \1/p'
 .PHONY: check-formal check-formal-fault
 .PHONY: check-formal-source-count check-formal-source-count-fault
 .PHONY: check-formal-counter-handshake check-formal-counter-handshake-fault
+.PHONY: check-formal-counter-select check-formal-counter-select-fault
 
-check-formal: check-formal-source-count check-formal-counter-handshake
-check-formal-fault: check-formal-source-count-fault check-formal-counter-handshake-fault
+check-formal: check-formal-source-count check-formal-counter-handshake check-formal-counter-select
+check-formal-fault: check-formal-source-count-fault check-formal-counter-handshake-fault check-formal-counter-select-fault
 
 # Patch a copy of an RTL file
 # Arguments: name, patch, RTL file, copy
@@ -85,3 +86,40 @@ check-formal-counter-handshake-fault: $(COUNTER_HANDSHAKE_FILES) flow/iq_top/rel
 	rm -rf $(COUNTER_HANDSHAKE_BUILD)/fault_rtl
 	$(call formal_patch,$@,flow/iq_top/release10_slave.patch,rtl/iq_ahb_slave.v,$(COUNTER_HANDSHAKE_BUILD)/fault_rtl/iq_ahb_slave.v)
 	$(call formal_refute,$@,tests/formal/counter_handshake.sby fault,$(COUNTER_HANDSHAKE_BUILD)/fault,$(COUNTER_HANDSHAKE_BUILD)/fault_rtl)
+
+# Counter read select, restructured by slice, against release 1.0's
+COUNTER_SELECT_BUILD := $(FORMAL_BUILD)/counter_select
+COUNTER_SELECT_FILES := tests/formal/counter_select.ys tests/formal/counter_select_gold.v tests/formal/icg_model.v \
+  rtl/iq_counters.v rtl/iq_clock_gate.v
+
+# Prove the select in a folder of copies, which must end in success
+# Arguments: name, folder, counters file
+define formal_select
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@cp tests/formal/counter_select.ys tests/formal/counter_select_gold.v tests/formal/icg_model.v rtl/iq_clock_gate.v $(2)/
+	@cp $(3) $(2)/iq_counters.v
+	@echo "$(1): equivalence of the select, log in $(2)/equiv.log"
+	@(cd $(2) && yosys -q -l equiv.log counter_select.ys > /dev/null 2>&1) && status=0 || status=$$?; \
+	grep -E "ERROR|Found [0-9]+ .equiv cells|proven and|successfully proven" $(2)/equiv.log | sed 's/^/  /'; exit $$status
+endef
+
+check-formal-counter-select: $(COUNTER_SELECT_FILES)
+	@$(MAKE) --no-print-directory -f tests/formal/formal.mk counter-select-proof || { echo "$@: FAIL"; exit 1; }
+	@echo "$@: PASS"
+
+counter-select-proof:
+	$(call formal_select,check-formal-counter-select,$(COUNTER_SELECT_BUILD)/proof,rtl/iq_counters.v)
+
+# A select that reads the replay counter and its pending carry for a kill
+# counter must fail on unproven cells, not on an error of the run
+check-formal-counter-select-fault: $(COUNTER_SELECT_FILES) tests/formal/counter_select_fault.patch
+	$(call formal_patch,$@,tests/formal/counter_select_fault.patch,rtl/iq_counters.v,$(COUNTER_SELECT_BUILD)/fault_rtl/iq_counters.v)
+	@if $(MAKE) --no-print-directory -f tests/formal/formal.mk counter-select-fault-proof; then \
+	  echo "$@: FAIL, the faulted select was proved equal"; exit 1; fi
+	@grep -q "ERROR: Found [1-9][0-9]* unproven .equiv cells" $(COUNTER_SELECT_BUILD)/fault/equiv.log || { \
+	  echo "$@: FAIL, the proof stopped for another reason"; exit 1; }
+	@echo "$@: PASS, the proof failed on the faulted select as it must"
+
+counter-select-fault-proof:
+	$(call formal_select,check-formal-counter-select-fault,$(COUNTER_SELECT_BUILD)/fault,$(COUNTER_SELECT_BUILD)/fault_rtl/iq_counters.v)
