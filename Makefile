@@ -97,6 +97,50 @@ signoff-checks: signoff-top
 signoff:
 	$(MAKE) --no-print-directory -k signoff-checks
 
+# Diagnosis of a top layout
+# Tables of the cells that each stage inserted, by kind and net class, the
+# wire estimates of the longest nets at placement and global route, the hold
+# buffers by register group, and the global-route congestion by region with
+# its picture. TOP_BUILD names the layout.
+TOP_DIAGNOSIS = $(TOP_BUILD)/diagnosis
+TOP_DIAGNOSIS_STAGES := 2_floorplan 3_3_place_gp 3_4_place_resized 3_place 4_cts 5_1_grt 5_2_route 6_final
+SLICE_SIZE_UM = $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_VIEWS)/iq_slice.lef)
+TOP_DIE_UM = $(shell awk '$$1 == "DIEAREA" {print $$7 / 1000, $$8 / 1000; exit}' $(TOP_BUILD)/iq_top_final.def)
+
+.PHONY: top-diagnose
+top-diagnose:
+	rm -rf $(TOP_DIAGNOSIS)
+	mkdir -p $(TOP_DIAGNOSIS)
+	for stage in $(TOP_DIAGNOSIS_STAGES); do \
+	  $(TOP_ORFS) run RUN_SCRIPT=scripts/dump_layout.tcl RUN_LOG_NAME_STEM=dump_$$stage \
+	    DUMP_DB=$(abspath $(TOP_RESULTS))/$$stage.odb DUMP_DIR=$(abspath $(TOP_DIAGNOSIS))/$$stage \
+	    DUMP_GUIDES=$$(test $$stage = 5_1_grt && echo 1 || echo 0) > /dev/null; \
+	done
+	$(TOP_ORFS) run RUN_SCRIPT=scripts/diagnose_rc.tcl RUN_LOG_NAME_STEM=diagnose_rc \
+	  DUMP_DB=$(abspath $(TOP_RESULTS))/5_1_grt.odb DUMP_DIR=$(abspath $(TOP_DIAGNOSIS))/rc > /dev/null
+	$(TOP_ORFS) run RUN_SCRIPT=scripts/diagnose_hold.tcl RUN_LOG_NAME_STEM=diagnose_hold \
+	  TOP_STAGE=6_final DUMP_DIR=$(abspath $(TOP_DIAGNOSIS))/hold > /dev/null
+	python3 -B scripts/diagnose_top.py $(TOP_DIAGNOSIS) --spef $(TOP_DIAGNOSIS)/rc \
+	  --hold $(TOP_DIAGNOSIS)/hold/hold.tsv > $(TOP_DIAGNOSIS)/report.md
+	for report in congestion congestion_post_recover_power; do \
+	  echo "$$report:" >> $(TOP_DIAGNOSIS)/report.md; \
+	  python3 -B scripts/congestion_map.py $(TOP_BUILD)/reports/asap7/iq_top/base/$$report.rpt \
+	    $(TOP_DIAGNOSIS)/5_1_grt/insts.tsv --lef-size $(SLICE_SIZE_UM) --die $(TOP_DIE_UM) \
+	    --png $(TOP_DIAGNOSIS)/$$report.png >> $(TOP_DIAGNOSIS)/report.md; \
+	done
+	@echo "top-diagnose: wrote $(TOP_DIAGNOSIS)/report.md"
+
+# Release 1.0's RTL through the same layout scripts, judged at the flow's
+# extraction: flat setup and hold of both modes, and the flat clock at SS and
+# FF, with the slice's flow extraction beside it
+RTL10_RESULTS = $(TOP_RTL10_BUILD)/results/asap7/iq_top/base
+
+.PHONY: check-rtl10
+check-rtl10: top-rtl10
+	$(MAKE) --no-print-directory check-flat check-clock LEVELS_BUILD=$(TOP_RTL10_BUILD)/checks \
+	  LEVELS_TOP_NETLIST=$(RTL10_RESULTS)/6_final.v LEVELS_TOP_SPEF=$(RTL10_RESULTS)/6_final.spef \
+	  LEVELS_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v LEVELS_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef
+
 # Hand-off views of both levels
 # The target takes the layouts and sign-off runs that make signoff leaves and
 # does not run them again. It stops on any file that is missing or empty, and

@@ -246,7 +246,7 @@ def check_chains(report, top):
                 master = top.components.get(instance, ("",))[0]
                 if pin == pin_name:
                     found.append(instance)
-                elif pin == "A" and master.startswith(("BUF", "INV")):
+                elif pin == "A" and master.startswith(("BUF", "INV", "HB")):
                     queue.append(pin_net.get((instance, "Y")))
         return found
 
