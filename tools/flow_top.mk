@@ -15,6 +15,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
 	OPENROAD_EXE=$(shell command -v laypnr) \
 	NUM_CORES=$(TOP_THREADS) \
+	TOP_TOOL_SETTINGS=$(CURDIR)/tools/top_settings.tcl \
 	-o $(TOP_RESULTS)/1_2_yosys.v \
 	-o $(TOP_RESULTS)/1_2_yosys.sdc
 
