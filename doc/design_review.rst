@@ -6,7 +6,9 @@ requirements and the plan, each hunting one kind of failure: ordinary
 operation; limits, errors and mode changes; and the budgets. A second reading
 of the plan added rows 14 to 16. Rows 17 to 21 are the faults that the
 closure of the layouts found, and rows 22 to 27 those that a reading of
-release 1.0 found, the last by one of its new checks. Each row gives the
+release 1.0 found, the last by one of its new checks. Rows 28 to 32 come
+from the reviews that each change of release 1.1 to the RTL or the floorplan
+had before the layout run that depends on it. Each row gives the
 failing case, its severity, the fix that the specification now carries (or
 why it is still open) and the testbench run, replay model or flow run that
 covers it. Runs are named by their ``+test`` plusarg; the replay models are
@@ -254,7 +256,74 @@ described in Replay models.
        reset.
      - medium
      - A write whose data phase meets a core reset ends with ERROR and
-       starts no clear (eco/). A top rebuilt with it missed setup, so it
-       went in as a routed ECO of three cells on top 11 (runs, top slave
-       repair).
-     - ``reset_write`` run; the handshake proof; the ECO's sign-off runs
+       starts no clear. Release 1.0.1 carried it as a routed ECO of three
+       cells on top 11 (runs, top slave repair); release 1.1 has it in the
+       RTL.
+     - ``reset_write`` run; the handshake proof
+   * - 28
+     - The slave's repair, now in the RTL, holds only while a core reset is
+       seen at two or more ``hclk`` edges, which no document stated, and the
+       specification placed the ERROR window loosely: a transfer completed
+       in the first cycle of the reset is still answered normally. The
+       handshake proof checked only that no second request waits behind the
+       first.
+     - low
+     - The specification (Reset) states the ERROR window and the two-edge
+       reliance. The proof also holds the ERROR response to two cycles and
+       forbids any request while the slave waits for none; it fails on the
+       slave of release 1.0. The ``core_reset`` run's first round still
+       holds the reset for two ``clk`` cycles, below the specification's
+       four, and the locked testbench keeps it (listed open).
+     - ``make check-formal-counter-handshake`` and its fault
+   * - 29
+     - A taller, sparser dispatch region was proposed against the spine's
+       overflow. The overflow lay west of the region, in front of slices 1
+       and 5, a region adds no track to that cut, and the taller box would
+       have pushed 1,650 cells out of the middle edge bands and moved the
+       clock root.
+     - medium
+     - Withdrawn before any layout run. The overflow was taken at its
+       causes instead: crosstalk repairs that no limit asks for, shift links
+       across clock leaves, the counter select drawn to the west end, and
+       the global router's layer reserve (runs, top area and power).
+     - ``make top-diagnose`` of top 13 and of the release layout
+   * - 30
+     - The counter read select was rewritten by slice. With an unknown
+       index it gives unknown data where release 1.0 gave 0, the region
+       rule could still draw the select to the west end, and the select's
+       fault check broke one path only and passed on any error of the run.
+     - low
+     - The four-state runs pass (``make bench-four-state``, ``make
+       check-xprop``), since the bridge loads the index before it reads. The
+       region rule is row 31. The fault now breaks data and pending, and
+       counts only when cells stay unproven.
+     - ``make check-formal-counter-select`` and its fault
+
+   * - 31
+     - The placement regions drew the whole counter read select into the bus
+       region at the west end, since its only reader is the bridge's data
+       register. Keeping every cell that the counters' registers drive out
+       of that region would also have moved the bridge's handshake logic,
+       which the pending carries reach.
+     - medium
+     - Only the cone of the count registers stays out of the bus region,
+       and the script reports how many cells it keeps out. The pending
+       carries are not followed, so the handshake logic stays at the west
+       end. Without the select the bus region shrank to 1.5 um, where a
+       flop found no place, so it keeps at least 4 um (a second review).
+     - the regions' report in the placement log; ``make top-diagnose`` of
+       the release layout (select cells beside their counters, crossings
+       of the spine's middle)
+   * - 32
+     - The last global-route overflow of the top, 10 to 20 tracks, sat on the
+       gcell columns of the spine's M5 straps, whose via stacks to every
+       rail close M3 and M4 tracks. Halving the straps doubles the rail span
+       and the current in each remaining via stack.
+     - low
+     - The M5 straps stand every 10.8 um, offset to leave out the column at
+       x 195.8 um that held most of the overflow. The estimate adds at most
+       0.1% of drop, inside the top's share. Electromigration is not judged:
+       the kit's LEF carries no current limits and the specification sets
+       none (listed open).
+     - the sign-off ``grid`` and ``ir`` checks of the top, ``make
+       check-ir-sum`` at TT and FF

@@ -64,9 +64,11 @@ export MACRO_ROWS_HALO_Y = 2.0
 export PDN_TCL = flow/scripts/top_pdn.tcl
 
 # Routing layers
-# Top signals use M1 to M7; M8 and M9 carry power only.
+# Top signals use M1 to M7; M8 and M9 carry power only. The global router's
+# reserve on each layer is set in its own script.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = flow/scripts/top_fastroute.tcl
 
 # Ports on the north and south edges are on M7, which alone crosses the slices.
 # The placement step places the ports again with these layers and the
@@ -94,6 +96,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
+# The post-tree hook first stitches the scan chains again by clock leaf.
 export POST_CTS_TCL = flow/scripts/top_post_cts.tcl
 export TOP_CLOCK_GROUPS = flow/scripts/top_clock_groups.tcl
 
@@ -116,7 +119,9 @@ export CLOCK_ECO_SETUP_MARGIN = 30
 export CLOCK_ECO_HOLD_MARGIN = 10
 
 # Routing and finishing
-export POST_GLOBAL_ROUTE_TCL = flow/scripts/top_port_buffers.tcl
+# After the repairs at global route, bare input ports get their buffers back
+# and every net is routed again before detailed routing.
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/top_post_global_route.tcl
 # The RVT clock gates need RVT fillers beside them.
 export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) $(addsuffix R,$(FILL_CELLS_T))
 export PRE_FINAL_REPORT_TCL = flow/scripts/top_final_rc.tcl

@@ -18,7 +18,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+# M5 straps stand every 10.8 um. Each one stacks vias down to every rail,
+# which closes M3 and M4 tracks along it, and at a 5.4 um pitch those columns
+# held the last global-route overflow in the middle of the spine, most of it
+# at x 195.8 um. The offset leaves that column out.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 5.700
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Strap M7 over the spine and across every slice

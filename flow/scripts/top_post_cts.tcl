@@ -1,5 +1,8 @@
 # Post-CTS repair
 
+# Stitch the scan chains again by clock leaf
+source [file join [file dirname [info script]] top_scan_restitch.tcl]
+
 # Read the constraints again with the tree built, so that every port budget
 # counts from the mean clock arrival at the registers.
 set ::clock_tree_built 1

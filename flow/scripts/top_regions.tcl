@@ -2,11 +2,13 @@
 #
 # Each region takes its registers and clock gates by instance name, then the
 # logic cells whose every reader already lies in that region, so that a
-# register's input logic moves with it. Steering, the allocator and the kill
+# register's input logic moves with it, except the counter read select,
+# which is left to the placer. Steering, the allocator and the kill
 # registers take the middle of the spine; each slice's counters sit opposite
 # that slice, against the spine's edge; the bus slave and the hclk logic take
 # the west end. Regions are closed to all other cells, so each is sized from
-# its own cells at a fixed density and the rest of the spine stays open.
+# its own cells at a fixed density, the bus region with a least width, and
+# the rest of the spine stays open.
 #
 # The lane FIFOs have no region. Held at the middle with the steering logic,
 # their wakeup compares and the crossbar behind them missed setup by 245 ps at
@@ -68,6 +70,38 @@ foreach {group pattern} $patterns {
   }
 }
 
+# Mark the logic that the counter values drive
+# The counter read select feeds only the bridge's data register, so the
+# rule below would draw all of it into the bus region at the west end, and
+# every counter bit would cross the spine. The cone of the count registers
+# stays out of the bus region and is placed freely. The pending carries
+# are not followed, so the bridge's handshake logic stays in the region.
+set counter_logic [dict create]
+set frontier {}
+dict for {inst group} $group_of {
+  if {[string match counters* $group] && [[$inst getMaster] isSequential] &&
+      [string match "*count_q*" [$inst getName]]} {
+    lappend frontier $inst
+  }
+}
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        set reader [$load getInst]
+        if {[[$reader getMaster] isSequential]} continue
+        if {[dict exists $counter_logic $reader]} continue
+        dict set counter_logic $reader 1
+        lappend next $reader
+      }
+    }
+  }
+  set frontier $next
+}
+set kept_out [dict create]
+
 # Add the logic whose readers all lie in one group
 for {set pass 0} {$pass < 24} {incr pass} {
   set added 0
@@ -101,6 +135,10 @@ for {set pass 0} {$pass < 24} {incr pass} {
       }
       if {!$alone} break
     }
+    if {$alone && $found eq "bus" && [dict exists $counter_logic $inst]} {
+      set alone 0
+      dict set kept_out $inst 1
+    }
     if {$alone && $found ne ""} {
       dict set group_of $inst $found
       incr added
@@ -108,6 +146,8 @@ for {set pass 0} {$pass < 24} {incr pass} {
   }
   if {$added == 0} break
 }
+
+puts "regions: [dict size $counter_logic] cells in the count registers' cone, [dict size $kept_out] kept out of the bus region"
 
 # Sum each group's cell area
 set area {}
@@ -138,8 +178,11 @@ make_region $block dispatch [list [expr {$middle_x - $width / 2}] [expr {$spine_
   [expr {$middle_x + $width / 2}] [expr {$spine_top - $edge_band}]] [dict get $members dispatch]
 
 # Put the bus slave at the west end
+# Without the counter select the group needs under 2 um of width, where a
+# row holds one flop beside its end cap and tap and the legalizer could not
+# always place them, so the region keeps at least 4 um, two scan flops a row.
 set height [expr {$spine_top - $spine_bottom}]
-set width [expr {round([dict get $area bus] / $density / $height)}]
+set width [expr {max(round([dict get $area bus] / $density / $height), round(4.0 * $dbu))}]
 make_region $block bus [list [$core xMin] $spine_bottom [expr {[$core xMin] + $width}] $spine_top] [dict get $members bus]
 
 # Put each slice's counters in the edge band that faces the slice

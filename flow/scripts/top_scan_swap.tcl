@@ -44,3 +44,8 @@ foreach inst [$block getInsts] {
     error "flop [$inst getName] ([[$inst getMaster] getName]) has no scan twin"
   }
 }
+
+# Apply the router's own settings, which the database keeps for later stages
+if {[info exists ::env(TOP_TOOL_SETTINGS)] && $::env(TOP_TOOL_SETTINGS) ne ""} {
+  source $::env(TOP_TOOL_SETTINGS)
+}
