@@ -95,18 +95,20 @@ top-check-final:
 		--flat $(TOP_SIGNOFF) $(SLICE_SIGNOFF)
 
 # Release 1.0's RTL through the same scripts, in a build folder of its own
-# The slave of release 1.0 differs from the committed one by a patch. The
-# netlist comes from another synthesis, so the variant shows whether the
-# layout closes on more than one netlist.
+# Release 1.0's slave and counters differ from the committed ones by a patch
+# each. The netlist comes from another synthesis, so the variant shows
+# whether the layout closes on more than one netlist.
 TOP_RTL10_BUILD := build/iq_top_rtl10
-TOP_RTL10_SLAVE := $(TOP_RTL10_BUILD)/rtl/iq_ahb_slave.v
+TOP_RTL10_STAMP := $(TOP_RTL10_BUILD)/rtl/.patched
 
 .PHONY: top-rtl10
-$(TOP_RTL10_SLAVE): $(wildcard rtl/*.v) flow/iq_top/release10_slave.patch
+$(TOP_RTL10_STAMP): $(wildcard rtl/*.v) flow/iq_top/release10_slave.patch flow/iq_top/release10_counters.patch
 	rm -rf $(TOP_RTL10_BUILD)/rtl
 	mkdir -p $(TOP_RTL10_BUILD)/rtl
 	cp rtl/*.v $(TOP_RTL10_BUILD)/rtl/
-	patch -s -F 0 -r - -o $@ rtl/iq_ahb_slave.v < flow/iq_top/release10_slave.patch
+	patch -s -F 0 -r - -o - rtl/iq_ahb_slave.v < flow/iq_top/release10_slave.patch > $(TOP_RTL10_BUILD)/rtl/iq_ahb_slave.v
+	patch -s -F 0 -r - -o - rtl/iq_counters.v < flow/iq_top/release10_counters.patch > $(TOP_RTL10_BUILD)/rtl/iq_counters.v
+	touch $@
 
-top-rtl10: $(TOP_RTL10_SLAVE)
+top-rtl10: $(TOP_RTL10_STAMP)
 	$(MAKE) --no-print-directory top-final TOP_BUILD=$(TOP_RTL10_BUILD) TOP_RTL=$(TOP_RTL10_BUILD)/rtl
