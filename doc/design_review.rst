@@ -6,7 +6,7 @@ requirements and the plan, each hunting one kind of failure: ordinary
 operation; limits, errors and mode changes; and the budgets. A second reading
 of the plan added rows 14 to 16. Rows 17 to 21 are the faults that the
 closure of the layouts found, and rows 22 to 27 those that a reading of
-release 1.0 found, the last by one of its new checks. Rows 28 to 32 come
+release 1.0 found, the last by one of its new checks. Rows 28 to 33 come
 from the reviews that each change of release 1.1 to the RTL or the floorplan
 had before the layout run that depends on it. Each row gives the
 failing case, its severity, the fix that the specification now carries (or
@@ -327,3 +327,16 @@ described in Replay models.
        none (listed open).
      - the sign-off ``grid`` and ``ir`` checks of the top, ``make
        check-ir-sum`` at TT and FF
+   * - 33
+     - To clear the last two tracks of global-route overflow, the tree was to
+       give its spacing rule to the upper half of the clock levels only. One
+       of the two gcells holds gated-clock roots of that upper half, so it
+       would stay over, and the rule would leave the eight nets into the
+       slices' clock pins, each the root of a slice's own tree, to cure one
+       of them.
+     - medium
+     - Withdrawn before any layout run. The two tracks stand as the best
+       figure of that target, at slice 6's clock pin and where two
+       gated-clock roots cross the middle of the spine (runs, top area and
+       power).
+     - the global-route log of the release layout
