@@ -122,13 +122,25 @@ top-diagnose:
 	  TOP_STAGE=6_final DUMP_DIR=$(abspath $(TOP_DIAGNOSIS))/hold > /dev/null
 	python3 -B scripts/diagnose_top.py $(TOP_DIAGNOSIS) --spef $(TOP_DIAGNOSIS)/rc \
 	  --hold $(TOP_DIAGNOSIS)/hold/hold.tsv > $(TOP_DIAGNOSIS)/report.md
-	for report in congestion congestion_post_recover_power; do \
+	for report in congestion congestion_post_recover_power congestion_final; do \
+	  test -f $(TOP_BUILD)/reports/asap7/iq_top/base/$$report.rpt || continue; \
 	  echo "$$report:" >> $(TOP_DIAGNOSIS)/report.md; \
 	  python3 -B scripts/congestion_map.py $(TOP_BUILD)/reports/asap7/iq_top/base/$$report.rpt \
 	    $(TOP_DIAGNOSIS)/5_1_grt/insts.tsv --lef-size $(SLICE_SIZE_UM) --die $(TOP_DIE_UM) \
 	    --png $(TOP_DIAGNOSIS)/$$report.png >> $(TOP_DIAGNOSIS)/report.md; \
 	done
 	@echo "top-diagnose: wrote $(TOP_DIAGNOSIS)/report.md"
+
+# Pictures of the final top layout and of its global-route congestion
+# They are committed in doc/images, written from the build by this target.
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: pictures
+pictures:
+	$(PICTURE_PYTHON) scripts/layout_picture.py --gds $(TOP_RESULTS)/6_final.gds --png doc/images/iq_top.png \
+	  --show "40 60 70 90"
+	cp $(TOP_DIAGNOSIS)/congestion.png doc/images/congestion_top_first.png
+	cp $(TOP_DIAGNOSIS)/congestion_final.png doc/images/congestion_top_final.png
 
 # Release 1.0's RTL through the same layout scripts, judged at the flow's
 # extraction: flat setup and hold of both modes, and the flat clock at SS and

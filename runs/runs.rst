@@ -209,3 +209,120 @@ of each decision is in the file named in the last column.
      - 0
      - 3 cells added, 70,550 placed
      - top_slave_repair.rst, signoff_iq_top_eco.txt
+   * - top 13
+     - GDS, flow extraction
+     - -92.4
+     - -
+     - +1.2
+     - 18,231
+     - 0
+     - 35,002 synthesized; repaired RTL, release 1.0's scripts; 42,409 repair buffers
+     - top_area_power.rst
+   * - top 14
+     - GDS, flow extraction
+     - +44.7
+     - -
+     - +14.6
+     - 10,169
+     - 0
+     - crosstalk repairs off; 17,048 repair buffers
+     - top_area_power.rst
+   * - top 15
+     - GDS, flow extraction
+     - +44.1
+     - -
+     - +13.8
+     - 2,091
+     - 0
+     - shift links by clock leaf, router reserve 15%; 13,677 repair buffers
+     - top_area_power.rst
+   * - top 16
+     - GDS, flow extraction
+     - +66.9
+     - -
+     - +13.8
+     - 612
+     - 0
+     - router reserve 10% on M4 to M7
+     - top_area_power.rst
+   * - top 17
+     - GDS, flow extraction
+     - +48.8
+     - -
+     - +14.7
+     - 1,056
+     - 0
+     - counter select by slice, reserve 15%
+     - top_area_power.rst
+   * - top 18
+     - GDS, flow extraction
+     - +43.9
+     - -
+     - +14.3
+     - 153
+     - 0
+     - counter select by slice, reserve 10%; 14.35 mW own power
+     - top_area_power.rst
+   * - top 19
+     - GDS, flow extraction
+     - +38.9
+     - -
+     - +14.6
+     - 75
+     - 0
+     - reserve 20% on M2 and M3
+     - top_area_power.rst
+   * - top 20
+     - global route
+     - -
+     - -
+     - -
+     - 190
+     - -
+     - placement density 0.50; stopped
+     - top_area_power.rst
+   * - top 21
+     - GDS, flow extraction
+     - -0.2
+     - -
+     - +14.6
+     - 23
+     - 0
+     - counter select out of the bus region; 13.36 mW
+     - top_area_power.rst
+   * - top 23
+     - GDS, flow extraction
+     - +49.0
+     - -
+     - +14.6
+     - 17
+     - 0
+     - bus region at least 4 um, full route after the repairs; 13.82 mW
+     - top_area_power.rst
+   * - top 25
+     - GDS, flow extraction
+     - +43.9
+     - -
+     - +14.3
+     - 2
+     - 0
+     - M5 straps every 10.8 um; 10,879 repair buffers, 13.46 mW; release 1.1's layout
+     - top_area_power.rst
+   * - top 27
+     - GDS, flow extraction
+     - +32.1
+     - -
+     - +14.4
+     - 11
+     - 0
+     - setup margin 30 ps with slack spent on power; 13.52 mW
+     - top_area_power.rst
+   * - top 28
+     - GDS, flow extraction
+     - +45.6
+     - -
+     - +11.5
+     - 5
+     - 0
+     - hold margin 5 ps before routing; 13.58 mW
+     - top_area_power.rst
