@@ -28,7 +28,7 @@ $(TOP_NETLIST): $(call content_stamp,top-synth-$(notdir $(TOP_BUILD)),tools/synt
 		$(wildcard $(TOP_RTL)/*.v) $(TOP_SLICE_SLOW_LIB))
 	mkdir -p $(TOP_BUILD)/synth
 	TOP_THREADS=$(TOP_THREADS) gatesyn --run-record $(TOP_BUILD)/synth/record.json \
-		tools/synth_top.tcl $(TOP_BUILD)/synth $(TOP_SLICE_SLOW_LIB) $(TOP_RTL) \
+		tools/synth_top.tcl $(TOP_BUILD)/synth "$(TOP_SLICE_SLOW_LIB)" $(TOP_RTL) \
 		> $(TOP_BUILD)/synth.log 2>&1 || (tail -20 $(TOP_BUILD)/synth.log; false)
 	grep -h "FLOW-040" $(TOP_BUILD)/synth.log || true
 
