@@ -275,6 +275,38 @@ for {set round 1} {$round <= $::env(CLOCK_ECO_LEAF_ROUNDS)} {incr round} {
   report_clock_groups "after round $round" $insertion
 }
 
+# Buffer each output port that shares its net with logic
+# The scan chains are stitched again after the ports were buffered, and the
+# last flop of a chain can also drive logic, which no sign-off allows at a
+# port.
+set snapshot [placement_snapshot]
+global_route -start_incremental
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set readers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr readers
+    }
+  }
+  if {$readers == 0} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_ports [$bterm getName]] \
+    -location [list $x $y] -buffer_name port_out_buffer -net_name port_out_net
+  incr port_buffers
+  puts "top_clock_eco: buffered [$bterm getName], which shared its net with $readers readers"
+}
+set rerouted [legalize_and_route $snapshot {}]
+puts "top_clock_eco: $port_buffers output ports buffered, $rerouted nets routed again"
+
 # Repair what the moved clocks and the routed wires left
 set snapshot [placement_snapshot]
 global_route -start_incremental
