@@ -15,10 +15,11 @@ FORMAL_SUMMARY = sed -nE 's/^SBY +[0-9:]+ \[[^]]*\] (summary: |DONE)/  \1/p'
 .PHONY: check-formal check-formal-fault
 .PHONY: check-formal-source-count check-formal-source-count-fault
 .PHONY: check-formal-counter-handshake check-formal-counter-handshake-fault
-.PHONY: check-formal-counter-select check-formal-counter-select-fault
+.PHONY: check-formal-counter-select check-formal-counter-select-fault check-formal-counter-select-mutant
 
 check-formal: check-formal-source-count check-formal-counter-handshake check-formal-counter-select
-check-formal-fault: check-formal-source-count-fault check-formal-counter-handshake-fault check-formal-counter-select-fault
+check-formal-fault: check-formal-source-count-fault check-formal-counter-handshake-fault check-formal-counter-select-fault \
+  check-formal-counter-select-mutant
 
 # Patch a copy of an RTL file
 # Arguments: name, patch, RTL file, copy
@@ -123,3 +124,18 @@ check-formal-counter-select-fault: $(COUNTER_SELECT_FILES) tests/formal/counter_
 
 counter-select-fault-proof:
 	$(call formal_select,check-formal-counter-select-fault,$(COUNTER_SELECT_BUILD)/fault,$(COUNTER_SELECT_BUILD)/fault_rtl/iq_counters.v)
+
+# Top mutant 3 of release 1.1's draw: the index's top bit taken as 1 where
+# the select picks the pending carry, so a read of an issue counter waits
+# on the slice's replay counter and a kill counter's never. The bench reads
+# no issue or kill counter at a carry, and the proof must fail on it.
+check-formal-counter-select-mutant: $(COUNTER_SELECT_FILES) tests/formal/counter_select_mutant3.patch
+	$(call formal_patch,$@,tests/formal/counter_select_mutant3.patch,rtl/iq_counters.v,$(COUNTER_SELECT_BUILD)/mutant_rtl/iq_counters.v)
+	@if $(MAKE) --no-print-directory -f tests/formal/formal.mk counter-select-mutant-proof; then \
+	  echo "$@: FAIL, the mutant's select was proved equal"; exit 1; fi
+	@grep -q "ERROR: Found [1-9][0-9]* unproven .equiv cells" $(COUNTER_SELECT_BUILD)/mutant/equiv.log || { \
+	  echo "$@: FAIL, the proof stopped for another reason"; exit 1; }
+	@echo "$@: PASS, the proof catches mutant 3"
+
+counter-select-mutant-proof:
+	$(call formal_select,check-formal-counter-select-mutant,$(COUNTER_SELECT_BUILD)/mutant,$(COUNTER_SELECT_BUILD)/mutant_rtl/iq_counters.v)
