@@ -8,7 +8,8 @@ of the plan added rows 14 to 16. Rows 17 to 21 are the faults that the
 closure of the layouts found, and rows 22 to 27 those that a reading of
 release 1.0 found, the last by one of its new checks. Rows 28 to 33 come
 from the reviews that each change of release 1.1 to the RTL or the floorplan
-had before the layout run that depends on it. Each row gives the
+had before the layout run that depends on it, and row 34 a fault that the
+first release run found. Each row gives the
 failing case, its severity, the fix that the specification now carries (or
 why it is still open) and the testbench run, replay model or flow run that
 covers it. Runs are named by their ``+test`` plusarg; the replay models are
@@ -340,3 +341,13 @@ described in Replay models.
        gated-clock roots cross the middle of the spine (runs, top area and
        power).
      - the global-route log of the release layout
+   * - 34
+     - The scan chains are stitched again after the tree, when the ports
+       already have their buffers. The last flop of chain 40 also drives
+       logic, so ``scan_out[40]`` met logic with no buffer between, which
+       the sign-off command's ``electrical`` check failed in the first
+       release run.
+     - medium
+     - After routing, the clock ECO's stage buffers each output port that
+       shares its net with logic and routes the two nets again (top 29).
+     - sign-off ``electrical`` check of the top

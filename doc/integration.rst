@@ -9,13 +9,11 @@ bumps, and connect its bus slave to the fabric. This page gives what you need
 to do that. The ports and protocols are in Perch-IQ interface, and the
 behaviour behind them in Perch-IQ specification.
 
-Each figure below names its source. The layout is that of runs top 11 and
-slice 11 (runs, run table); release 1.0.1 adds three cells beside the
-counter slave to top 11 by an ECO, which changes none of the figures here.
-The hand-off files of this page are still written from the layout without
-the ECO. Figures marked "flow" come from the layout
-flow's own extraction of it, and those marked "sign-off" from the sign-off
-run or the project's flat check of the same layout.
+Each figure below names its source. The layout is that of runs top 29 and
+slice 11 (runs, run table), which release 1.1 signs off and hands off.
+Figures marked "flow" come from the layout flow's own extraction of it, and
+those marked "sign-off" from the sign-off run or the project's flat check of
+the same layout.
 
 Views
 -----
@@ -85,16 +83,16 @@ once.
      - 101.4 ps (101.4)
    * - ``iq_top``
      - ``clk``
-     - ``u_counters.g_counter[2].count_q[11]$_SDFF_PP0_/CLK``
-     - 331.8 ps (331.4)
-     - 244.4 ps (244.9)
-     - 195.5 ps (196.0)
+     - ``g_lane[5].u_fifo.g_word[2].state_q[17]$_DFF_P_/CLK``
+     - 315.0 ps (314.9)
+     - 228.8 ps (228.6)
+     - 180.5 ps (180.4)
    * - ``iq_top``
      - ``hclk``
-     - ``u_ahb_slave.ahb_hrdata[4]$_SDFF_PP0_/CLK``
-     - 54.7 ps (54.8)
-     - 40.8 ps (40.8)
-     - 32.8 ps (32.8)
+     - ``u_counter_bridge.index_q[3]$_DFFE_PP_/CLK``
+     - 52.4 ps (52.4)
+     - 39.2 ps (39.2)
+     - 31.7 ps (31.6)
 
 ``make handoff-sdc`` writes the files. It reads the final layout of each
 level with its parasitics at SS, TT and FF in one timing session, the top
@@ -130,15 +128,15 @@ every corner.
      - 8,907.7 ps
      - 9.0 ps
    * - ``iq_top``, functional
-     - 31.0 ps
-     - 31.6 ps
-     - 298.0 ps
-     - 9.6 ps
+     - 47.1 ps
+     - 17.5 ps
+     - 304.2 ps
+     - 14.2 ps
    * - ``iq_top``, scan shift
-     - 355.4 ps
-     - 31.6 ps
-     - 713.7 ps
-     - 9.6 ps
+     - 150.8 ps
+     - 17.5 ps
+     - 533.5 ps
+     - 14.2 ps
 
 The same target times both levels flat with the project's and the resolved
 top constraints.
@@ -152,37 +150,37 @@ top constraints.
      - Hold WNS, project's file
      - Hold WNS, resolved
    * - Functional, SS
-     - 36.6 ps
-     - 36.0 ps
-     - 22.4 ps
-     - 22.4 ps
+     - 49.8 ps
+     - 47.1 ps
+     - 17.5 ps
+     - 17.5 ps
    * - Functional, FF
-     - 298.1 ps
-     - 298.0 ps
+     - 297.8 ps
+     - 304.2 ps
      - 9.0 ps
      - 9.0 ps
    * - Scan shift, SS
-     - 355.4 ps
-     - 355.4 ps
-     - 22.4 ps
-     - 22.4 ps
+     - 150.8 ps
+     - 150.8 ps
+     - 17.5 ps
+     - 17.5 ps
    * - Scan shift, FF
-     - 713.7 ps
-     - 713.7 ps
+     - 533.5 ps
+     - 533.5 ps
      - 9.0 ps
      - 9.0 ps
 
 Only paths through a port differ. Read flat, the project's file takes the
 mean over the registers of both levels and counts from a register inside a
 slice, while sign-off and the resolved file count from the block's own
-registers (331.4 ps at SS). At SS the rename lanes' budgets therefore start
-7.3 ps later in the resolved file, and the path from ``rn4_data[39]`` becomes
-the worst at 36.0 ps. Every other path in both reports keeps its slack, and a
-port path moves only by its clock lines. The check holds every path to
-that rule.
+registers (314.9 ps at SS). At SS the rename lanes' budgets therefore start
+2.7 ps later in the resolved file, and the path from ``rn3_data[36]`` gives
+47.1 ps; at FF they start 6.4 ps earlier. Every other path in both reports
+keeps its slack, and a port path moves only by its clock lines. The check
+holds every path to that rule.
 
-These figures come from ``make check-handoff-sdc`` on the layouts of runs
-top 11 and slice 11.
+These figures come from ``make check-handoff-sdc`` in the release run of
+commit 0b131d1, on the layouts of runs top 29 and slice 11.
 
 Clocks
 ------
@@ -210,72 +208,51 @@ Clock latency at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the clock arrival from the ``clk`` or ``hclk`` pin at the
-registers that the ports meet. The issue registers sit inside the slices, so
-their figure is the arrival at the slice's clock pin plus the insertion that
-the slice's timing view gives.
+registers that the ports meet, midway between early and late, as sign-off
+measures it on its own extraction. The issue registers sit inside the slices,
+so their arrival is that at the slice's clock pin plus the insertion that the
+slice's timing view gives.
 
 .. list-table::
    :header-rows: 1
 
    * - Registers
      - Count
-     - SS, mean (range) ps
-     - FF, mean (range) ps
-     - Source
-   * - Rename lane inputs
-     - 2,944
-     - 351.2 (329.5 to 398.9)
-     - 203.3 (190.2 to 252.8)
-     - flow
-   * - Credit outputs
-     - 8
-     - 353.8 (334.9 to 372.4)
-     - 214.4 (196.8 to 234.3)
-     - flow
-   * - Load-pipe reports
-     - 21
-     - 356.0 (350.5 to 363.8)
-     - 210.7 (207.1 to 216.1)
-     - flow
-   * - Issue outputs, in the slices
-     - 8
-     - 341.0 (337.9 to 343.2)
-     - 204.3 (200.8 to 208.0)
-     - flow
+     - SS, mean, farthest from it
+     - TT, mean, farthest from it
+     - FF, mean, farthest from it
    * - All ``clk`` port registers
      - 2,981
-     - 351.2 (329.5 to 398.9)
-     - 203.3 (190.2 to 252.8)
-     - flow
-   * - All ``clk`` port registers, sign-off extraction
-     - 2,980
-     - 331.4, the farthest 38.8 from the mean
-     - 196.0, the farthest 40.1 from the mean
-     - sign-off
+     - 314.9 ps, 19.6 ps
+     - 228.5 ps, 14.8 ps
+     - 180.4 ps, 13.4 ps
    * - Bus slave, on ``hclk``
-     - 78
-     - 59.9 (59.2 to 60.4)
-     - 35.5 (34.9 to 36.2)
-     - flow
+     - 45
+     - 52.4 ps, 0.6 ps
+     - 39.2 ps, 0.6 ps
+     - 31.7 ps, 0.6 ps
+
+These figures come from the sign-off run of top 29 (release run of commit
+0b131d1). The split by port group that earlier notes gave came from the
+flow's extraction of top 11 and was not measured again.
 
 Balancing with rename and execution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every port budget counts from the mean clock arrival at the block's port
-registers. Deliver ``clk`` to the block's pin early by that mean, 331.4 ps at
-SS and 196.0 ps at FF in sign-off's extraction, compared with the rename and
+registers. Deliver ``clk`` to the block's pin early by that mean, 314.9 ps at
+SS and 180.4 ps at FF in sign-off's extraction, compared with the rename and
 execution flops that face the ports, so that both sides see the same edge.
 The timing views carry the block's insertion as its clock tree path on
-``clk``, 275.4 to 379.4 ps at the slow corner, 204.4 to 298.2 ps at typical
-and 164.3 to 252.3 ps at fast. A tree builder that reads them balances the
-pin for you.
+``clk``; ``make top-views`` writes them, one session a corner. A tree builder
+that reads them balances the pin for you.
 
 The block follows the clock latency schedule of the specification
 (Clocking, Latency schedule). The project's flat check over both levels
-measured 407.1 ps of insertion at SS (limit 595 ps) and 74.9 ps of skew at
-SS and 68.9 ps at FF over all 29,941 flops (limit 100 ps), and sign-off
-found the port registers within 40.1 ps of their mean at every corner
-(limit 58.8 ps).
+measured 358.3 ps of insertion at SS (limit 595 ps) and 45.8 ps of skew at
+SS and 33.8 ps at FF over all 29,941 flops (limit 100 ps), and sign-off
+found the port registers within 19.6 ps of their mean at every corner
+(limit 58.8 ps), in the release run of commit 0b131d1.
 
 Ports and budgets
 -----------------
@@ -449,9 +426,12 @@ In release 1.0, a ``CONTROL`` write whose address phase meets the first
 ``hclk`` edge that sees a short core reset (four ``clk`` cycles, seen at two
 ``hclk`` edges) is answered with ERROR, but its clear request stays up, and
 the next counter read returns a value from before the reset. Release 1.0.1
-repairs it by an ECO on the routed top: such a write ends with ERROR and
-starts no clear. If you still use release 1.0, do not write ``CONTROL``
-while you assert ``rst_n``.
+repaired it by an ECO on the routed top, and release 1.1 has the repair in
+its RTL: such a write ends with ERROR and starts no clear. The repair holds
+while a core reset is seen at two or more ``hclk`` edges, which four ``clk``
+cycles give at 500 MHz; if you run ``hclk`` slower, hold ``rst_n`` low
+correspondingly longer. If you still use release 1.0, do not write
+``CONTROL`` while you assert ``rst_n``.
 
 Rename
 ------
@@ -521,8 +501,11 @@ from its inverted output, so a chain of odd length inverts its data.
      - 60
      - ``hclk``
 
-The lengths are those of the layout of top 11, which stitches the chains by
-placement, so they can move by a few flops from one layout to the next.
+The lengths are those of the layout of top 29. The top's chains are
+stitched again once the clock tree is built, each link between two flops of
+one clock leaf as far as the leaves allow, so the order of the flops in a
+chain, and the lengths by a few flops, can change from one layout to the
+next.
 
 Slice abstract
 --------------

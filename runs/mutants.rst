@@ -15,13 +15,16 @@ kill or a clear in the same cycle.
      - Virus, counters, stress run
      - Directed column cases, full-slice stress
      - Counter carries, checks of the readings
+     - Release 1.1
    * - Slice, all modules
      - 21 of 30
      - 23 of 30
      - 27 of 30
      - 27 of 30
+     - 27 of 30
    * - Slice, control logic
      - 19 of 20
+     - 20 of 20
      - 20 of 20
      - 20 of 20
      - 20 of 20
@@ -30,9 +33,11 @@ kill or a clear in the same cycle.
      - 22 of 30
      - 26 of 30
      - 27 of 30
+     - 26 of 30
    * - Top, control logic
      - 19 of 20
      - not run
+     - 19 of 20
      - 19 of 20
      - 19 of 20
 
@@ -44,6 +49,13 @@ ERROR branch, and stayed at 100% at the slice. On the committed slave, run
 ``reset_write`` fails, and a run that fails on the original stops coverage
 and the mutants (Core reset and counter requests, below);
 ``make signoff-repaired`` gives the same scores on the repaired design.
+
+The column of release 1.1 comes from its release run (``make signoff
+SIGNOFF_FLAGS=--release`` at commit 0b131d1). Its RTL has the slave's
+repair and the counter select written by slice, and the top's draw changed
+with it: its mutant 3 is new and survives (below), and its mutant 5 is now
+a change of the dispatch logic, caught by the credit run. Mutants 9, 11, 16
+and control 106 are the same as before and survive as before.
 
 Each survivor was answered with a better test, never with a change of the
 design or the draw. The directed cases place an op in a chosen entry of a
@@ -107,6 +119,17 @@ of the bench, never to the design or the bench themselves.
        count) of slices 0 and 4 swapped: workload run, ``ERROR cycle 34:
        load on issue port 4``; with slices 0 and 6, ``load on issue port
        6``.
+   * - Top 3 (release 1.1)
+     - Wrong: the counter index's top bit taken as 1 where the select picks
+       a pending carry makes a read of an issue counter wait on the slice's
+       replay counter, and a read of a kill counter on none. The bench
+       reads no issue or kill counter at a carry, and the testbench is
+       locked.
+     - Proof of the counter select against release 1.0's (``make
+       check-formal-counter-select``), which fails on the mutant (``make
+       check-formal-counter-select-mutant``).
+     - The mutant itself, as a patch to a copy of the RTL: one cell of the
+       select's pending path stays unproven.
    * - Slice 10
      - Holds: a ready source with a count of 1 for one cycle reaches the
        same next state.

@@ -29,31 +29,36 @@ the top's FF power and drop as estimates for that reason.
      - 0.144%, 0.149%
    * - Top power with eight slices, virus
      -
-     - 60.36 mW
-     - 78.89 mW
+     - 58.01 mW
+     - 75.99 mW
    * - Top's own power
      -
-     - 15.81 mW
-     - 20.48 mW
+     - 13.46 mW
+     - 17.58 mW
    * - Top drop, VDD and VSS
      - 1.8%
-     - 0.854%, 0.768%
-     - 0.925%, 0.829%
+     - 0.904%, 1.021%
+     - 0.978%, 1.108%
    * - Worst sum at a slice instance
      - 2.4%
-     - 0.985%, ``u_slice4`` on VDD
-     - 1.069%, ``u_slice4`` on VDD
+     - 0.981%, ``u_slice4`` on VDD
+     - 1.065%, ``u_slice4`` on VDD
    * - Worst sum at 1.25 times the virus power
      - 3.0%
-     - 1.232%
-     - 1.336%
+     - 1.227%
+     - 1.331%
 
 Power rises by 31% from TT to FF, but at the higher supply the current rises
-by 19%, and the drop in volts with it (5.98 to 7.12 mV at the top's worst
+by 19%, and the drop in volts with it (6.33 to 7.53 mV at the top's worst
 VDD point). Divided by the higher supply, each percentage rises by about 8%.
-Every figure stays within its limit at both corners.
+Every figure stays within its limit at both corners. The top's own drop rose
+from release 1.0's 0.854% and 0.768% at TT, since the spine's M5 straps
+stand every 10.8 um in place of 5.4 um (design review, row 32); the worst
+point is now a buffer in the middle of the spine, not a slice.
 
-The figures come from ``make signoff`` of commit 4ee4da9 on the layouts of
-runs slice 11 and top 11: the sign-off runs for TT, and
-``signoff-power-fast`` for FF, whose drop sum ran at 0.77 V. The slow corner
+The figures come from ``make signoff SIGNOFF_FLAGS=--release`` of commit
+0b131d1 on the layouts of runs slice 11 and top 29: the sign-off runs for
+TT, and ``signoff-power-fast`` for FF, whose drop sum ran at 0.77 V.
+Release 1.0's figures (top 11) were 60.36 and 78.89 mW with the slices,
+15.81 and 20.48 mW of the top's own. The slow corner
 was not run (Perch-IQ specification, Power).

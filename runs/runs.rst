@@ -326,3 +326,12 @@ of each decision is in the file named in the last column.
      - 0
      - hold margin 5 ps before routing; 13.58 mW
      - top_area_power.rst
+   * - top 29
+     - GDS, sign-off PASS (release 1.1)
+     - +49.4, +49.8 flat
+     - 0
+     - +14.2, +9.0 flat
+     - 2
+     - 0
+     - top 25 with a buffer at scan_out[40]; 34,903 synthesized, 46,947 placed
+     - top_area_power.rst, signoff_iq_top.txt

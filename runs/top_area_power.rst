@@ -387,15 +387,60 @@ final layout.
      - 9,600
      - 13.58
 
+Release 1.0's RTL through the same scripts
+------------------------------------------
+
+``make check-rtl10`` builds release 1.0's RTL (its slave and counter select,
+restored by the patches in flow/iq_top) through the committed scripts in a
+build folder of its own, and times both levels flat on the flow's extraction
+(the top's and the slice's 6_final.spef at both corners). The run used the
+scripts of release 1.1's layout with eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Flat setup, functional
+     - +58.8 ps
+     - +288.6 ps
+   * - Flat hold, functional
+     - +13.1 ps
+     - +8.4 ps
+   * - Flat setup, scan shift
+     - +170.1 ps
+     - +592.4 ps
+   * - Flat hold, scan shift
+     - +13.1 ps
+     - +8.4 ps
+   * - Flat clock skew over all flops of both levels (limit 100 ps)
+     - 25.6 ps
+     - 42.2 ps
+   * - Insertion, ``clk`` to any flop (limit 595 ps)
+     - 370.6 ps
+     -
+
+Its flow ended with setup +47.4 ps and hold +14.8 ps with both corners
+loaded, a spread of 31.9 ps over the top's flops, and 7 tracks of overflow
+before detailed routing. Its netlist comes from a synthesis of its own, of
+34,851 cells against release 1.1's 34,911 (the synthesis log's counts).
+
 Release layout
 --------------
 
-Top 25 is the layout of release 1.1: its scripts are the committed ones, and
-``make top-final`` rebuilds it exactly (setup +43.9 ps, hold +14.3 ps, spread
-38.1 ps, 2 tracks of overflow). Against top 13, the same RTL through release
-1.0's scripts, it keeps 10,879 repair buffers in place of 42,409.
+The first release run of top 25 failed one item of the sign-off command's
+``electrical`` check: ``scan_out[40]`` met logic with no buffer between,
+since the last flop of chain 40 also drives logic and the chains are
+stitched again after the ports are buffered. The clock ECO's stage now
+buffers each output port that shares its net with logic. Top 29 is top 25
+with that buffer, and the layout of release 1.1: its scripts are the
+committed ones, and ``make top-final`` rebuilds it exactly (setup +43.9 ps,
+hold +14.3 ps, spread 38.1 ps, 2 tracks of overflow, as top 25). Against top
+13, the same RTL through release 1.0's scripts, it keeps 10,880 repair
+buffers in place of 42,409.
 
-.. list-table:: Cells that each stage inserted, top 25
+.. list-table:: Cells that each stage inserted, top 25 (top 29 adds one port buffer)
    :header-rows: 1
 
    * - Stage
@@ -462,6 +507,13 @@ Two targets stay missed after three attempts each:
   13.36 mW (top 21, which missed setup) to 13.82 mW (top 23) with placement
   alone; what is left is mostly the switching of the wakeup buses and the
   crossbar along the spine, and the clock.
+
+Release 1.1's run of commit 0b131d1 (``make signoff SIGNOFF_FLAGS=--release``)
+gave SIGNOFF PASS at both levels on top 29: setup +49.4 ps and hold +14.2 ps
+at sign-off, +49.8 ps and +9.0 ps flat over both levels, 358.3 ps of
+insertion and 45.8 ps of flat skew at SS (33.8 ps at FF), the top's own power
+13.46 mW at TT and 17.58 mW at FF, and a worst drop sum of 0.981% at TT and
+1.065% at FF.
 
 Electromigration on the power grid is not judged by any run (design review,
 row 32).

@@ -14,151 +14,167 @@ replay counters.
 
 ## Status
 
-Release 1.0.1 is commit 35d4fd8. It repairs a fault of the counter
-slave as an ECO on the routed top of release 1.0, and its sign-off runs give
-**SIGNOFF PASS** at the slice and at the top.
+Release 1.1 is commit 0b131d1. `make signoff SIGNOFF_FLAGS=--release` of that
+commit gave **SIGNOFF PASS** at the slice and **SIGNOFF PASS** at the top,
+with nothing pending. The counter slave's repair is in the RTL, and the top
+is laid out again with its repair buffers, overflow and power taken down at
+their causes ([runs/top_area_power.rst](runs/top_area_power.rst)).
 
-A check added for this release found the fault. A CONTROL write that meets
-the start of a four-cycle core reset left its clear request up, and the
-read after the reset returned a counter value from before it (run
-`reset_write`). The repair is one branch of the slave
-([eco/iq_ahb_slave_write_reset.patch](eco/iq_ahb_slave_write_reset.patch)).
-A top rebuilt from synthesis with it (run top 12) missed setup by 92 ps, so
-it went in as an ECO of three cells on top 11's routed database
-([runs/top_slave_repair.rst](runs/top_slave_repair.rst)). The sign-off rtl
-check proves the edited netlist equal to the repaired RTL, and its frozen
-check finds the ports, placement, clock tree, pins and outline of top 11
-unchanged.
+What changed from release 1.0:
+- The counter slave's write-reset repair is in the RTL (review row 27). The
+  base configurations sign off the repaired design, and `make signoff` runs
+  no ECO step. Release 1.0.1 (commit 35d4fd8) keeps its ECO steps buildable.
+- The router's repairs against crosstalk are left out at the top. No limit
+  asks for them, and they had buffered 17,500 nets at global placement and
+  14,500 at global route (tools/).
+- The scan chains are stitched again after the clock tree, each link inside
+  one clock leaf, which took most of the shift paths' hold buffers away.
+- The counter read select is written by slice, and the placement regions
+  leave it by its counters instead of drawing it to the bus slave at the
+  west end. About 380 counter bits had crossed the middle of the spine.
+- The global router keeps a fifth of M2 and M3 and a tenth of M4 to M7 in
+  reserve, routes every net again after the repairs, and the spine's M5
+  straps stand every 10.8 um, off the via column that held the last
+  overflow.
+- Each of these changes to the RTL or the floorplan had a review before the
+  layout run that depends on it (review rows 28 to 33, two of them
+  withdrawn).
+- The first release run (commit 2d497f8) failed one item of the top's
+  `electrical` check: `scan_out[40]` met logic with no buffer, since the
+  chains are stitched again after the ports were buffered. The clock ECO's
+  stage now buffers such ports (row 34), and the release run of 0b131d1
+  passes.
 
-How the figures were made:
-- `make signoff` of commit 4ee4da9 rebuilt both levels from the RTL of
-  release 1.0 (runs slice 11 and top 11) and gave SIGNOFF OPEN at both, with
-  only the slave's fault open ([signoff/pending](signoff/pending)). The
-  fast-corner power, the resolved constraints and the project's own checks
-  come from that run.
-- `make signoff-eco` and `make signoff-eco-checks` at commit 0f37117 then
-  made the ECO on that top, ran the slice whole on the repaired design
-  (SIGNOFF PASS) and the ECO top (SIGNOFF PASS), and timed both levels flat.
-  These first runs of the two configurations wrote their rows of
-  runs/signoff.csv (`--record`), so they ran without `--release`.
-- Commit 35d4fd8 makes `make signoff` run the ECO steps after the
-  base runs and records the results; no input of those runs changed. A
-  whole `make signoff` of it was not run.
-
-Release 1.0 is commit 628b027, signed off with `--release`, with the slave
-fault, which no run of its bench reached.
-
-Excerpts of the release's sign-off reports are in
-[runs/signoff_iq_slice_repaired.txt](runs/signoff_iq_slice_repaired.txt) and
-[runs/signoff_iq_top_eco.txt](runs/signoff_iq_top_eco.txt), those of the
-base run in [runs/signoff_iq_slice.txt](runs/signoff_iq_slice.txt) and
-[runs/signoff_iq_top.txt](runs/signoff_iq_top.txt), and those of the
-project's own checks in [runs/checks_own.txt](runs/checks_own.txt).
+Figures come from the release run of commit 0b131d1 unless the last column
+says otherwise. "Flow" figures come from the layout flow's own logs of the
+same layout (`make top-diagnose`).
 
 | Target | Limit | Slice | Top | Met | Run |
 |---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty, func and shift | > 0 | +26.8 ps | +31.0 ps, +36.6 ps flat over both levels | yes | ECO sign-off; signoff-eco-checks |
-| Hold at FF and SS, 10 ps uncertainty | > 0 | +9.0 ps | +9.6 ps, +9.0 ps flat over both levels | yes | ECO sign-off; signoff-eco-checks |
-| Clock insertion, `clk` to any flip-flop | 595 ps | 176 ps inside the slice | 407.1 ps flat | yes | ECO sign-off (slice); signoff-eco-checks |
-| Clock skew over all flip-flops of both levels | 100 ps | 16 ps inside the slice | 74.9 ps at SS, 68.9 ps at FF, flat | yes | ECO sign-off (slice); signoff-eco-checks |
-| Port registers from their mean clock arrival | 58.8 ps | 5 ps | 38.8 ps at SS, 40.1 ps at FF | yes | ECO sign-off |
-| Clock slew at the register pins, TT | 60 ps | 26.0 ps | 42.1 ps | yes | ECO sign-off |
-| Sustained issue rate, workload run | 7.95 a cycle | 7.981 | 7.981 | yes | ECO sign-off |
-| Kill to no dependent granted | 3 cycles | 2 | 2 | yes | ECO sign-off |
-| Outline | slice 6,300 to 6,400 um2, top 84,000 um2 | 6,368.7 um2 (112.86 x 56.43 um) | 83,202 um2 (470.44 x 176.86 um) | yes | ECO sign-off |
-| Channels between slices | 10 um |  | 4.98 to 5.03 um | yes | base run, top-check |
-| SLVT share of placed cells | 32% | 8.1% | 0% (6.3% over the block) | yes | base run, top-check |
-| Slice utilization | 52% | 51.8% at the floorplan, 58.7% final |  | yes | slice flow |
-| Static IR drop at the virus power, TT (0.7 V, 25 C), of 0.7 V | slice 0.6%, top 1.8%, sum 2.4% | 0.131% VDD, 0.137% VSS | 0.854% VDD, 0.768% VSS; worst sum 0.985% at u_slice4 on VDD | yes | ECO sign-off; signoff-eco-checks |
-| Static IR drop at the virus power, FF (0.77 V, 0 C), of 0.77 V | the same | 0.144% VDD, 0.149% VSS | 0.925% VDD, 0.829% VSS; worst sum 1.069% at u_slice4 on VDD | yes | base run, signoff-power-fast |
-| Virus power | | 5.57 mW at TT, 7.30 mW at FF | 60.36 mW at TT, 78.89 mW at FF, eight slices included | | ECO sign-off (TT); base run (FF) |
-| Cells | planned 26,000 (slice) and 35,000 (top, corrected); about 224,000 for the block | 21,086 synthesized, 25,234 placed | 34,843 synthesized for the layout, 34,994 for the repaired RTL; 70,550 placed; block 272,422 placed | see below | ECO sign-off |
-| Bench runs passing | all 11 | 11 | 11 | yes | ECO sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 27, 20 | 27, 19 | yes | ECO sign-off |
-| Line and branch coverage | 90% | 100%, 100% | 100%, 100% | yes | ECO sign-off |
-| Sign-off verdict | SIGNOFF PASS | **PASS** | **PASS** | yes | ECO sign-off |
+| Global routing of the top ends with no overflow | 0 tracks | | 2 tracks (release 1.0: 5,576) | no, best of three attempts | flow |
+| Top repair buffers (port, signal and hold), clock buffers apart | 17,000 | | 10,880 (1,436 port, 6,067 signal, 3,377 hold); 452 clock buffers | yes | flow |
+| Placed top cells | 53,500 | | 46,947 | yes | top-check |
+| Top's own virus power, TT (FF beside) | 13.4 mW | | 13.46 mW (17.58 mW at FF) | no, 0.06 mW over, best of three attempts | sign-off; signoff-power-fast |
+| Release 1.0's RTL closes through the same scripts, flow extraction | setup and hold met, flat skew 100 ps at SS and FF | | setup +58.8 ps, hold +8.4 ps; skew 25.6 ps at SS, 42.2 ps at FF | yes | check-rtl10 |
+| Setup at SS, 5% OCV, 35 ps uncertainty, func and shift | > 0; at the top +20 ps, as release 1.0 | +26.8 ps | +49.4 ps, +49.8 ps flat over both levels | yes | sign-off; check-flat |
+| Hold at FF and SS, 10 ps uncertainty | > 0; at the top +5 ps, as release 1.0 | +9.0 ps | +14.2 ps, +9.0 ps flat over both levels | yes | sign-off; check-flat |
+| Clock insertion, `clk` to any flip-flop | 595 ps | | 358.3 ps flat | yes | check-clock |
+| Clock skew over all flip-flops of both levels | 100 ps | | 45.8 ps at SS, 33.8 ps at FF, flat | yes | check-clock |
+| Port registers from their mean clock arrival | 58.8 ps | 5.4 ps | 19.6 ps | yes | sign-off |
+| Clock slew at the register pins, TT | 60 ps | 26.0 ps | 32.1 ps | yes | sign-off |
+| Sustained issue rate, workload run | 7.95 a cycle | 7.981 | 7.981 | yes | sign-off |
+| Kill to no dependent granted | 3 cycles | 2 | 2 | yes | sign-off |
+| Outline | slice 6,300 to 6,400 um2, top 84,000 um2 | 6,368.7 um2 (112.86 x 56.43 um) | 83,202 um2 (470.44 x 176.86 um), unchanged | yes | sign-off |
+| SLVT share of placed cells | 32% | 8.1% | 0% (6.5% over the block) | yes | top-check |
+| Static IR drop at the virus power, TT (0.7 V) | slice 0.6%, top 1.8%, sum 2.4% | 0.131% VDD, 0.137% VSS | 0.904% VDD, 1.021% VSS; worst sum 0.981% at u_slice4 on VDD | yes | sign-off; check-ir-sum |
+| Static IR drop at the virus power, FF (0.77 V) | the same | 0.144% VDD, 0.149% VSS | 0.978% VDD, 1.108% VSS; worst sum 1.065% at u_slice4 on VDD | yes | signoff-power-fast |
+| Bench runs passing | all 11 | 11 | 11 | yes | sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 27, 20 | 26, 19 | yes | sign-off |
+| Line and branch coverage | 90% | 100%, 100% | 99.4%, 99.2% | yes | sign-off |
+| Sign-off verdict, `--release` | SIGNOFF PASS | **PASS** | **PASS** | yes | sign-off |
 
-"ECO sign-off" is `make signoff-eco` at commit 0f37117, "base run" the
-`make signoff` of commit 4ee4da9. The FF figures and the top-check were
-taken on the base layout, which differs from the ECO's by three cells next
-to the slave.
+Against release 1.0: its figures come from its sign-off runs (commit 628b027
+and the base run of 4ee4da9, both on top 11), and its cells by stage from
+`make top-diagnose`'s scripts run on top 11's databases. Release 1.1's come
+from its release run and from `make top-diagnose` of top 29.
 
-The size check of the sign-off command holds each level's synthesized
-count to 1.5 times its locked ceiling, and both pass it. Against the
-specification's planned sizes, the slice synthesizes 19% under its 26,000
-cells and the top 0.4% under its corrected 35,000. Placed, the block holds
-272,422 cells against the plan's total of about 224,000, 22% over it. The
-top's placement and routing added about 35,700 cells, 33,100 of them
-buffers: the repair of long wires and slew across the spine alone inserted
-about 14,000 at global routing.
+| Figure | Release 1.0 (top 11) | Release 1.1 (top 29) |
+|---|---|---|
+| Top cells from synthesis | 34,843 | 34,903 |
+| Inserted at global placement (port, signal buffers) | 775, 17,551 | 1,407, 6,050 |
+| Inserted at the clock tree (hold, clock buffers) | 3,923, 490 | 1,924, 450 |
+| Inserted at global route (signal, hold buffers) | 12,330, 2,275 | 99, 1,204 |
+| Inserted at detailed route and the clock ECO (hold, clock buffers) | 561, 14 | 249, 2, and one port buffer |
+| Repair buffers kept (port, signal, hold) | 33,987 (710, 26,518, 6,759) | 10,880 (1,436, 6,067, 3,377) |
+| Placed top cells | 70,547 | 46,947 |
+| Placed block cells, eight slices included | 272,422 | 237,819 |
+| Global-route overflow before detailed routing | 5,576 tracks | 2 tracks |
+| Top's own virus power, TT and FF | 15.81 mW, 20.48 mW | 13.46 mW, 17.58 mW |
+| Setup, sign-off and flat | +31.0 ps, +36.6 ps | +49.4 ps, +49.8 ps |
+| Hold, sign-off and flat | +9.6 ps, +9.0 ps | +14.2 ps, +9.0 ps |
+| Flat clock skew, SS and FF | 74.9 ps, 68.9 ps | 45.8 ps, 33.8 ps |
+| Flat insertion | 407.1 ps | 358.3 ps |
 
-The power and drop figures rest on the virus run: eight grants and eight
-matching wakeups in 0.989 of its cycles, a kill in 0.404 of them and 158.2
-of 192 entries valid on average (Perch-IQ specification, Power workload).
-Each drop percentage divides by the supply of its corner. The sign-off runs
-take the typical corner, and `make signoff-power-fast` repeats power and
-drop at the fast corner, where the top counts each slice with the slice's
-own FF run (runs/power_corners.rst).
+Release 1.0's RTL through the same committed scripts (`make check-rtl10`,
+its own build folder) closes too, at the flow's extraction: flat setup
++58.8 ps and hold +13.1 ps at SS, +8.4 ps of hold at FF, insertion 370.6 ps,
+and flat skew 25.6 ps at SS and 42.2 ps at FF. So closure no longer hinges
+on one synthesis result (runs/top_area_power.rst).
 
-What is closed in release 1.0.1:
-- The design review lists the five faults that closure answered and the
-  six that a reading of release 1.0 found, each with its failing case, fix
-  and run (rows 17 to 27).
-- The specification (Power) states the corner and supply of the power and
-  drop figures, each drop figure in the documents names its corner, and the
-  fast corner is run too.
-- The latency schedule's arithmetic is corrected: the windows span 85 ps
-  and leave 15 ps of the skew limit, and the port register limit is
-  measured on each layout, not derived from the windows.
-- Top mutant 5 is caught by a counter carry phase of the bus run, which
-  carries counter 19 past 65,535. Each reading of the other survivors has a
-  testbench assertion or a proof (runs/mutants.rst, `make check-formal`).
-- The hand-off carries each level's constraints of both modes in resolved
-  form, which read without the sign-off command and give the same slack at
-  every endpoint (`make check-handoff-sdc`, doc/integration.rst).
-- The counter slave's reset fault that the new checks found is repaired by
-  a routed ECO with its own sign-off configuration and a [frozen] table
-  (signoff/iq_top_eco.toml, runs/top_slave_repair.rst).
+Excerpts of the release's sign-off reports are in
+[runs/signoff_iq_slice.txt](runs/signoff_iq_slice.txt),
+[runs/signoff_iq_top.txt](runs/signoff_iq_top.txt), and those of the
+project's own checks in [runs/checks_own.txt](runs/checks_own.txt).
 
-Still closed from release 1.0: the specification, interface and replay
-models; the RTL of both levels at full size; the self-checking testbench
-with its reference model; the constraints by mode; both levels from
-synthesis to GDS with the top's scripted clock ECO; the abstracts and
+What is closed in release 1.1:
+- The counter slave's repair is in the RTL, with the handshake proof
+  strengthened (an ERROR takes two cycles, and no request outlives the
+  slave's wait) and failing on release 1.0's slave.
+- The diagnosis of a fresh layout of the repaired RTL with release 1.0's
+  scripts (top 13), with its tables and congestion picture, and a verdict on
+  each possible cause (runs/top_area_power.rst, `make top-diagnose`).
+- Each cause it found is fixed at the cause, each change to the RTL or the
+  floorplan had a review before its layout run, and the review rows give
+  the findings and the runs that cover them (rows 28 to 33).
+- The counter select's restructuring is proved equal to release 1.0's
+  (`make check-formal-counter-select`), with a faulted select failing.
+- Release 1.0's RTL closes through the same scripts (`make check-rtl10`).
+- Every locked limit and every target that release 1.0 met is met again.
+
+Still closed from the earlier releases: the specification, interface and
+replay models; the RTL of both levels at full size; the self-checking
+testbench with its reference model; the constraints by mode; both levels
+from synthesis to GDS with the top's scripted clock ECO; the abstracts and
 timing views; the project's own checks (scan shift through all 41 chains,
 four-state reset, flat timing, insertion and skew, IR sum, channels, SLVT
 share, floorplan and scan targets), each seen to fail on a bad input; the
-hand-off with its manifest; and the integration notes.
+resolved hand-off constraints and their check; the hand-off with its
+manifest; and the integration notes.
 
 What is open:
-- The committed RTL is still release 1.0's, as an ECO needs: the repair
-  stands in eco/, and the base sign-off runs keep the fault open in
-  signoff/pending (bench, gate-level runs, coverage and mutants at both
-  levels, the four-state bench and the handshake proof on the committed
-  slave).
-- The hand-off (`make handoff`), the top's timing views, the resolved
-  constraints, the fast-corner power, the scan and four-state checks and
-  the top-check still read the base layout, not the ECO's. The two differ
-  by three cells beside the slave.
+- Global routing of the top ends with 2 tracks of overflow, not none, after
+  three attempts: at slice 6's clock pin and where two gated-clock roots
+  cross the middle of the spine, both nets that carry the clock tree's
+  spacing rule. Detailed routing finishes with no violation.
+- The top's own virus power at TT is 13.46 mW, 0.06 mW over its 13.4 mW
+  target (14.9% under release 1.0, not 15%), after three attempts.
+  Layouts with the same causes removed spread from 13.36 to 13.82 mW by
+  placement alone.
+- Neither missed target is in signoff/pending: both are the project's own
+  targets, which the sign-off command does not judge, and the release run
+  has nothing pending.
+- Electromigration on the power grid is judged by no run: the kit's LEF
+  carries no current limits and the specification sets none (review row
+  32).
 - The Murphi models check 2 columns, 3 entries and up to 2 misses, not the
   full sizes (doc/replay_models.rst).
 - Mutant survivors: slice 22 and 26 and top 11, 16 and control 106 rest on
-  testbench assertions of their readings, not on proofs. The carry of a
+  testbench assertions of their readings, not on proofs. Top mutant 3 of
+  this release's draw, which takes the counter index's top bit as 1 where
+  the select picks a pending carry, survives the bench, which reads no
+  issue or kill counter at a carry; the select's proof fails on it (`make
+  check-formal-counter-select-mutant`), and the locked testbench gets no
+  new run for it.
+- Top coverage is 99.4% of lines and 99.2% of branches: the counter
+  select's branch for indices 24 to 31, which read as 0, is never taken,
+  since the slave reads counters 0 to 23 alone. The carry of a
   counter into its fourth byte (16.8 million events) is beyond any run.
 - The bench's own core resets in the core_reset and credit runs are two and
-  three cycles long, shorter than the specification's four.
+  three cycles long, shorter than the specification's four; the testbench
+  is locked as it stands.
 - The check that loads issue only on ports 0 to 2 misses a load that a
   core reset flushes before it issues.
-- The project's flat check reads the project's constraints, whose port
-  budgets it counts from the mean over both levels' registers, 7.3 ps off
-  the block's own mean at SS. The resolved hand-off constraints count from
-  the block's own registers and give +36.0 ps flat setup at SS against
-  +36.6 ps.
+- The project's flat check counts port budgets from the mean over both
+  levels' registers, a few ps off the block's own mean; the resolved
+  hand-off constraints count from the block's own registers.
 - The resolved constraints name one reference register for all three
   corners, where sign-off picks one a corner.
 - The clock ECO reads its own slack in a session with both corners loaded,
   so the flow repairs with a 30 ps setup margin; only the sign-off runs and
-  the flat check judge the result. A top rebuilt from a changed netlist can
-  miss the clock limits (top 12).
+  the flat check judge the result.
+- The tools' repair behaviour is chaotic at this size: layouts that differ
+  only in placement moved flow setup by up to 50 ps (top 21 against top 23)
+  and own power by 0.5 mW.
 
 ## Documents
 
@@ -184,12 +200,14 @@ count.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks (lock, design, bench, coverage, mutants) of both levels, the same with the repaired counter slave, the slice from synthesis through global placement with its checks and equivalence proof, and the early constraint checks of both levels |
+| `make ci` | The test command: function checks (lock, design, bench, coverage, mutants) of both levels, the slice from synthesis through global placement with its checks and equivalence proof, and the early constraint checks of both levels |
 | `make bench`, `make bench-four-state` | The eleven testbench runs in two-state and four-state simulation |
-| `make check-eco-bench`, `make signoff-repaired` | The bench, and the sign-off function checks, with the repaired counter slave of eco/ |
-| `make check-formal`, `make check-formal-fault` | The proofs of mutant readings in tests/formal, and the slice proof failing on a faulted copy |
+| `make check-formal`, `make check-formal-fault` | The proofs in tests/formal (mutant readings, the counter handshake, the counter select against release 1.0's), and each proof failing on a faulted copy |
 | `make model` | The Murphi replay models (needs the Debian package `rumur`) |
-| `make signoff` | Rebuilds both levels from RTL to GDS, runs the sign-off command at each level and the project's own checks, the fast-corner power and drop (`signoff-power-fast`), the repaired-slave variant and the resolved constraints' check, then the slave's ECO with its sign-off (`signoff-eco`, `signoff-eco-checks`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | Rebuilds both levels from RTL to GDS, runs the sign-off command at each level and the project's own checks, with the fast-corner power and drop (`signoff-power-fast`) and the resolved constraints' check; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make top-diagnose` | Tables of a top layout: inserted cells by stage, kind and net class, the longest nets' estimates, hold buffers by register group and the congestion by region with pictures, in build/iq_top/diagnosis |
+| `make check-rtl10` | Release 1.0's RTL through the same layout scripts, in build/iq_top_rtl10, with flat timing and the clock at the flow's extraction |
+| `make pictures` | After `make signoff` and `make top-diagnose`: the layout and congestion pictures in doc/images |
 | `make handoff` | After `make signoff`: the hand-off views of both levels, their resolved constraints, the drop maps and the activity files, with a manifest, in build/handoff |
 | `make check-handoff-sdc` | Reads the resolved constraints without the sign-off command and compares their slack with the project's constraints, at each level and flat |
 
