@@ -48,7 +48,9 @@ branches at the top, since run ``reset_write`` reaches the slave's waiting
 ERROR branch, and stayed at 100% at the slice. On the committed slave, run
 ``reset_write`` fails, and a run that fails on the original stops coverage
 and the mutants (Core reset and counter requests, below);
-``make signoff-repaired`` gives the same scores on the repaired design.
+``make signoff-repaired`` gave the same scores on the repaired design (a
+target of release 1.0.1, commit 35d4fd8; release 1.1 has the repair in its
+RTL).
 
 The column of release 1.1 comes from its release run (``make signoff
 SIGNOFF_FLAGS=--release`` at commit 0b131d1). Its RTL has the slave's
@@ -229,16 +231,18 @@ ERROR when the core side has gone into reset, and raises no start. With it
 all 48 trials pass in both simulators (``make check-eco-bench`` runs them in
 Verilator). A top layout rebuilt with it missed its clock and setup limits,
 so the repair is a patch in eco/ that a routed ECO on top 11 carries (runs,
-top slave repair). The run is in the bench's run list. It passes on the ECO
-and fails on the committed slave, whose base runs list the fault in
-signoff/pending.
+top slave repair). The run is in the bench's run list. It passed on the ECO
+and failed on the slave of release 1.0. Release 1.1 has the repair in its
+RTL, and the run passes in every sign-off run of it.
 
 Proofs
 ------
 
-Slice mutant 10 and the reading of top mutant 9 are proved with sby.
-``make check-formal`` runs the proofs in about 5 s, and
-``make check-formal-fault`` shows the slice proof failing on a faulted copy.
+Slice mutant 10 and the reading of top mutant 9 are proved with sby, and
+the counter select of release 1.1 is proved equal to release 1.0's with
+Yosys's equivalence passes. ``make check-formal`` runs the proofs, and
+``make check-formal-fault`` shows each failing on a faulted copy, and the
+select's proof failing on top mutant 3.
 The mutated and faulted copies are made in the build folder from patches to
 the RTL (tests/formal).
 

@@ -393,8 +393,9 @@ Release 1.0's RTL through the same scripts
 ``make check-rtl10`` builds release 1.0's RTL (its slave and counter select,
 restored by the patches in flow/iq_top) through the committed scripts in a
 build folder of its own, and times both levels flat on the flow's extraction
-(the top's and the slice's 6_final.spef at both corners). The run used the
-scripts of release 1.1's layout with eight threads.
+(the top's and the slice's 6_final.spef at both corners). It ran with eight
+threads on the scripts of commit f01bf29 and again on those of 0b131d1,
+release 1.1's, with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -415,8 +416,8 @@ scripts of release 1.1's layout with eight threads.
      - +13.1 ps
      - +8.4 ps
    * - Flat clock skew over all flops of both levels (limit 100 ps)
-     - 25.6 ps
      - 42.2 ps
+     - 25.6 ps
    * - Insertion, ``clk`` to any flop (limit 595 ps)
      - 370.6 ps
      -

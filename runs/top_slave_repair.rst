@@ -1,6 +1,11 @@
 Top 12: the counter slave's repair in a rebuilt layout
 ======================================================
 
+Release 1.1 has the repair in its RTL. The files and make targets named
+below (eco/, ``make top-slave-eco``, ``make check-eco-bench``, ``make
+signoff-eco``) stand in release 1.0.1, commit 35d4fd8, and no longer on the
+main line.
+
 Run ``reset_write`` found a fault in the counter slave of release 1.0 (runs,
 mutants, Core reset and counter requests). The repair is one branch of the
 slave's state machine: a write whose data phase meets a core reset ends with

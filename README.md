@@ -55,7 +55,7 @@ same layout (`make top-diagnose`).
 | Top repair buffers (port, signal and hold), clock buffers apart | 17,000 | | 10,880 (1,436 port, 6,067 signal, 3,377 hold); 452 clock buffers | yes | flow |
 | Placed top cells | 53,500 | | 46,947 | yes | top-check |
 | Top's own virus power, TT (FF beside) | 13.4 mW | | 13.46 mW (17.58 mW at FF) | no, 0.06 mW over, best of three attempts | sign-off; signoff-power-fast |
-| Release 1.0's RTL closes through the same scripts, flow extraction | setup and hold met, flat skew 100 ps at SS and FF | | setup +58.8 ps, hold +8.4 ps; skew 25.6 ps at SS, 42.2 ps at FF | yes | check-rtl10 |
+| Release 1.0's RTL closes through the same scripts, flow extraction | setup and hold met, flat skew 100 ps at SS and FF | | setup +58.8 ps, hold +8.4 ps; skew 42.2 ps at SS, 25.6 ps at FF | yes | check-rtl10 |
 | Setup at SS, 5% OCV, 35 ps uncertainty, func and shift | > 0; at the top +20 ps, as release 1.0 | +26.8 ps | +49.4 ps, +49.8 ps flat over both levels | yes | sign-off; check-flat |
 | Hold at FF and SS, 10 ps uncertainty | > 0; at the top +5 ps, as release 1.0 | +9.0 ps | +14.2 ps, +9.0 ps flat over both levels | yes | sign-off; check-flat |
 | Clock insertion, `clk` to any flip-flop | 595 ps | | 358.3 ps flat | yes | check-clock |
@@ -98,7 +98,7 @@ from its release run and from `make top-diagnose` of top 29.
 Release 1.0's RTL through the same committed scripts (`make check-rtl10`,
 its own build folder) closes too, at the flow's extraction: flat setup
 +58.8 ps and hold +13.1 ps at SS, +8.4 ps of hold at FF, insertion 370.6 ps,
-and flat skew 25.6 ps at SS and 42.2 ps at FF. So closure no longer hinges
+and flat skew 42.2 ps at SS and 25.6 ps at FF. So closure no longer hinges
 on one synthesis result (runs/top_area_power.rst).
 
 Excerpts of the release's sign-off reports are in
