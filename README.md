@@ -115,7 +115,7 @@ What is closed in release 1.1:
   each possible cause (runs/top_area_power.rst, `make top-diagnose`).
 - Each cause it found is fixed at the cause, each change to the RTL or the
   floorplan had a review before its layout run, and the review rows give
-  the findings and the runs that cover them (rows 28 to 33).
+  the findings and the runs that cover them (rows 28 to 34).
 - The counter select's restructuring is proved equal to release 1.0's
   (`make check-formal-counter-select`), with a faulted select failing.
 - Release 1.0's RTL closes through the same scripts (`make check-rtl10`).
@@ -154,11 +154,11 @@ What is open:
   the select picks a pending carry, survives the bench, which reads no
   issue or kill counter at a carry; the select's proof fails on it (`make
   check-formal-counter-select-mutant`), and the locked testbench gets no
-  new run for it.
+  new run for it. The carry of a counter into its fourth byte (16.8
+  million events) is beyond any run.
 - Top coverage is 99.4% of lines and 99.2% of branches: the counter
   select's branch for indices 24 to 31, which read as 0, is never taken,
-  since the slave reads counters 0 to 23 alone. The carry of a
-  counter into its fourth byte (16.8 million events) is beyond any run.
+  since the slave reads counters 0 to 23 alone.
 - The bench's own core resets in the core_reset and credit runs are two and
   three cycles long, shorter than the specification's four; the testbench
   is locked as it stands.
@@ -186,6 +186,7 @@ What is open:
 | [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan, their fixes and the runs that cover them |
 | [doc/replay_models.rst](doc/replay_models.rst) | The two Murphi models of the replay rules |
 | [runs/runs.rst](runs/runs.rst) | Table of layout runs, with a record of each decision |
+| [runs/top_area_power.rst](runs/top_area_power.rst) | Release 1.1's diagnosis of the top, the causes and the runs that fixed them |
 | [tools/README.rst](tools/README.rst) | Tool versions and which tool runs each step |
 
 ## Building
