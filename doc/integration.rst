@@ -406,7 +406,8 @@ too.
 1. Assert ``rst_n`` and ``hresetn``, in either order. Each is synchronized
    inside the block, and a reset of one domain never leaves the other
    waiting.
-2. Hold ``rst_n`` low for at least four ``clk`` cycles.
+2. Hold ``rst_n`` low for at least four ``clk`` cycles, and ``hresetn`` for
+   at least two ``hclk`` cycles.
 3. Release ``rst_n``. If it is first sampled high at the end of cycle 1, every
    core register of both levels leaves reset in cycle 4.
 4. The block returns each lane's four credits in cycles 20 to 23, that is

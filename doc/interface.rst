@@ -387,8 +387,8 @@ returned, no issue port is valid, and reports are dropped. Lane FIFOs, slices,
 columns and counters are empty after it. A report that arrives after reset for
 a load issued before it is dropped by the report rule.
 
-``hresetn`` resets the bus slave. A transfer in progress when it falls is
-abandoned. The counters keep counting. Each half of the read handshake is
+``hresetn`` resets the bus slave. Hold it low for at least two ``hclk``
+cycles. A transfer in progress when it falls is abandoned. The counters keep counting. Each half of the read handshake is
 reset by either reset, synchronized into its own clock, so a reset of one
 domain alone never leaves the other half waiting: the first transfer after
 either reset ends is answered normally (or with ERROR while the core domain is

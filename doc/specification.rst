@@ -320,6 +320,12 @@ The handshake relies on a core reset being seen at two or more ``hclk``
 edges. Four ``clk`` cycles (4.70 ns) give that at 500 MHz (4.0 ns for two
 edges), so a slower ``hclk`` needs a correspondingly longer ``rst_n`` pulse.
 
+Hold ``hresetn`` low for at least two ``hclk`` cycles. Its synchronizer in
+``hclk`` then sees it at two edges, and its synchronizer in ``clk`` at three
+or more while ``clk`` runs faster than ``hclk`` (4.0 ns against 1.176 ns at
+850 MHz). A transfer in progress when it falls is abandoned, and the first
+transfer after it ends is answered as the interface (Resets) states.
+
 Counters
 --------
 
