@@ -367,8 +367,8 @@ the package and your grid is not in its budget.
      - Source
    * - Block's own cells and grid, VDD and VSS
      - 1.8%
-     - 0.854%, 0.768%
-     - 0.925%, 0.829%
+     - 0.904%, 1.021%
+     - 0.978%, 1.108%
      - sign-off
    * - Inside a slice
      - 0.6%
@@ -377,13 +377,13 @@ the package and your grid is not in its budget.
      - sign-off
    * - Sum at the worst slice
      - 2.4%
-     - 0.985%, ``u_slice4`` on VDD
-     - 1.069%, ``u_slice4`` on VDD
+     - 0.981%, ``u_slice4`` on VDD
+     - 1.065%, ``u_slice4`` on VDD
      - sign-off
    * - Power of the block at the virus activity
      -
-     - 60.4 mW
-     - 78.9 mW
+     - 58.0 mW
+     - 76.0 mW
      - sign-off
 
 Each percentage is the drop divided by the supply of its corner. The typical
@@ -394,7 +394,8 @@ run, which the sign-off command marks as an estimate. The drop and power
 figures come from the virus run, which holds eight grants and eight
 matching wakeups in 0.989 of its cycles and a kill in 0.404 of them
 (Perch-IQ specification, Power workload). Scale them if your own worst case
-differs.
+differs. They come from the release run of commit 0b131d1, on the
+layouts of top 29 and slice 11.
 
 Reset and start-up
 ------------------
@@ -538,6 +539,53 @@ The supply pins are 16 M6 straps of each rail, 0.288 um wide, across the core
 from x = 1.08 to 111.78 um. The abstract blocks M1 to M6 over the whole
 outline. M7 stays free, and the block crosses the slices on M7 alone, with
 both its signals and its power straps.
+
+Effects that no run analyses
+----------------------------
+
+Three effects are left out of every timing and power figure of this block.
+Check them in your own flow where it can, and count on the margins below
+only as far as they go.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Effect
+     - Why no run covers it
+     - Margin that the figures carry instead
+   * - Crosstalk delay and noise
+     - Timing is static, with extracted ground capacitance and no coupling
+       analysis, at either level. The router's own repairs against
+       crosstalk are turned off at the top, because no limit asks for them
+       and they had added 17,500 buffers (Perch-IQ area and power of the
+       top, run records).
+     - Every setup check carries 35 ps of uncertainty and the 5% late
+       derate, and the release run leaves +26.8 ps of setup slack in the
+       slice, +49.4 ps at the top and +49.8 ps flat. Hold carries 10 ps of
+       uncertainty and the 5% early derate, with +9.0 ps left in the slice
+       and flat, +14.2 ps at the top. A coupling delay larger than the
+       uncertainty plus the slack on a path is not covered. Glitches on
+       quiet nets are not covered at all. The clock tree's root nets, and
+       at the top its slowest clock wires, are routed at double spacing,
+       which lowers their coupling. Other clock nets are not.
+   * - Electromigration
+     - The kit's technology LEF carries no current-density limits, and the
+       specification sets none, so neither the grid nor signal and clock
+       wires are judged against one (design review, row 32).
+     - None against a limit. The virus run draws 58.0 mW at TT (0.7 V) and
+       76.0 mW at FF (0.77 V), about 83 mA and 99 mA. Shared evenly over the
+       20 VDD bumps, that is about 5 mA a bump at FF, or 1.7 mA on each of
+       the three M9 straps under it. These are estimates from the power
+       figures, not a current analysis.
+   * - Glitch power
+     - The activity comes from RTL simulation without cell delays, so
+       transitions that settle within a cycle are not counted.
+     - The drop analysis is also run at 1.25 times the virus power, with a
+       worst sum of 1.227% at TT and 1.331% at FF against the
+       specification's 3.0%. The power figures themselves carry no
+       allowance, and the top's own power (13.46 mW at TT) is already over
+       its 13.4 mW target.
 
 What was not checked
 --------------------
