@@ -392,7 +392,11 @@ cycles. A transfer in progress when it falls is abandoned. The counters keep cou
 reset by either reset, synchronized into its own clock, so a reset of one
 domain alone never leaves the other half waiting: the first transfer after
 either reset ends is answered normally (or with ERROR while the core domain is
-still in reset).
+still in reset). A transfer started in the first two ``hclk`` cycles after
+``hresetn`` rises gets wait states until the slave has left reset. For two
+``hclk`` edges after ``hresetn`` falls, ``ahb_hreadyout`` can still show the
+wait of a transfer in progress, since the slave sees the reset through its
+synchronizer.
 
 Scan chains
 -----------

@@ -324,7 +324,11 @@ Hold ``hresetn`` low for at least two ``hclk`` cycles. Its synchronizer in
 ``hclk`` then sees it at two edges, and its synchronizer in ``clk`` at three
 or more while ``clk`` runs faster than ``hclk`` (4.0 ns against 1.176 ns at
 850 MHz). A transfer in progress when it falls is abandoned, and the first
-transfer after it ends is answered as the interface (Resets) states.
+transfer after it ends is answered as the interface (Resets) states. The
+slave's synchronized reset lasts two ``hclk`` edges past the rise of
+``hresetn``. A transfer whose address phase the slave takes at one of those
+edges is held: the slave stretches its data phase with ``ahb_hreadyout`` low
+and serves it once the reset has passed.
 
 Counters
 --------

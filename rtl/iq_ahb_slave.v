@@ -42,10 +42,39 @@ module iq_ahb_slave (
     core_ready_q <= core_ready_1_q & core_reset_n;
   end
 
-  // Decode the address phase
+  // Hold an address phase taken in the last edges of a fabric reset
+  // The synchronized reset ends two edges after hresetn rises, and a master
+  // may start in between. Its transfer waits in the data phase and is served
+  // once the reset has passed. A master starts only after hresetn rises, so a
+  // hold spans at most one more edge of the reset, which accept_q bounds
+  // without a reset of its own.
   wire       accept = ahb_hsel & ahb_htrans[1] & ahb_hready;
-  wire       bad_size = (ahb_hsize != 3'd2) | (ahb_haddr[1:0] != 2'd0);
-  wire [5:0] word = ahb_haddr[7:2];
+  reg        held_q;
+  reg        accept_q;
+  reg  [7:0] held_haddr_q;
+  reg        held_hwrite_q;
+  reg  [2:0] held_hsize_q;
+
+  always @(posedge hclk) begin
+    accept_q <= accept;
+    if (accept) begin
+      held_haddr_q <= ahb_haddr;
+      held_hwrite_q <= ahb_hwrite;
+      held_hsize_q <= ahb_hsize;
+    end
+  end
+
+  always @(posedge hclk) begin
+    held_q <= reset & (accept | (held_q & accept_q));
+  end
+
+  // Decode the address phase
+  wire       take = accept | held_q;
+  wire [7:0] haddr = held_q ? held_haddr_q : ahb_haddr;
+  wire       hwrite = held_q ? held_hwrite_q : ahb_hwrite;
+  wire [2:0] hsize = held_q ? held_hsize_q : ahb_hsize;
+  wire       bad_size = (hsize != 3'd2) | (haddr[1:0] != 2'd0);
+  wire [5:0] word = haddr[7:2];
   wire       counter_word = (word < 6'd24);
   wire       control_word = (word == 6'd24);
 
@@ -54,7 +83,7 @@ module iq_ahb_slave (
   always @(posedge hclk) begin
     if (reset) begin
       state_q <= IDLE;
-      ahb_hreadyout <= 1'b1;
+      ahb_hreadyout <= ~(accept | (held_q & accept_q));
       ahb_hresp <= 1'b0;
       ahb_hrdata <= 32'd0;
       start <= 1'b0;
@@ -63,19 +92,19 @@ module iq_ahb_slave (
     end else begin
       start <= 1'b0;
       ahb_hrdata <= 32'd0;
-      if (accept) begin
+      if (take) begin
         if (bad_size | ~core_ready_q) begin
           state_q <= ERROR_FIRST;
           ahb_hreadyout <= 1'b0;
           ahb_hresp <= 1'b1;
-        end else if (~ahb_hwrite & counter_word) begin
+        end else if (~hwrite & counter_word) begin
           state_q <= READ_WAIT;
           ahb_hreadyout <= 1'b0;
           ahb_hresp <= 1'b0;
           start <= 1'b1;
           start_clear <= 1'b0;
           start_index <= word[4:0];
-        end else if (ahb_hwrite & control_word) begin
+        end else if (hwrite & control_word) begin
           state_q <= WRITE_DATA;
           ahb_hreadyout <= 1'b0;
           ahb_hresp <= 1'b0;
