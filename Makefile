@@ -17,6 +17,7 @@ content_stamp = $(shell mkdir -p $(STAMPS) && sha256sum $(2) > $(STAMPS)/$(1).ne
   echo $(STAMPS)/$(1))
 
 include tools/sim.mk
+include tools/bench_checks.mk
 include tools/flow.mk
 include tools/flow_top.mk
 include tools/checks.mk

@@ -255,6 +255,39 @@ module iq_tb;
   bit        lanes_in_reset = 0;
   longint    first_credit [8];
 
+  // Ops flushed by a core reset, and the late reports of flushed loads
+  typedef struct {
+    int     port;
+    longint k;
+    int     id;
+  } late_report_t;
+  longint    op_flushed_at [MAX_OPS];
+  bit [3:0]  op_column [MAX_OPS];
+  longint    last_flush = -1;
+  int        flushed_ops = 0;
+  int        column_holder [16];
+  late_report_t late_reports [$];
+  int        late_reports_seen = 0;
+  int        late_reports_after = 0;
+  longint    late_mask_until = -1;
+  late_report_t late_mask_report;
+  int        listed_errors = 0;
+
+  // Reset pulses as the pins show them
+  int        rst_low_clk = 0;
+  int        rst_low_hclk = 0;
+  int        hresetn_low_clk = 0;
+  int        hresetn_low_hclk = 0;
+  int        core_pulses = 0;
+  int        fabric_pulses = 0;
+  int        core_shortest_clk = 1 << 30;
+  int        core_fewest_hclk = 1 << 30;
+  int        fabric_fewest_hclk = 1 << 30;
+  int        fabric_fewest_clk = 1 << 30;
+  realtime   hresetn_rise_time = -1.0;
+  bit        fabric_word_due = 0;
+  realtime   lanes_paused_until = -1.0;
+
   // Traffic knobs
   int        knob_load = 6;
   int        knob_load4 = 0;
@@ -371,6 +404,8 @@ module iq_tb;
     op_issues[id] = 0;
     op_refs[id] = 0;
     op_named[id] = op_dest_valid[id];
+    op_flushed_at[id] = -1;
+    op_column[id] = 0;
     return id;
   endfunction
 
@@ -493,6 +528,11 @@ module iq_tb;
 
     // Loads are steered to slices 0 to 2 only, so the load logic of slices 3 to 7 stays idle
     if (word[51] && s > 2) fail($sformatf("load on issue port %0d", s));
+    if (id > 0 && id < next_id && op_state[id] == FLUSHED && op_flushed_at[id] >= 0) begin
+      listed_fail($sformatf("op %0d, flushed by the core reset of cycle %0d, issued on port %0d after it",
+                            id, op_flushed_at[id], s));
+      return;
+    end
     if (id <= 0 || id >= next_id || !(op_state[id] == SENT || op_state[id] == ISSUED || op_state[id] == DONE)) begin
       fail($sformatf("port %0d issued unknown op %0d", s, id));
       return;
@@ -518,6 +558,7 @@ module iq_tb;
     else if (op_state[id] == ISSUED && !op_cancelled[id]) fail($sformatf("op %0d issued again without a kill", id));
     kills = recent_kills(cycle);
     clears = recent_clears(cycle);
+    if (op_issues[id] == 0) op_column[id] = word[55:52];
     op_issues[id]++;
     op_cancelled[id] = (vector & kills) != 0;
     op_vector[id] = vector & ~clears;
@@ -598,6 +639,106 @@ module iq_tb;
     return 2'd0;
   endfunction
 
+  // Print every failure of the reset and flush checks, which a flood of port mismatches would
+  // otherwise push out of the first twenty errors
+  function automatic void listed_fail(string text);
+    errors++;
+    listed_errors++;
+    if (listed_errors <= 40) $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  // Mark the ops that a core reset flushes. The model shows where each op stood at the end of the
+  // last cycle before the reset, and which column each dispatched load held.
+  function automatic void flush_ops();
+    int in_fifo;
+    int dispatched;
+    int in_entries;
+    in_fifo = 0;
+    dispatched = 0;
+    in_entries = 0;
+    last_flush = cycle;
+    flushed_ops = 0;
+    for (int c = 0; c < 16; c++) column_holder[c] = 0;
+    for (int l = 0; l < 8; l++) in_fifo += model.fifo[l].size();
+    for (int s = 0; s < 8; s++) begin
+      if (model.disp_valid[s]) begin
+        dispatched++;
+        if (model.disp_op[s].load) column_holder[model.disp_op[s].column] = int'(model.disp_op[s].payload);
+      end
+      foreach (model.entries[s][e]) begin
+        in_entries++;
+        if (model.entries[s][e].op.load && model.entries[s][e].column_pending)
+          column_holder[model.entries[s][e].op.column] = int'(model.entries[s][e].op.payload);
+      end
+    end
+    for (int id = 1; id < next_id; id++) begin
+      if (op_state[id] == SENT || op_state[id] == ISSUED) begin
+        op_flushed_at[id] = cycle;
+        flushed_ops++;
+      end
+    end
+    if (flushed_ops > 0)
+      $display("cycle %0d: core reset flushes %0d ops, %0d of them in lane FIFOs, %0d in dispatch registers and %0d in entries, %0d issued",
+               cycle, flushed_ops, in_fifo, dispatched, in_entries, count_flushed_issued());
+  endfunction
+
+  function automatic int count_flushed_issued();
+    int n;
+    n = 0;
+    for (int id = 1; id < next_id; id++) if (op_flushed_at[id] == cycle && op_issues[id] > 0) n++;
+    return n;
+  endfunction
+
+  // An issue shown in the first cycle of a core reset was granted before it. Its op is flushed,
+  // and the load pipe still reports a load five cycles later.
+  function automatic void observe_last_issue(int s, bit [71:0] word);
+    int id;
+    id = int'(word[23:0]);
+    if (word[51] && s > 2) listed_fail($sformatf("load op %0d on issue port %0d in the first cycle of a core reset", id, s));
+    if (id <= 0 || id >= next_id || op_flushed_at[id] != cycle)
+      listed_fail($sformatf("port %0d issued op %0d in the first cycle of a core reset, not an op that the reset flushes", s, id));
+    else if (word[51] && op_issues[id] == 0) op_column[id] = word[55:52];
+  endfunction
+
+  // Note a report for a load that a reset flushed after its issue. It must be dropped, and the
+  // masks that it would give apply in k + 2, which must come before the first lane word after the
+  // reset: otherwise no port would show whether the block took it.
+  function automatic void note_late_report(int port);
+    longint       i;
+    int           slot;
+    int           id;
+    late_report_t report;
+    i = cycle - 5;
+    slot = int'(i % RING);
+    if (i < 0 || hist_stamp[port][slot] != i || !hist_load[port][slot]) return;
+    id = hist_id[port][slot];
+    if (id <= 0 || id >= next_id || op_flushed_at[id] < i) return;
+    report.port = port;
+    report.k = cycle;
+    report.id = id;
+    late_reports.push_back(report);
+    late_reports_seen++;
+    if (core_active) late_reports_after++;
+    if (cycle + 2 > late_mask_until) begin
+      late_mask_until = cycle + 2;
+      late_mask_report = report;
+    end
+  endfunction
+
+  // Check the late reports of the last cycle once the model has judged them
+  function automatic void check_late_reports();
+    while (late_reports.size() > 0 && late_reports[0].k < cycle) begin
+      late_report_t report;
+      report = late_reports.pop_front();
+      if (report.k == cycle - 1 && model.accepted[report.port])
+        listed_fail($sformatf("late report on ld%0d in cycle %0d for op %0d, flushed by the core reset of cycle %0d, accepted by the model",
+                              report.port, report.k, report.id, op_flushed_at[report.id]));
+      if (rename_accepted[report.k % RING][report.port])
+        listed_fail($sformatf("late report on ld%0d in cycle %0d for op %0d, flushed by the core reset of cycle %0d, taken by rename",
+                              report.port, report.k, report.id, op_flushed_at[report.id]));
+    end
+  endfunction
+
   // Bench view of the core reset: the core is active three cycles after rst_n is sampled high
   function automatic void track_reset();
     bit was_active;
@@ -606,7 +747,10 @@ module iq_tb;
     core_active = rst_seen[3];
     if (!rst_n) last_rst_low = cycle;
     if (rst_n && !rst_seen[1]) rst_rise_sample = cycle;
-    if (was_active && !core_active) rename_reset();
+    if (was_active && !core_active) begin
+      flush_ops();
+      rename_reset();
+    end
     if (!was_active && core_active) begin
       resets_done++;
       reset_end = cycle;
@@ -657,17 +801,22 @@ module iq_tb;
             && words[s][32:25] == words[t][32:25])
           fail($sformatf("ports %0d and %0d broadcast register %0d in one cycle", s, t, words[s][32:25]));
 
-    // Issues of this cycle
-    for (int s = 0; s < 8; s++) if (!in_reset && iss_valid[s] === 1'b1) observe_issue(s, words[s]);
+    // Issues of this cycle. The ports still show the grants of the last cycle before a reset in its
+    // first cycle, so those issues are reported to the load pipes too.
+    for (int s = 0; s < 8; s++) begin
+      if (iss_valid[s] !== 1'b1) continue;
+      if (!in_reset) observe_issue(s, words[s]);
+      else if (rst_seen[4]) observe_last_issue(s, words[s]);
+    end
     for (int p = 0; p < 3; p++) begin
       int slot;
       slot = int'(cycle % RING);
       hist_stamp[p][slot] = cycle;
-      hist_load[p][slot] = !in_reset && iss_valid[p] === 1'b1 && words[p][51];
+      hist_load[p][slot] = rst_seen[4] && iss_valid[p] === 1'b1 && words[p][51];
       hist_column[p][slot] = words[p][55:52];
       hist_vector[p][slot] = words[p][71:56];
       hist_id[p][slot] = int'(words[p][23:0]);
-      if (!in_reset && iss_valid[p] === 1'b1 && words[p][51]) begin
+      if (rst_seen[4] && iss_valid[p] === 1'b1 && words[p][51]) begin
         due_valid[p][(cycle + 5) % 8] = 1;
         due_column[p][(cycle + 5) % 8] = words[p][55:52];
         due_id[p][(cycle + 5) % 8] = int'(words[p][23:0]);
@@ -693,6 +842,7 @@ module iq_tb;
     clears = 0;
     for (int p = 0; p < 3; p++) begin
       rename_accepted[cycle % RING][p] = 0;
+      if (ld_valid[p]) note_late_report(p);
       if (ld_valid[p] && report_accepted(p, cycle, ld_column[p])) begin
         rename_accepted[cycle % RING][p] = 1;
         if (ld_status[p] == 0) clears[ld_column[p]] = 1;
@@ -730,6 +880,21 @@ module iq_tb;
     if (model.overflow) begin
       fail("model saw a lane FIFO or slice overflow");
       model.overflow = 0;
+    end
+    check_late_reports();
+
+    // A lane word after a core reset must not meet the masks of a late report
+    if (core_active && rn_valid !== 8'd0 && cycle <= late_mask_until) begin
+      int lane;
+      for (lane = 7; lane > 0 && !rn_valid[lane]; lane--) begin end
+      listed_fail($sformatf("op %0d sent in cycle %0d meets the masks of the late report for op %0d on ld%0d in cycle %0d",
+                            int'(rn_data[lane][23:0]), cycle, late_mask_report.id, late_mask_report.port, late_mask_report.k));
+    end
+
+    // The first clk cycle after a fabric reset carries a lane word
+    if (fabric_word_due && $realtime > hresetn_rise_time) begin
+      fabric_word_due = 0;
+      if (rn_valid === 8'd0) listed_fail("no lane word in the first clk cycle after hresetn rose");
     end
     // The block takes reports until its own reset starts, three cycles after rst_n falls
     if (!in_reset && last_rst_low < cycle - 8) begin
@@ -774,7 +939,7 @@ module iq_tb;
       end
       return;
     end
-    if (!rename_active) return;
+    if (!rename_active || $realtime < lanes_paused_until) return;
     while (send_queue.size() > 0 && sent < 8) begin
       int      id;
       op_t     op;
@@ -1038,6 +1203,188 @@ module iq_tb;
   task automatic clear_counters();
     ahb_write_check(8'h60, 32'h1, 0);
     model.clear_counters();
+  endtask
+
+  // Reset pulses at the pins
+  // Count the clk and hclk edges that sample each reset pin low, and check each pulse as it ends.
+  // The counter handshake needs every core reset seen at two hclk edges or more, and a fabric
+  // reset must reach three clk edges or more while clk is the faster clock.
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) rst_low_clk++;
+    if (hresetn === 1'b0) hresetn_low_clk++;
+  end
+
+  always @(posedge hclk) begin
+    if (rst_n === 1'b0) rst_low_hclk++;
+    if (hresetn === 1'b0) hresetn_low_hclk++;
+  end
+
+  always @(posedge rst_n) begin
+    core_pulses++;
+    if (rst_low_clk < core_shortest_clk) core_shortest_clk = rst_low_clk;
+    if (rst_low_hclk < core_fewest_hclk) core_fewest_hclk = rst_low_hclk;
+    if (rst_low_clk < 4) listed_fail($sformatf("rst_n low for %0d clk cycles, under four", rst_low_clk));
+    if (rst_low_hclk < 2)
+      listed_fail($sformatf("core reset of %0d clk cycles seen at %0d hclk edges, under two", rst_low_clk, rst_low_hclk));
+    rst_low_clk = 0;
+    rst_low_hclk = 0;
+  end
+
+  always @(posedge hresetn) begin
+    hresetn_rise_time = $realtime;
+    fabric_pulses++;
+    if (hresetn_low_hclk < fabric_fewest_hclk) fabric_fewest_hclk = hresetn_low_hclk;
+    if (hresetn_low_clk < fabric_fewest_clk) fabric_fewest_clk = hresetn_low_clk;
+    if (hresetn_low_hclk < 2) listed_fail($sformatf("hresetn low at %0d hclk edges, under two", hresetn_low_hclk));
+    if (period_ns < HCLK_PERIOD && hresetn_low_clk < 3)
+      listed_fail($sformatf("fabric reset of %0d hclk cycles seen at %0d clk edges, under three", hresetn_low_hclk,
+                            hresetn_low_clk));
+    hresetn_low_clk = 0;
+    hresetn_low_hclk = 0;
+  end
+
+  function automatic void reset_summary();
+    if (core_pulses > 0)
+      $display("%0d core resets, the shortest %0d clk cycles, the fewest hclk edges %0d", core_pulses,
+               core_shortest_clk, core_fewest_hclk);
+    if (fabric_pulses > 0)
+      $display("%0d fabric resets, the fewest hclk edges %0d, the fewest clk edges %0d", fabric_pulses,
+               fabric_fewest_hclk, fabric_fewest_clk);
+    if (late_reports_seen > 0)
+      $display("%0d reports for flushed loads, %0d of them after the reset ended, all dropped", late_reports_seen,
+               late_reports_after);
+  endfunction
+
+  // Read a counter with the address phase driven in the first hclk cycle after a reset pin rose,
+  // so that the first edge after the rise samples it. The slave may still hold the bus not ready
+  // at that edge, and the address phase then lasts until it is ready.
+  task automatic first_edge_read(bit [7:0] address, realtime rise_time, string pin, int expect_error);
+    bit [31:0] rdata;
+    bit        response;
+    longint    first_cycle;
+    realtime   first_edge;
+    realtime   sampled;
+    int        waits;
+    int        extended;
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = 0;
+    ahb_hsize = 3'd2;
+    @(posedge hclk);
+    first_edge = $realtime;
+    if (first_edge <= rise_time || first_edge > rise_time + HCLK_PERIOD)
+      listed_fail($sformatf("read of 0x%02h first sampled at %0.3f ns, not the first hclk edge after %s rose at %0.3f ns",
+                            address, first_edge, pin, rise_time));
+    extended = 0;
+    while (ahb_hreadyout !== 1'b1 && extended < 18) begin
+      @(posedge hclk);
+      extended++;
+    end
+    sampled = $realtime;
+    first_cycle = cycle;
+    #0.1;
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+
+    // Follow the data phase
+    waits = 0;
+    response = 0;
+    forever begin
+      @(posedge hclk);
+      if (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0) begin
+        response = 1;
+        @(posedge hclk);
+        if (ahb_hresp !== 1'b1 || ahb_hreadyout !== 1'b1)
+          listed_fail($sformatf("ERROR response to 0x%02h not held for its second cycle", address));
+        break;
+      end
+      if (ahb_hreadyout === 1'b1) begin
+        if (ahb_hresp !== 1'b0) listed_fail($sformatf("one-cycle ERROR response to 0x%02h", address));
+        break;
+      end
+      waits++;
+      if (waits > 18) begin
+        listed_fail($sformatf("read of 0x%02h after %s rose waited more than 16 hclk cycles", address, pin));
+        break;
+      end
+    end
+    rdata = ahb_hrdata;
+
+    // Judge the answer
+    if (expect_error == 0 && response)
+      listed_fail($sformatf("read of 0x%02h in the first hclk cycle after %s rose got ERROR", address, pin));
+    if (expect_error == 1 && !response)
+      listed_fail($sformatf("read of 0x%02h in the first hclk cycle after %s rose got OKAY, ERROR expected", address, pin));
+    if (!response) begin
+      bit found;
+      found = 0;
+      for (longint c = first_cycle; c <= cycle + 1; c++)
+        if (model.counter_at(c, address >> 2) == rdata) found = 1;
+      if (!found)
+        listed_fail($sformatf("read of 0x%02h in the first hclk cycle after %s rose gave %0d, model %0d to %0d in cycles %0d to %0d",
+                              address, pin, rdata, model.counter_at(first_cycle, address >> 2),
+                              model.counter_at(cycle + 1, address >> 2), first_cycle, cycle + 1));
+    end
+    $display("cycle %0d: read of 0x%02h driven from %s rising, first edge %0.3f ns later, taken %0d hclk cycles after it: %0s, %0d",
+             cycle, address, pin, first_edge - rise_time, extended, response ? "ERROR" : "OKAY", rdata);
+  endtask
+
+  // After a core reset, sixteen loads behind a chain of divides all take their columns before the
+  // first of them issues, so they show every column once unless a flushed load still holds one.
+  // They are the first ops after the reset, and the first of them goes in the cycle after the
+  // first credit.
+  task automatic column_probe();
+    int        gate;
+    int        loads [16];
+    bit [15:0] shown;
+    longint    credit_cycle;
+    longint    word_cycle;
+    int        waited;
+    bit        issued;
+    gate = -1;
+    for (int n = 0; n < 3; n++) gate = push_op(DIV, gate);
+    for (int n = 0; n < 16; n++) loads[n] = push_op(LOAD, gate);
+
+    // Watch for the first credit and the first lane word
+    credit_cycle = -1;
+    word_cycle = -1;
+    waited = 0;
+    while (word_cycle < 0 && waited < 40) begin
+      wait_cycles(1);
+      waited++;
+      if (rn_valid !== 8'd0) word_cycle = cycle;
+      else if (credit_cycle < 0 && rn_credit !== 8'd0) credit_cycle = cycle;
+    end
+    if (credit_cycle < 0 || word_cycle != credit_cycle + 1)
+      listed_fail($sformatf("first lane word after the core reset in cycle %0d, first credit in cycle %0d", word_cycle,
+                            credit_cycle));
+
+    // Wait for every load's first issue
+    waited = 0;
+    do begin
+      issued = 1;
+      foreach (loads[n]) if (op_issues[loads[n]] == 0) issued = 0;
+      if (!issued) begin
+        wait_cycles(1);
+        waited++;
+      end
+    end while (!issued && waited < 400);
+    if (!issued) listed_fail($sformatf("loads after the core reset of cycle %0d not all issued in 400 cycles", last_flush));
+
+    // Compare the columns shown with all sixteen
+    shown = 0;
+    foreach (loads[n]) if (op_issues[loads[n]] > 0) shown[op_column[loads[n]]] = 1;
+    for (int c = 0; c < 16; c++) begin
+      if (shown[c]) continue;
+      if (column_holder[c] > 0)
+        listed_fail($sformatf("column %0d, held by op %0d when the core reset of cycle %0d flushed it, not given out after the reset",
+                              c, column_holder[c], last_flush));
+      else
+        listed_fail($sformatf("column %0d not given out after the core reset of cycle %0d", c, last_flush));
+    end
+    $display("cycle %0d: lane word in cycle %0d after the first credit in %0d, and the 16 loads after the core reset of cycle %0d took columns %h",
+             cycle, word_cycle, credit_cycle, last_flush, shown);
   endtask
 
   // Runs
@@ -1613,7 +1960,7 @@ module iq_tb;
     wait_cycles(8);
     check_initial_credits(rst_rise_sample);
     rename_delay = 0;
-    core_reset(3);
+    core_reset(4);
     for (int l = 0; l < 8; l++) first_credit[l] = -1;
     wait_rename();
     wait_cycles(8);
@@ -1621,6 +1968,9 @@ module iq_tb;
     drain();
   endtask
 
+  // Core resets of 4, 5 and 30 cycles in mid-traffic, with loads in flight whose reports still
+  // come after the 4-cycle one. A read's address phase is sampled at the first hclk edge after
+  // rst_n rises, inside the slave's ERROR window.
   task automatic run_core_reset();
     knob_load = 20;
     knob_dep = 50;
@@ -1631,31 +1981,33 @@ module iq_tb;
     for (int round = 0; round < 3; round++) begin
       int low_cycles;
       int resets_before;
-      low_cycles = round == 2 ? 30 : 2 + 3 * round;
+      int late_before;
+      low_cycles = round == 0 ? 4 : (round == 1 ? 5 : 30);
       traffic(150 + 37 * round);
       lanes_in_reset = 1;
       resets_before = resets_done;
+      late_before = late_reports_after;
       fork
-        core_reset(low_cycles);
+        begin
+          core_reset(low_cycles);
+          while (resets_done == resets_before) wait_cycles(1);
+          lanes_in_reset = 0;
+          column_probe();
+        end
+        begin
+          @(posedge rst_n);
+          first_edge_read(8'h04, $realtime, "rst_n", 1);
+          ahb_read_check(8'h08, 2);
+        end
         if (round == 2) begin
           // a transfer in the middle of a long reset gets ERROR
           wait_cycles(8);
           ahb_read_check(8'h00, 1);
         end
       join
-      while (resets_done == resets_before) wait_cycles(1);
-      lanes_in_reset = 0;
-
-      // a bus access and a lane word as soon as the reset ends; reports for loads issued before
-      // the reset keep arriving and must be dropped
-      fork
-        ahb_read_check(8'h04, 2);
-        begin
-          wait_rename();
-          void'(push_op(ALU));
-          void'(push_op(LOAD));
-        end
-      join
+      if (flushed_ops == 0) listed_fail($sformatf("the %0d-cycle core reset flushed no op", low_cycles));
+      if (low_cycles == 4 && late_reports_after == late_before)
+        listed_fail("no load report came after the 4-cycle core reset ended");
       repeat (12) @(posedge hclk);
       read_all_counters();
     end
@@ -1664,13 +2016,15 @@ module iq_tb;
     read_all_counters();
   endtask
 
+  // Fabric resets of two hclk cycles in mid-traffic, each in the data phase of a read. The next
+  // read's address phase is sampled at the first hclk edge after hresetn rises, and the first
+  // clk cycle after it carries a lane word.
   task automatic run_fabric_reset();
     start_block();
     fork
       traffic(1200);
       begin
         for (int round = 0; round < 4; round++) begin
-          bit [31:0] rdata;
           repeat (20 + round) @(posedge hclk);
           // fabric reset in the data phase of a read
           fork
@@ -1690,13 +2044,15 @@ module iq_tb;
             begin
               repeat (2 + round % 2) @(posedge hclk);
               #0.3 hresetn = 0;
+              // Rename holds its lane words back until the cycle in which hresetn rises, two hclk
+              // cycles and 0.1 ns from now, so that it holds credits in that cycle
+              lanes_paused_until = $realtime + 2 * HCLK_PERIOD + 0.1 - 0.9 * period_ns;
             end
           join
-          repeat (3) @(posedge hclk);
-          #0.4 hresetn = 1;
-          // a read in the first cycle after the fabric reset ends
           repeat (2) @(posedge hclk);
-          ahb_read_check(8'(4 * round + 32), 0);
+          #0.4 hresetn = 1;
+          fabric_word_due = 1;
+          first_edge_read(8'(4 * round + 4), $realtime, "hresetn", 0);
           ahb_read_check(8'(4 * round), 0);
         end
       end
@@ -1944,6 +2300,7 @@ module iq_tb;
     endcase
     $display("%0d ops sent, %0d issues, %0d kills accepted, %0d cycles", sent_count, total_issues, kills_seen, cycle);
     $display("FIGURE kill_cycles %0d", kill_cycles);
+    reset_summary();
     if (kill_cycles > 3) fail($sformatf("kill_cycles %0d is above 3", kill_cycles));
     if (errors == 0) $display("BENCH PASS");
     else begin

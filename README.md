@@ -159,11 +159,13 @@ What is open:
 - Top coverage is 99.4% of lines and 99.2% of branches: the counter
   select's branch for indices 24 to 31, which read as 0, is never taken,
   since the slave reads counters 0 to 23 alone.
-- The bench's own core resets in the core_reset and credit runs are two and
-  three cycles long, shorter than the specification's four; the testbench
-  is locked as it stands.
-- The check that loads issue only on ports 0 to 2 misses a load that a
-  core reset flushes before it issues.
+- After a fabric reset of two `hclk` cycles, a read whose address phase is
+  sampled at the first or second `hclk` edge after `hresetn` rises ends OKAY
+  with 0, so the bench's fabric_reset run fails
+  ([runs/bench_resets.rst](runs/bench_resets.rst)).
+- Whether the block takes a load report for an op that a core reset flushed
+  does not show at the ports; the bench checks the model, rename and that
+  such a report's masks come before the first op after the reset.
 - The project's flat check counts port budgets from the mean over both
   levels' registers, a few ps off the block's own mean; the resolved
   hand-off constraints count from the block's own registers.
@@ -187,6 +189,7 @@ What is open:
 | [doc/replay_models.rst](doc/replay_models.rst) | The two Murphi models of the replay rules |
 | [runs/runs.rst](runs/runs.rst) | Table of layout runs, with a record of each decision |
 | [runs/top_area_power.rst](runs/top_area_power.rst) | Release 1.1's diagnosis of the top, the causes and the runs that fixed them |
+| [runs/bench_resets.rst](runs/bench_resets.rst) | The testbench's reset lengths, first cycles after a reset and flushed ops, with their checks on faulted copies |
 | [tools/README.rst](tools/README.rst) | Tool versions and which tool runs each step |
 
 ## Building
@@ -203,6 +206,7 @@ count.
 |---|---|
 | `make ci` | The test command: function checks (lock, design, bench, coverage, mutants) of both levels, the slice from synthesis through global placement with its checks and equivalence proof, and the early constraint checks of both levels |
 | `make bench`, `make bench-four-state` | The eleven testbench runs in two-state and four-state simulation |
+| `make check-bench-fault` | The testbench's reset and flush checks, each failing on a faulted copy of the bench, model or RTL |
 | `make check-formal`, `make check-formal-fault` | The proofs in tests/formal (mutant readings, the counter handshake, the counter select against release 1.0's), and each proof failing on a faulted copy |
 | `make model` | The Murphi replay models (needs the Debian package `rumur`) |
 | `make signoff` | Rebuilds both levels from RTL to GDS, runs the sign-off command at each level and the project's own checks, with the fast-corner power and drop (`signoff-power-fast`) and the resolved constraints' check; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars |
