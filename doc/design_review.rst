@@ -9,7 +9,8 @@ closure of the layouts found, and rows 22 to 27 those that a reading of
 release 1.0 found, the last by one of its new checks. Rows 28 to 33 come
 from the reviews that each change of release 1.1 to the RTL or the floorplan
 had before the layout run that depends on it, and row 34 a fault that the
-first release run found. Each row gives the
+first release run found. Row 35 is a fault that release 1.2's testbench
+found, and rows 36 and 37 come from the review of its repair. Each row gives the
 failing case, its severity, the fix that the specification now carries (or
 why it is still open) and the testbench run, replay model or flow run that
 covers it. Runs are named by their ``+test`` plusarg; the replay models are
@@ -351,3 +352,44 @@ described in Replay models.
      - After routing, the clock ECO's stage buffers each output port that
        shares its net with logic and routes the two nets again (top 29).
      - sign-off ``electrical`` check of the top
+   * - 35
+     - ``hresetn`` is held low for two ``hclk`` cycles during a counter read,
+       and a master starts another read in the first cycle after it rises.
+       The slave, still in reset behind its synchronizer for two more
+       edges, shows ``ahb_hreadyout`` high, takes the address phase, ignores
+       it and ends the read OKAY with data 0, a wrong value with no error.
+       The testbench of releases 1.0 and 1.1 sampled that read's address
+       four edges late and missed it.
+     - serious
+     - The slave holds an address phase that it takes while its
+       synchronized reset lasts, keeps ``ahb_hreadyout`` low and serves the
+       transfer once the reset has passed (Perch-IQ specification, Reset;
+       interface, Resets).
+     - ``fabric_reset`` run, which reads in the first ``hclk`` cycle after
+       each two-cycle fabric reset; ``make check-bench-fabric-read-fault``,
+       in which release 1.1's slave fails it
+   * - 36
+     - The hold rests on two AHB-Lite rules that no document stated. A
+       master that starts while ``hresetn`` is low is taken at full speed
+       and then dropped by the reset, so its transfer ends OKAY with data 0
+       and no clear; and an interconnect whose ``ahb_hready`` does not
+       follow this slave during the held data phase lets a second address
+       phase in, which is lost.
+     - low
+     - The interface (Resets) states both rules as the master's and the
+       interconnect's, as AHB-Lite has them. The RTL keeps them as
+       assumptions.
+     - no run: the bench's master keeps to AHB-Lite, and no run breaks the
+       rules on purpose
+   * - 37
+     - The interface put the core reset's ERROR window at the address phase,
+       bounded a read's wait at 16 cycles and said the slave holds no
+       state, all untrue for a held transfer, and it did not say that
+       ``ahb_hresp`` and ``ahb_hrdata`` still change for two edges after
+       ``hresetn`` falls, against AHB-Lite's rule of a ready slave during
+       reset.
+     - low
+     - The interface (AHB-Lite registers, Resets) and the specification
+       (Reset) now state each of these.
+     - ``fabric_reset`` and ``core_reset`` runs for the normal cases; the
+       boundary of the ERROR window against a held transfer is not run

@@ -338,7 +338,8 @@ AHB-Lite registers
 ------------------
 
 The slave holds no state of its own beyond the control register's write
-strobe: every counter lives in the core domain. A read crosses to the core
+strobe and, in the last edges of a fabric reset, one address phase (Resets):
+every counter lives in the core domain. A read crosses to the core
 domain and waits there for the counter's value, with ``ahb_hreadyout`` low,
 for at most 16 ``hclk`` cycles. It returns the counter's value in some
 ``clk`` cycle between the address phase and the end of the data phase.
@@ -392,11 +393,30 @@ cycles. A transfer in progress when it falls is abandoned. The counters keep cou
 reset by either reset, synchronized into its own clock, so a reset of one
 domain alone never leaves the other half waiting: the first transfer after
 either reset ends is answered normally (or with ERROR while the core domain is
-still in reset). A transfer started in the first two ``hclk`` cycles after
-``hresetn`` rises gets wait states until the slave has left reset. For two
-``hclk`` edges after ``hresetn`` falls, ``ahb_hreadyout`` can still show the
-wait of a transfer in progress, since the slave sees the reset through its
-synchronizer.
+still in reset).
+
+The slave sees ``hresetn`` through a two-flop synchronizer, so it enters and
+leaves reset two ``hclk`` edges after the pin does. As AHB-Lite requires, a
+master drives IDLE while ``hresetn`` is low, and ``hresetn`` rises just
+after an ``hclk`` edge. The lag then shows in three ways.
+
+- At the two edges after ``hresetn`` falls the slave still serves a
+  transfer in progress. Its ``ahb_hreadyout``, ``ahb_hresp`` and
+  ``ahb_hrdata`` can change there: a read can complete, and an ERROR can end
+  after one cycle. This departs from the AHB-Lite rule that a slave shows
+  ``ahb_hreadyout`` high during reset. From the third edge on, the slave
+  shows ready with OKAY until the reset ends.
+- A transfer whose address phase the slave takes at one of the two edges
+  after ``hresetn`` rises is held. The slave keeps ``ahb_hreadyout`` low and
+  serves the transfer once it has left reset, with up to two more wait
+  states than the 16 cycles above. The ERROR window of a core reset applies
+  at the edge at which the slave leaves reset, not at the held address
+  phase.
+- The hold relies on ``ahb_hready`` following this slave's
+  ``ahb_hreadyout`` during the held data phase, as an AHB-Lite interconnect
+  reset by ``hresetn`` does. A master that starts while ``hresetn`` is low
+  breaks AHB-Lite, and its transfer can end OKAY with read data 0 and no
+  clear.
 
 Scan chains
 -----------

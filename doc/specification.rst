@@ -326,9 +326,12 @@ or more while ``clk`` runs faster than ``hclk`` (4.0 ns against 1.176 ns at
 850 MHz). A transfer in progress when it falls is abandoned, and the first
 transfer after it ends is answered as the interface (Resets) states. The
 slave's synchronized reset lasts two ``hclk`` edges past the rise of
-``hresetn``. A transfer whose address phase the slave takes at one of those
-edges is held: the slave stretches its data phase with ``ahb_hreadyout`` low
-and serves it once the reset has passed.
+``hresetn`` when the pin rises just after an edge, as AHB-Lite has it, and
+three at most otherwise. A transfer whose address phase the slave takes at
+one of those edges is held: the slave stretches its data phase with
+``ahb_hreadyout`` low and serves it once the reset has passed. The hold ends
+one edge after the one that took it if the reset lasts longer, which only a
+master that starts while ``hresetn`` is low can meet.
 
 Counters
 --------
