@@ -139,3 +139,5 @@ check-formal-counter-select-mutant: $(COUNTER_SELECT_FILES) tests/formal/counter
 
 counter-select-mutant-proof:
 	$(call formal_select,check-formal-counter-select-mutant,$(COUNTER_SELECT_BUILD)/mutant,$(COUNTER_SELECT_BUILD)/mutant_rtl/iq_counters.v)
+
+include tests/formal/counter_carry.mk
