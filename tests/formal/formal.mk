@@ -17,9 +17,10 @@ FORMAL_SUMMARY = sed -nE 's/^SBY +[0-9:]+ \[[^]]*\] (summary: |DONE)/  \1/p'
 .PHONY: check-formal-counter-handshake check-formal-counter-handshake-fault
 .PHONY: check-formal-counter-select check-formal-counter-select-fault check-formal-counter-select-mutant
 
-check-formal: check-formal-source-count check-formal-counter-handshake check-formal-counter-select
+check-formal: check-formal-source-count check-formal-counter-handshake check-formal-counter-select \
+  check-formal-counter-carry check-formal-survivors
 check-formal-fault: check-formal-source-count-fault check-formal-counter-handshake-fault check-formal-counter-select-fault \
-  check-formal-counter-select-mutant
+  check-formal-counter-select-mutant check-formal-counter-carry-fault check-formal-survivors-fault
 
 # Patch a copy of an RTL file
 # Arguments: name, patch, RTL file, copy
@@ -141,3 +142,4 @@ counter-select-mutant-proof:
 	$(call formal_select,check-formal-counter-select-mutant,$(COUNTER_SELECT_BUILD)/mutant,$(COUNTER_SELECT_BUILD)/mutant_rtl/iq_counters.v)
 
 include tests/formal/survivors.mk
+include tests/formal/counter_carry.mk
