@@ -1705,26 +1705,49 @@ module iq_tb;
     read_all_counters();
   endtask
 
-  // Counter 19 is the replay counter of slice 3. Its bytes carry into each other through
-  // registers, and a bus read waits while a carry is still on its way, so a read that lands in
-  // that cycle returns the value of the next cycle and never one short by a byte. The phase keeps
-  // replays in slice 3 dense enough to carry the low byte out every 256 cycles, past 65,535 into
-  // the third byte, and reads the counter back to back all the while, so that reads fall before,
-  // across and after each carry.
-  localparam int CARRY_COUNTER = 19;
+  // Counter carries
+  // Each counter is built of bytes that carry into each other through registers, and a bus read
+  // waits while a carry is still on its way. The phase keeps every slice granting a replay in
+  // nearly every cycle, so that all 24 counters carry out of their first byte many times and out
+  // of their second byte at least once, and aims reads at those carries.
   localparam int CARRY_LOADS = 3;
-  localparam int CARRY_READERS = 24;
   localparam int CARRY_MISSES = 1 << 30;
-  localparam int CARRY_READ_CYCLES = 16;
+  localparam int CARRY_LEAD = 48;
+  localparam int CARRY_GAP = 64;
+  localparam int CARRY_PERIOD = 9;
+  localparam int CARRY_READ_CYCLES = 24;
+  localparam int CARRY_EDGES = 24;
+  localparam int CARRY_SECOND_HORIZON = 160;
   localparam int CARRY_STALL_CYCLES = 1000;
+  localparam int CARRY_PROGRESS_CYCLES = 8192;
+  localparam int CARRY_NO_OFFSET = 99;
+  localparam longint CARRY_SECOND_BYTE = 65536;
 
-  longint carry_target = 66560;
-  int     carry_aim = 8;
-  int     carry_reads = 0;
-  int     carry_spans = 0;
-  int     carry_aimed = 0;
-  int     carry_met = 0;
-  int     carry_third_byte = 0;
+  longint   carry_target = 66048;
+  longint   carry_first = 0;
+  real      last_clk_edge = 0.0;
+  int       clk_ps = 1176;
+  int       hclk_ps = 2000;
+  int       carry_lag [int];
+  int       carry_lag_dense [];
+  int       carry_lag_max = 0;
+  int       carry_lag_conflicts = 0;
+  bit [6:0] carry_offsets [3];
+  int       carry_reads = 0;
+  int       carry_spans = 0;
+  int       carry_next_poll = 0;
+  int       carry_gap_least = 0;
+
+  // Aimed reads by counter and byte left (1 or 2)
+  int       carry_aimed [24][3];
+  int       carry_before [24][3];
+  int       carry_pending [24][3];
+  int       carry_after [24][3];
+  int       carry_off [24][3];
+  int       carry_lost [24][3];
+  int       carry_mode [24];
+
+  always @(posedge clk) last_clk_edge = $realtime;
 
   // Read one counter and compare it with the model at every cycle of the read's window
   task automatic poll_counter(int index, output bit [31:0] rdata, output longint first_cycle,
@@ -1750,92 +1773,472 @@ module iq_tb;
     if (at_first[31:8] != at_last[31:8]) carry_spans++;
   endtask
 
-  // A read that would still be on its way at the next carry waits until the count is a few
-  // short of it. The value it returns shows the cycle in which it took the counter: a read in a
-  // cycle in which the carry is pending, or in the cycle after, returns the value of that cycle
-  // after. The aim moves by one after a read that came early or late, and every other read tries
-  // one earlier, so that the aim settles on the earliest cycle that still meets the carry, the
-  // cycle of the carry itself, whatever the phase of hclk against clk. A carry is pending for one
-  // cycle for each byte that it leaves; the carry into the third byte, pending for two, takes the
-  // settled aim.
-  task automatic aimed_read(longint boundary, ref bit polling);
-    bit [31:0] rdata;
-    longint    first_cycle;
-    longint    last_cycle;
-    longint    carry;
+  // Phase against clk, in ps
+  function automatic int clk_phase();
+    return int'(($realtime - last_clk_edge) * 1000.0) % clk_ps;
+  endfunction
+
+  // With the bus idle before it, a read started at an hclk edge takes the counter a fixed number
+  // of cycles later for each phase of that edge against clk. The bench learns this lag from reads
+  // of the issue counters, which move in every cycle, away from carries. A phase not yet seen
+  // takes the lag of its neighbours when both agree, because the lag only grows with the phase.
+  function automatic void spread_lag();
+    int last_key;
+    int last_lag;
+    carry_lag_dense = new[clk_ps];
+    foreach (carry_lag_dense[p]) carry_lag_dense[p] = -1;
+    last_key = -1;
+    last_lag = -1;
+    foreach (carry_lag[key]) begin
+      if (last_key >= 0 && last_lag >= 0 && carry_lag[key] == last_lag)
+        for (int p = last_key + 1; p < key; p++) carry_lag_dense[p] = last_lag;
+      carry_lag_dense[key] = carry_lag[key];
+      last_key = key;
+      last_lag = carry_lag[key];
+    end
+  endfunction
+
+  // The kill and replay counters may take their value a cycle apart from the issue counters. Each
+  // kind keeps the offsets from -3 to 3 that every read so far agrees with.
+  function automatic int kind_offset(int index);
+    bit [6:0] offsets;
+    offsets = carry_offsets[index / 8];
+    if (!$onehot(offsets)) return CARRY_NO_OFFSET;
+    for (int o = 0; o < 7; o++) if (offsets[o]) return o - 3;
+    return CARRY_NO_OFFSET;
+  endfunction
+
+  function automatic void learn_timing(int index, bit [31:0] rdata, longint start, int phase);
+    longint base;
+    if (index < 8) begin
+      longint taken;
+      int     lag;
+      taken = -1;
+      for (longint c = start; c <= cycle + 1 && taken < 0; c++)
+        if (model.counter_at(c, index) == rdata) taken = c;
+      // skip a read that may have waited on a carry, or whose value names more than one cycle
+      if (taken >= 0 && model.counter_at(taken - 1, index) != rdata && model.counter_at(taken + 1, index) != rdata
+          && model.counter_at(taken - 3, index) >> 8 == rdata >> 8) begin
+        lag = int'(taken - start);
+        if (!carry_lag.exists(phase)) begin
+          carry_lag[phase] = lag;
+          if (lag > carry_lag_max) carry_lag_max = lag;
+          spread_lag();
+        end else if (carry_lag[phase] != lag && carry_lag[phase] >= 0) begin
+          carry_lag_conflicts++;
+          carry_lag[phase] = -1;
+          spread_lag();
+        end
+      end
+    end
+    if (carry_lag_dense.size() != clk_ps || carry_lag_dense[phase] < 0) return;
+    base = start + carry_lag_dense[phase];
+    if (base + 6 > cycle + 1 || model.counter_at(base - 6, index) >> 8 != model.counter_at(base + 6, index) >> 8) return;
+    for (int o = 0; o < 7; o++)
+      if (model.counter_at(base + o - 3, index) != rdata) carry_offsets[index / 8][o] = 0;
+  endfunction
+
+  // Model cycle taken by a read started `edges` hclk edges from now, -1 if unknown
+  function automatic longint edge_take(int index, int edges);
+    int at;
+    int offset;
+    offset = kind_offset(index);
+    if (offset == CARRY_NO_OFFSET || carry_lag_dense.size() != clk_ps) return -1;
+    at = clk_phase() + edges * hclk_ps;
+    if (carry_lag_dense[at % clk_ps] < 0) return -1;
+    return cycle + at / clk_ps + carry_lag_dense[at % clk_ps] + offset;
+  endfunction
+
+  // Edges to the start that takes the aimed cycle: -1 if stepped over, -2 if beyond the plan
+  function automatic int plan_edge(int index, longint aimed);
+    for (int k = 0; k < CARRY_EDGES; k++) begin
+      longint taken;
+      taken = edge_take(index, k);
+      if (taken < 0) continue;
+      if (taken == aimed) return k;
+      if (taken > aimed) return -1;
+    end
+    return -2;
+  endfunction
+
+  // Predict a count by repeating the last period of the loads' miss loop
+  function automatic longint predict_count(int index, longint at);
+    longint now;
+    longint periods;
+    longint step;
+    now = cycle + 1;
+    if (at <= now) return model.counter_at(at, index);
+    periods = (at - now + CARRY_PERIOD - 1) / CARRY_PERIOD;
+    step = longint'(model.counter_at(now, index)) - longint'(model.counter_at(now - CARRY_PERIOD, index));
+    return longint'(model.counter_at(at - periods * CARRY_PERIOD, index)) + periods * step;
+  endfunction
+
+  // Predict the first cycle at or above a boundary
+  function automatic longint predict_carry(int index, longint boundary, int limit);
+    for (longint c = cycle - 4; c <= cycle + 1 + limit; c++)
+      if (predict_count(index, c) >= boundary) return c;
+    return -1;
+  endfunction
+
+  // Estimate the cycles to a boundary from the last two periods
+  function automatic longint cycles_to(int index, longint boundary);
+    longint now;
+    longint gain;
+    now = cycle + 1;
+    gain = longint'(model.counter_at(now, index)) - longint'(model.counter_at(now - 2 * CARRY_PERIOD, index));
+    if (gain <= 0) return longint'(1) << 40;
+    return (boundary - longint'(model.counter[index])) * 2 * CARRY_PERIOD / gain;
+  endfunction
+
+  function automatic longint next_boundary(int index, longint size);
+    return (longint'(model.counter[index]) / size + 1) * size;
+  endfunction
+
+  function automatic int carry_byte(longint boundary);
+    return boundary % CARRY_SECOND_BYTE == 0 ? 2 : 1;
+  endfunction
+
+  // Aimed cycle: pending (0), just before (-1) or just after (1)
+  function automatic longint aimed_cycle(longint carry, longint boundary, int mode);
+    return mode < 0 ? carry - 1 : mode > 0 ? carry + carry_byte(boundary) : carry;
+  endfunction
+
+  // Choose the next carry to aim at
+  // A carry out of the second byte comes once or twice in a run, so it takes the bus whenever one
+  // is near. Otherwise the counter with the fewest pending reads at the first byte goes next.
+  function automatic void choose_carry(output int index, output longint boundary, output int mode);
+    longint soonest;
+    int     fewest;
+    index = -1;
+    boundary = 0;
+    mode = 0;
+    soonest = CARRY_SECOND_HORIZON;
+    for (int c = 0; c < 24; c++) begin
+      longint second;
+      longint distance;
+      if (kind_offset(c) == CARRY_NO_OFFSET) continue;
+      second = next_boundary(c, CARRY_SECOND_BYTE);
+      distance = cycles_to(c, second);
+      if (distance < soonest) begin
+        soonest = distance;
+        index = c;
+        boundary = second;
+      end
+    end
+    if (index >= 0) return;
+    fewest = 1 << 30;
+    soonest = 1 << 30;
+    for (int c = 0; c < 24; c++) begin
+      longint first;
+      longint distance;
+      longint carry;
+      int     turn;
+      int     edges;
+      if (kind_offset(c) == CARRY_NO_OFFSET) continue;
+      first = next_boundary(c, 256);
+      if (carry_byte(first) != 1) continue;
+      distance = cycles_to(c, first);
+      if (distance < carry_lag_max + 2 || distance > carry_lag_max + 2 + CARRY_READ_CYCLES) continue;
+      carry = predict_carry(c, first, carry_lag_max + 2 * CARRY_READ_CYCLES);
+      if (carry < 0) continue;
+      // aim at pending, before, pending and after in turn
+      turn = carry_mode[c] % 4 == 1 ? -1 : carry_mode[c] % 4 == 3 ? 1 : 0;
+      edges = plan_edge(c, aimed_cycle(carry, first, turn));
+      if (edges < 0) continue;
+      if (carry_pending[c][1] < fewest || (carry_pending[c][1] == fewest && carry < soonest)) begin
+        fewest = carry_pending[c][1];
+        soonest = carry;
+        index = c;
+        boundary = first;
+        mode = turn;
+      end
+    end
+    if (index >= 0) carry_mode[index]++;
+  endfunction
+
+  // Sort an aimed read by the cycle that it took
+  // A read that meets a pending carry waits until the carry has landed, so it returns the value
+  // of the cycle after the last pending one.
+  function automatic void sort_aimed_read(int index, longint boundary, longint taken, longint start,
+                                          bit [31:0] rdata);
+    int        byte_index;
     int        pending;
-    int        aim;
-    pending = 1 + int'(boundary[15:0] == 0) + int'(boundary[23:0] == 0);
-    aim = carry_aim + int'(carry_aimed % 2 == 1 && pending == 1);
-    while (polling && model.counter[CARRY_COUNTER] < boundary - aim) wait_cycles(1);
-    if (!polling) return;
-    poll_counter(CARRY_COUNTER, rdata, first_cycle, last_cycle);
-    carry_aimed++;
+    longint    carry;
+    bit [31:0] expected;
+    byte_index = carry_byte(boundary);
+    pending = byte_index;
+    carry_aimed[index][byte_index]++;
     carry = -1;
-    for (longint c = last_cycle; c >= first_cycle; c--)
-      if (model.counter_at(c, CARRY_COUNTER) >= boundary) carry = c;
-    if (rdata < boundary) begin
-      if (aim == carry_aim && carry_aim > 1) carry_aim--;
-    end else if (carry < 0 || carry + pending > last_cycle
-                 || rdata > model.counter_at(carry + pending, CARRY_COUNTER)) begin
-      if (carry_aim < CARRY_READ_CYCLES) carry_aim++;
-    end else begin
-      carry_met++;
-      if (pending > 1) carry_third_byte++;
-      carry_aim = aim;
+    for (longint c = start - 4; c <= cycle + 1 && carry < 0; c++)
+      if (model.counter_at(c, index) >= boundary) carry = c;
+    if (carry < 0) begin
+      carry_off[index][byte_index]++;
+      return;
+    end
+    expected = (taken >= carry && taken < carry + pending) ? model.counter_at(carry + pending, index)
+                                                          : model.counter_at(taken, index);
+    if (rdata != expected) carry_off[index][byte_index]++;
+    else if (taken == carry - 1) carry_before[index][byte_index]++;
+    else if (taken >= carry && taken < carry + pending) carry_pending[index][byte_index]++;
+    else if (taken == carry + pending) carry_after[index][byte_index]++;
+    else carry_off[index][byte_index]++;
+  endfunction
+
+  // Read the counters while the phase runs
+  // Every read starts at an hclk edge with the bus idle. While the edge of the next aimed read is
+  // far, and while no carry is near, the bus reads all counters in turn.
+  task automatic carry_reads_loop(ref bit polling);
+    int     target;
+    longint boundary;
+    int     mode;
+    target = -1;
+    while (polling) begin
+      int        phase;
+      longint    start;
+      bit [31:0] rdata;
+      longint    first_cycle;
+      longint    last_cycle;
+      bit        background;
+      @(posedge hclk);
+      if (!polling) break;
+      phase = clk_phase();
+      start = cycle;
+      background = 1;
+      if (target < 0) choose_carry(target, boundary, mode);
+      if (target >= 0 && model.counter[target] >= boundary) begin
+        carry_lost[target][carry_byte(boundary)]++;
+        target = -1;
+      end
+      if (target >= 0 && cycles_to(target, boundary) <= carry_lag_max + 2 * CARRY_READ_CYCLES) begin
+        longint carry;
+        int     edges;
+        carry = predict_carry(target, boundary, carry_lag_max + 4 * CARRY_READ_CYCLES);
+        edges = carry < 0 ? -2 : plan_edge(target, aimed_cycle(carry, boundary, mode));
+        // take either pending cycle of a carry out of the second byte
+        if (edges == -1 && carry_byte(boundary) == 2 && mode == 0) edges = plan_edge(target, carry + 1);
+        if (edges == -1) begin
+          carry_lost[target][carry_byte(boundary)]++;
+          target = -1;
+        end else if (edges == 0) begin
+          longint taken;
+          taken = edge_take(target, 0);
+          poll_counter(target, rdata, first_cycle, last_cycle);
+          sort_aimed_read(target, boundary, taken, start, rdata);
+          learn_timing(target, rdata, start, phase);
+          target = -1;
+          continue;
+        end else if (edges == -2 || edges * hclk_ps <= CARRY_READ_CYCLES * clk_ps) begin
+          background = 0;
+        end
+      end
+      if (background) begin
+        int index;
+        index = carry_next_poll;
+        carry_next_poll = (carry_next_poll + 1) % 24;
+        poll_counter(index, rdata, first_cycle, last_cycle);
+        learn_timing(index, rdata, start, phase);
+      end
     end
   endtask
 
-  // Loads that miss until the phase ends re-arm their readers in slice 3 every nine cycles, and the
-  // three loads take turns, so that slice 3 grants a replayed store in nearly every cycle
-  task automatic replay_carry_phase(longint target);
-    int        loads [CARRY_LOADS];
-    int        unused;
-    bit        polling;
-    longint    first;
-    bit [31:0] start_count;
-    bit [31:0] rdata;
-    longint    first_cycle;
-    longint    last_cycle;
-    first = cycle;
-    start_count = model.counter[CARRY_COUNTER];
+  // Send one op a cycle, so that it takes the first slice with room from slice 7 down
+  task automatic send_one(int kind, int source);
+    while (send_queue.size() > 0) wait_cycles(1);
+    void'(push_op(kind, source));
+    wait_cycles(1);
+  endtask
+
+  // Delay the next slice so that its carries out of the second byte, as foreseen, fall at least
+  // CARRY_GAP cycles from those of the slices already running
+  function automatic int slice_delay(int slice, int readers);
+    longint carries [$];
+    longint issue;
+    longint replay;
+    longint span;
+    real    rate;
+    for (int s = slice + 1; s < 8; s++) begin
+      carries.push_back(cycle + CARRY_SECOND_BYTE - model.counter[s]);
+      carries.push_back(cycle + CARRY_SECOND_BYTE - model.counter[16 + s]);
+    end
+    issue = model.counter[slice];
+    replay = model.counter[16 + slice];
+    span = cycle - carry_first < 90 ? cycle - carry_first : 90;
+    rate = span < CARRY_PERIOD ? 0.0 : real'(issue - longint'(model.counter_at(cycle + 1 - span, slice))) / real'(span);
+    for (int wait_for = 0; wait_for < 4096; wait_for += 8) begin
+      longint first;
+      longint second;
+      bit     clear;
+      first = cycle + wait_for + CARRY_SECOND_BYTE - issue - longint'(rate * wait_for);
+      second = first + issue - replay + CARRY_LEAD + readers;
+      clear = 1;
+      foreach (carries[k])
+        if ((first > carries[k] ? first - carries[k] : carries[k] - first) < CARRY_GAP
+            || (second > carries[k] ? second - carries[k] : carries[k] - second) < CARRY_GAP) clear = 0;
+      if (clear) return wait_for;
+    end
+    return 4096;
+  endfunction
+
+  task automatic print_carry_table();
+    $display("counter  kind    slice  byte  carries  aimed  before  pending  after  off  lost");
+    for (int c = 0; c < 24; c++)
+      for (int b = 1; b <= 2; b++)
+        $display("%7d  %-6s  %5d  %4d  %7d  %5d  %6d  %7d  %5d  %3d  %4d", c,
+                 c < 8 ? "issue" : c < 16 ? "kill" : "replay", c % 8, b,
+                 b == 1 ? model.counter[c] / 256 : model.counter[c] / CARRY_SECOND_BYTE, carry_aimed[c][b],
+                 carry_before[c][b], carry_pending[c][b], carry_after[c][b], carry_off[c][b], carry_lost[c][b]);
+  endtask
+
+  // Three loads in slice 0 miss until the phase ends and re-arm their readers every nine cycles,
+  // three cycles apart, and every slice is filled with readers, so that each grants a replayed op
+  // in nearly every cycle
+  task automatic counter_carry_phase();
+    int     loads [CARRY_LOADS];
+    bit     polling;
+    clk_ps = int'(period_ns * 1000.0);
+    hclk_ps = int'(HCLK_PERIOD * 1000.0);
+
+    // reset the timing and the figures
+    for (int k = 0; k < 3; k++) carry_offsets[k] = 7'h7f;
+    for (int c = 0; c < 24; c++) begin
+      carry_mode[c] = 0;
+      for (int b = 0; b < 3; b++) begin
+        carry_aimed[c][b] = 0;
+        carry_before[c][b] = 0;
+        carry_pending[c][b] = 0;
+        carry_after[c][b] = 0;
+        carry_off[c][b] = 0;
+        carry_lost[c][b] = 0;
+      end
+    end
+
+    // clear the counters and send the loads three cycles apart
+    clear_counters();
+    carry_first = cycle;
     for (int p = 0; p < CARRY_LOADS; p++) begin
       loads[p] = push_op(LOAD, -1, -1, CARRY_MISSES);
       wait_cycles(3);
     end
-    for (int n = 0; n < CARRY_READERS; n++) send_to_slice(3, STORE, loads[n % CARRY_LOADS], -1, unused);
     polling = 1;
     fork
       begin
+        int     readers;
+        int     sent;
         longint moved;
-        bit [31:0] last_count;
+        longint least;
+        longint carries [$];
+        string  foreseen;
+
+        // fill slices 7 down to 0
+        sent = 0;
+        for (int s = 7; s >= 0; s--) begin
+          int delay;
+          readers = s == 0 ? 24 - CARRY_LOADS : 24;
+          delay = slice_delay(s, readers);
+          wait_cycles(delay);
+          // lead the replay counter by more than one read
+          for (int n = 0; n < CARRY_LEAD; n++) send_one(STORE, -1);
+          for (int n = 0; n < readers; n++) begin
+            send_one(STORE, loads[sent % CARRY_LOADS]);
+            sent++;
+          end
+          $display("cycle %0d: slice %0d holds its readers, after a delay of %0d cycles", cycle, s, delay);
+        end
+
+        // check the fill and the spacing of the second bytes' carries
+        wait_cycles(64);
+        for (int s = 0; s < 8; s++)
+          if (model.entries[s].size() != 24)
+            fail($sformatf("slice %0d holds %0d entries, not 24, after the fill", s, model.entries[s].size()));
+        foreseen = "";
+        for (int c = 0; c < 24; c++)
+          if (c < 8 || c >= 16) begin
+            carries.push_back(cycle + CARRY_SECOND_BYTE - model.counter[c]);
+            foreseen = {foreseen, $sformatf(" %0d:%0d", c, cycle + CARRY_SECOND_BYTE - model.counter[c])};
+          end
+        carries.sort();
+        carry_gap_least = 1 << 30;
+        for (int k = 1; k < carries.size(); k++)
+          if (carries[k] - carries[k - 1] < carry_gap_least) carry_gap_least = int'(carries[k] - carries[k - 1]);
+        $display("cycle %0d: carries out of the second byte foreseen at%s, at least %0d cycles apart",
+                 cycle, foreseen, carry_gap_least);
+        if (carry_gap_least < CARRY_READ_CYCLES)
+          fail($sformatf("two carries out of the second byte are foreseen %0d cycles apart, too close to read both",
+                         carry_gap_least));
+
+        // run until every issue and replay counter passes the target, and every kill counter twice it
         moved = cycle;
-        last_count = model.counter[CARRY_COUNTER];
-        while (model.counter[CARRY_COUNTER] < target && cycle - moved < CARRY_STALL_CYCLES) begin
+        least = 0;
+        while (cycle - moved < CARRY_STALL_CYCLES) begin
+          longint now_least;
+          bit     done;
           wait_cycles(1);
-          if (model.counter[CARRY_COUNTER] != last_count) moved = cycle;
-          last_count = model.counter[CARRY_COUNTER];
+          done = 1;
+          now_least = longint'(1) << 40;
+          for (int c = 0; c < 24; c++) begin
+            longint goal;
+            goal = (c >= 8 && c < 16) ? 2 * carry_target : carry_target;
+            if (model.counter[c] < goal) done = 0;
+            if (model.counter[c] < now_least) now_least = model.counter[c];
+          end
+          if (now_least != least) moved = cycle;
+          least = now_least;
+          if ((cycle - carry_first) % CARRY_PROGRESS_CYCLES == 0) begin
+            int aimed;
+            int met;
+            aimed = 0;
+            met = 0;
+            for (int c = 0; c < 24; c++)
+              for (int b = 1; b <= 2; b++) begin
+                aimed += carry_aimed[c][b];
+                met += carry_pending[c][b];
+              end
+            $display("cycle %0d: least count %0d, %0d reads, %0d aimed, %0d of them while a carry was pending",
+                     cycle, least, carry_reads, aimed, met);
+          end
+          if (done) break;
         end
         polling = 0;
       end
-      while (polling) begin
-        bit [31:0] count;
-        longint    boundary;
-        count = model.counter[CARRY_COUNTER];
-        boundary = longint'(count[31:8] + 1) << 8;
-        if (boundary - count <= carry_aim + CARRY_READ_CYCLES) aimed_read(boundary, polling);
-        else poll_counter(CARRY_COUNTER, rdata, first_cycle, last_cycle);
-      end
+      carry_reads_loop(polling);
     join
+
+    // let the loads hit, drain and report
     for (int p = 0; p < CARRY_LOADS; p++) op_misses[loads[p]] = 0;
     drain();
-    poll_counter(CARRY_COUNTER, rdata, first_cycle, last_cycle);
-    $display("cycle %0d: counter %0d went from %0d to %0d in %0d cycles, with %0d reads, %0d of them across a carry out of the low byte",
-             cycle, CARRY_COUNTER, start_count, model.counter[CARRY_COUNTER], cycle - first, carry_reads, carry_spans);
-    $display("cycle %0d: %0d of %0d aimed reads took counter %0d while a carry was pending or in the cycle after, %0d at the carry into the third byte",
-             cycle, carry_met, carry_aimed, CARRY_COUNTER, carry_third_byte);
-    if (model.counter[CARRY_COUNTER] < target)
-      fail($sformatf("counter %0d stopped at %0d, short of %0d", CARRY_COUNTER, model.counter[CARRY_COUNTER], target));
+    print_carry_table();
+    begin
+      int aimed [3];
+      int met [3];
+      int least [3];
+      for (int b = 1; b <= 2; b++) begin
+        aimed[b] = 0;
+        met[b] = 0;
+        least[b] = 1 << 30;
+        for (int c = 0; c < 24; c++) begin
+          aimed[b] += carry_aimed[c][b];
+          met[b] += carry_pending[c][b];
+          if (carry_pending[c][b] < least[b]) least[b] = carry_pending[c][b];
+          if (carry_pending[c][b] == 0)
+            fail($sformatf("no aimed read of counter %0d met a pending carry out of byte %0d", c, b));
+        end
+      end
+      $display("cycle %0d: %0d reads in %0d cycles, %0d of them across a carry out of the low byte",
+               cycle, carry_reads, cycle - carry_first, carry_spans);
+      $display("cycle %0d: lag learned at %0d phases with %0d conflicts, offsets of the kill and replay counters %0d and %0d",
+               cycle, carry_lag.num(), carry_lag_conflicts, kind_offset(8), kind_offset(16));
+      $display("FIGURE carry_reads_aimed_byte1 %0d", aimed[1]);
+      $display("FIGURE carry_reads_pending_byte1 %0d", met[1]);
+      $display("FIGURE carry_reads_pending_byte1_least %0d", least[1]);
+      $display("FIGURE carry_reads_aimed_byte2 %0d", aimed[2]);
+      $display("FIGURE carry_reads_pending_byte2 %0d", met[2]);
+      $display("FIGURE carry_reads_pending_byte2_least %0d", least[2]);
+    end
+    for (int c = 0; c < 24; c++) begin
+      longint goal;
+      goal = (c >= 8 && c < 16) ? 2 * carry_target : carry_target;
+      if (model.counter[c] < goal) fail($sformatf("counter %0d stopped at %0d, short of %0d", c, model.counter[c], goal));
+    end
   endtask
 
   // A core reset of four clk cycles is seen in hclk for two or three edges. A CONTROL write whose
@@ -1906,7 +2309,7 @@ module iq_tb;
     traffic(300);
     drain();
     read_all_counters();
-    replay_carry_phase(carry_target);
+    counter_carry_phase();
     check_counters();
   endtask
 
