@@ -18,6 +18,7 @@ content_stamp = $(shell mkdir -p $(STAMPS) && sha256sum $(2) > $(STAMPS)/$(1).ne
 
 include tools/sim.mk
 include tools/bench_checks.mk
+include tools/bench_carry.mk
 include tools/flow.mk
 include tools/flow_top.mk
 include tools/checks.mk
@@ -89,9 +90,9 @@ signoff-power-fast:
 # The project's own checks of what sign-off does not measure
 signoff-checks: signoff-top
 	@echo "signoff: own checks"
-	$(MAKE) --no-print-directory -k bench-four-state check-xprop check-scan-slice check-scan-top top-check \
-	  check-flat check-clock check-ir-sum ir-maps activity check-handoff-sdc check-handoff-sdc-fault \
-	  check-formal check-formal-fault signoff-power-fast
+	$(MAKE) --no-print-directory -k bench-four-state check-bench-fault bench-carry-mutant check-xprop \
+	  check-scan-slice check-scan-top top-check check-flat check-clock check-ir-sum ir-maps activity \
+	  check-handoff-sdc check-handoff-sdc-fault check-formal check-formal-fault signoff-power-fast
 
 # Both levels' sign-off runs, then the project's own checks; make goes on
 # past a failed check so that every one is reported
