@@ -132,6 +132,7 @@ package iq_model_pkg;
     bus_t       bus [SLICES];
     bit         event_replay [SLICES];
     int         event_kill_count [SLICES];
+    int         kill_count_edge [SLICES];
     bit         report_valid [LOAD_PORTS];
     bit [3:0]   report_column [LOAD_PORTS];
     bit [1:0]   report_status [LOAD_PORTS];
@@ -183,6 +184,7 @@ package iq_model_pkg;
         bus[s] = '0;
         event_replay[s] = 0;
         event_kill_count[s] = 0;
+        kill_count_edge[s] = 0;
       end
       for (int p = 0; p < LOAD_PORTS; p++) begin
         report_valid[p] = 0;
@@ -543,7 +545,9 @@ package iq_model_pkg;
         iss_data[s] = next_iss_data[s];
         bus[s] = next_bus[s];
         event_replay[s] = next_event_replay[s];
-        event_kill_count[s] = next_event_kill_count[s];
+        // kills are registered in the entries before they are counted
+        event_kill_count[s] = kill_count_edge[s];
+        kill_count_edge[s] = next_event_kill_count[s];
         disp_valid[s] = next_disp_valid[s];
         disp_op[s] = next_disp_op[s];
       end

@@ -2583,6 +2583,10 @@ module iq_tb;
                cycle, carry_reads, cycle - carry_first, carry_spans);
       $display("cycle %0d: lag learned at %0d phases with %0d conflicts, offsets of the kill and replay counters %0d and %0d",
                cycle, carry_lag.num(), carry_lag_conflicts, kind_offset(8), kind_offset(16));
+      // The specification counts every kind from the slice's outputs of one cycle
+      if (kind_offset(8) != 0 || kind_offset(16) != 0)
+        fail($sformatf("kill and replay counters take their values %0d and %0d cycles off the issue counters",
+                       kind_offset(8), kind_offset(16)));
       $display("FIGURE carry_reads_aimed_byte1 %0d", aimed[1]);
       $display("FIGURE carry_reads_pending_byte1 %0d", met[1]);
       $display("FIGURE carry_reads_pending_byte1_least %0d", least[1]);
