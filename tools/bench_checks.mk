@@ -9,12 +9,13 @@ BENCH_FAULT_SIM = poppy sim --seed $(BENCH_SEED) --x-initial 0 --threads $(BENCH
 .PHONY: check-bench-slow-hclk-fault check-bench-fast-hclk-fault check-bench-short-core-reset-fault
 .PHONY: check-bench-short-fabric-reset-fault check-bench-flush-entry-fault check-bench-flush-column-fault
 .PHONY: check-bench-late-read-fault check-bench-late-word-fault check-bench-fabric-word-fault check-bench-quiet-reset-fault
-.PHONY: check-bench-fabric-read-fault check-bench-flush-credit-fault check-bench-flush-model-fault check-bench-flush-rename-fault
+.PHONY: check-bench-fabric-read-fault check-bench-kill-timing-fault check-bench-flush-credit-fault check-bench-flush-model-fault check-bench-flush-rename-fault
 
 check-bench-fault: check-bench-reset-fault check-bench-flush-fault
 check-bench-reset-fault: check-bench-slow-hclk-fault check-bench-fast-hclk-fault check-bench-short-core-reset-fault \
   check-bench-short-fabric-reset-fault check-bench-late-read-fault check-bench-late-word-fault \
-  check-bench-fabric-word-fault check-bench-quiet-reset-fault check-bench-fabric-read-fault
+  check-bench-fabric-word-fault check-bench-quiet-reset-fault check-bench-fabric-read-fault \
+  check-bench-kill-timing-fault
 check-bench-flush-fault: check-bench-flush-entry-fault check-bench-flush-column-fault check-bench-flush-credit-fault \
   check-bench-flush-model-fault check-bench-flush-rename-fault
 
@@ -74,6 +75,10 @@ check-bench-quiet-reset-fault: $(BENCH_FILES) tests/cases/bench_quiet_reset.patc
 # reset lasted and ended that read OKAY with 0
 check-bench-fabric-read-fault: $(BENCH_FILES) tests/cases/release11_slave.patch
 	$(call bench_fault,$@,tests/cases/release11_slave.patch,fabric_reset,read of 0x[0-9a-f]+ in the first hclk cycle after hresetn rose gave 0)
+
+# Release 1.1's model, which counted each slice's kills one cycle early
+check-bench-kill-timing-fault: $(BENCH_FILES) tests/cases/model_kill_count_early.patch
+	$(call bench_fault,$@,tests/cases/model_kill_count_early.patch,bus,kill and replay counters take their values -1 and 0 cycles off)
 
 # Flushed ops: entries that outlive a core reset, columns that outlive it, credits that come back
 # before the late reports' masks, and a model or a rename that takes the late reports
