@@ -435,6 +435,20 @@ cycles give at 500 MHz; if you run ``hclk`` slower, hold ``rst_n`` low
 correspondingly longer. If you still use release 1.0, do not write
 ``CONTROL`` while you assert ``rst_n``.
 
+Bus transfers around a fabric reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave sees ``hresetn`` two ``hclk`` edges late, through its
+synchronizer. In releases 1.0 and 1.1 a transfer that a master started in the
+first cycle after ``hresetn`` rose was taken while the slave was still in
+reset and ended OKAY with read data 0. Release 1.2 holds such a transfer with
+``ahb_hreadyout`` low and serves it once the slave has left reset, with up to
+two more wait states (Perch-IQ interface, Resets). Drive IDLE while
+``hresetn`` is low, deassert it just after an ``hclk`` edge, and let
+``ahb_hready`` follow this slave's ``ahb_hreadyout`` during its data phases,
+as AHB-Lite requires. If you still use release 1.1, start no transfer in the
+first three ``hclk`` cycles after ``hresetn`` rises.
+
 Rename
 ------
 
