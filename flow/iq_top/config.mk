@@ -96,8 +96,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
-# The post-tree hook first stitches the scan chains again by clock leaf.
+# The post-tree hook first stitches the scan chains again by clock leaf, and
+# moves each clock gate that stands over 15 um from the buffer it drives next
+# to that buffer. The farthest gate of release 1.1's layout stood 11.7 um off.
 export POST_CTS_TCL = flow/scripts/top_post_cts.tcl
+export CLOCK_GATE_REACH = 15
 export TOP_CLOCK_GROUPS = flow/scripts/top_clock_groups.tcl
 
 # Clock ECO after detailed routing, on extracted wires
@@ -105,8 +108,8 @@ export TOP_CLOCK_GROUPS = flow/scripts/top_clock_groups.tcl
 # Up to three rounds give every clock net whose wire takes over 20 ps a larger
 # driver and double width. One round then puts BUFx2 delay buffers, about
 # 20 ps each at SS, in front of leaves more than 20 ps before the median of
-# the top's registers, and sizes up the drivers of leaves more than 20 ps
-# after it. Timing is repaired last with 30 ps of setup margin, because the
+# the top's registers. Leaves more than 20 ps after it are left as they are,
+# since a larger leaf buffer slows its parent net and every leaf on it. Timing is repaired last with 30 ps of setup margin, because the
 # two-corner session places the port budgets' reference register up to 20 ps
 # off the slow corner's mean, and 10 ps of hold margin.
 export POST_DETAIL_ROUTE_TCL = flow/scripts/top_clock_eco.tcl

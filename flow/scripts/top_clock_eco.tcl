@@ -189,8 +189,9 @@ for {set round 1} {$round <= $::env(CLOCK_ECO_WIRE_ROUNDS)} {incr round} {
 }
 
 # Move the leaves
-# A second round made the spread worse, since a larger leaf buffer loads and
-# slows the net above it and every other leaf on that net.
+# Only early leaves are moved. A larger leaf buffer loads and slows the net
+# above it and every other leaf on that net, so sizing up late leaves made
+# the latest register later still, and a second round made the spread worse.
 for {set round 1} {$round <= $::env(CLOCK_ECO_LEAF_ROUNDS)} {incr round} {
   # Collect the leaf nets, which reach registers only, with their tree roots
   set leaves {}
@@ -233,12 +234,11 @@ for {set round 1} {$round <= $::env(CLOCK_ECO_LEAF_ROUNDS)} {incr round} {
   }
   puts "top_clock_eco: [llength $leaves] leaf nets"
 
-  # Move each leaf into the window
-  # A late leaf's buffer is sized up one step. An early leaf's buffer gets
-  # delay buffers in front.
+  # Move each early leaf into the window
+  # An early leaf's buffer gets delay buffers in front. A late leaf is
+  # reported and left as it is.
   set snapshot [placement_snapshot]
   global_route -start_incremental
-  set sized 0
   set delay_buffers 0
   foreach leaf $leaves {
     lassign $leaf net driver root mean
@@ -247,14 +247,7 @@ for {set round 1} {$round <= $::env(CLOCK_ECO_LEAF_ROUNDS)} {incr round} {
     }
     set name [$net getName]
     if {$mean > $center + $window} {
-      if {[dict exists $larger [[$driver getMaster] getName]]} {
-        set master [dict get $larger [[$driver getMaster] getName]]
-        $driver swapMaster [[ord::get_db] findMaster $master]
-        incr sized
-        puts [format "top_clock_eco: late %s at %.1f ps, driver sized to %s" $name $mean $master]
-      } else {
-        puts [format "top_clock_eco: late %s at %.1f ps, left as it is" $name $mean]
-      }
+      puts [format "top_clock_eco: late %s at %.1f ps, left as it is" $name $mean]
     } elseif {$mean < $center - $window} {
       set count [expr {int(round(($center - $mean) / $delay_step))}]
       lassign [location_of $driver] x y
@@ -270,7 +263,7 @@ for {set round 1} {$round <= $::env(CLOCK_ECO_LEAF_ROUNDS)} {incr round} {
   }
 
   set rerouted [legalize_and_route $snapshot {}]
-  puts "top_clock_eco: $sized sized up, $delay_buffers delay buffers, $rerouted nets routed again"
+  puts "top_clock_eco: $delay_buffers delay buffers, $rerouted nets routed again"
   extract_routed 5_2_route_eco_$round
   report_clock_groups "after round $round" $insertion
 }

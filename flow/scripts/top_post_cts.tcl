@@ -3,6 +3,41 @@
 # Stitch the scan chains again by clock leaf
 source [file join [file dirname [info script]] top_scan_restitch.tcl]
 
+# Move far clock gates next to the buffer they drive
+# A clock gate is an x1 cell that the repairs do not size. Where global
+# placement leaves one far from the registers that the tree then clusters,
+# its own wire to the subtree's first buffer makes that subtree the latest of
+# the tree. The gate's clock input comes from a leaf of large buffers, which
+# drives the longer wire instead.
+set gate_reach [expr {$::env(CLOCK_GATE_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set gates_moved 0
+foreach gate [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set output [$gate findITerm GCLK]
+  set net [$output getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $gate} {
+      set buffer [$iterm getInst]
+    }
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set reach [expr {abs($buffer_x - $gate_x) + abs($buffer_y - $gate_y)}]
+  if {$reach > $gate_reach} {
+    $gate setLocation $buffer_x $buffer_y
+    puts "top_post_cts: [$gate getName] moved [format %.1f [expr {$reach / 1000.0}]] um, beside [$buffer getName]"
+    incr gates_moved
+  }
+}
+if {$gates_moved > 0} {
+  detailed_placement
+}
+
 # Read the constraints again with the tree built, so that every port budget
 # counts from the mean clock arrival at the registers.
 set ::clock_tree_built 1
