@@ -335,3 +335,39 @@ of each decision is in the file named in the last column.
      - 0
      - top 25 with a buffer at scan_out[40]; 34,903 synthesized, 46,947 placed
      - top_area_power.rst, signoff_iq_top.txt
+   * - top 30
+     - GDS, sign-off slack, power and clocks
+     - +36.5
+     - 0
+     - +13.0
+     - 6
+     - 0
+     - held-transfer slave, release 1.1's scripts; 35,215 synthesized; port skew 61.2 ps fails
+     - top_slave_relayout.rst
+   * - top 31
+     - GDS, flow extraction
+     - +37.3
+     - -
+     - +13.0
+     - 5
+     - 0
+     - far clock gate moved beside its buffer
+     - top_slave_relayout.rst
+   * - top 32
+     - GDS, flow extraction
+     - +36.3
+     - -
+     - +13.0
+     - 5
+     - 0
+     - late leaves sized only beside leaves in time
+     - top_slave_relayout.rst
+   * - top 33
+     - GDS, sign-off slack, power and clocks
+     - +37.7
+     - 0
+     - +12.9
+     - 5
+     - 0
+     - late leaves left as they are; port skew 31.4 ps, 13.55 mW
+     - top_slave_relayout.rst

@@ -1,0 +1,113 @@
+Top layout with the held-transfer slave
+=======================================
+
+The bus slave of release 1.2 holds a transfer that it takes in the last two
+edges of its synchronized fabric reset (design review, row 35). The change
+adds 14 flops and their multiplexers to the slave, but synthesis of the flat
+top moves cells throughout the netlist: 35,215 cells against 34,911, with
+4,687 registers against 4,673. Each layout below starts from that netlist.
+The slice is unchanged.
+
+Top 30: release 1.1's scripts
+-----------------------------
+
+The layout routed clean with 6 tracks of global-route overflow and flow
+slack of +29.2 ps setup and +13.2 ps hold. A sign-off run of slack,
+electrical, power, ir, routing and clocks failed one item::
+
+    port_skew/func/SS/clk: 0.061223 ns (at most 0.0588),
+    g_lane[5].u_fifo.g_word[1].fixed_q[44]$_DFF_P_/CLK at 0.3804, mean 0.3192;
+    16 of 2981 port registers over
+
+The flow's clock report showed the lane FIFOs' latest register at 395.2 ps
+after the tree, against 363.8 ps in top 29. All six leaves under the clock
+gate of lane 5's word 1 were late together. Global placement had left that
+gate 24.4 um from the one buffer it drives, and the tree builder put that
+buffer by the registers. The gate is an x1 cell, which the repairs may not
+size, so its own wire made the subtree late. In top 29 no gate stood more
+than 11.7 um from its buffer.
+
+The clock ECO then sized up the buffers of 40 late leaves, and the latest
+register went from 393.7 to 409.1 ps. A larger leaf buffer loads the net
+above it, which feeds the other leaves of the same gate, so every one of
+them got later. The ECO's notes already said this of a second round.
+
+Top 31 to 33: the fixes
+-----------------------
+
+Top 31 moves each clock gate that stands more than 15 um from the buffer it
+drives next to that buffer, after the tree and before the timing repair.
+Only lane 5's gate moved, and the latest register after the tree fell to
+377.5 ps. The ECO's leaf sizing still took it from 371.9 to 391.9 ps after
+routing.
+
+Top 32 sized a late leaf only where some leaf under the same parent net was
+not late. Leaves beside such a sized leaf got later instead, and the latest
+register reached 385.0 ps. So sizing a leaf helps none of its siblings.
+
+Top 33 leaves late leaves as they are, and the ECO moves only early ones.
+Nothing was early or moved, and the latest register stayed at 371.9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top 29 (release 1.1)
+     - Top 30
+     - Top 33
+   * - Synthesized cells
+     - 34,911
+     - 35,215
+     - 35,215
+   * - Lane FIFO latest clock, after the tree, flow (ps)
+     - 363.8
+     - 395.2
+     - 377.5
+   * - Spread over the top's registers after the ECO, flow (ps)
+     - 38.1
+     - 86.1
+     - 50.6
+   * - Global-route overflow (tracks)
+     - 2
+     - 6
+     - 5
+   * - Setup, hold at sign-off (ps)
+     - +49.4, +14.2
+     - +36.5, +13.0
+     - +37.7, +12.9
+   * - Port skew at SS, sign-off (ps, limit 58.8)
+     - 19.6
+     - 61.2, fails
+     - 31.4
+   * - Clock slew at TT, sign-off (ps)
+     - 32.1
+     - 
+     - 26.6
+   * - Block power, virus, TT (mW)
+     - 58.01
+     - 58.33
+     - 58.09
+   * - Top's own power, TT (mW, target 13.4)
+     - 13.46
+     - 13.78
+     - 13.55
+   * - Top drop, VDD and VSS, TT
+     - 0.904%, 1.021%
+     - 
+     - 0.886%, 1.030%
+
+Sign-off figures of tops 30 and 33 come from runs of the slack, electrical,
+power, ir, routing and clocks checks on each layout, with the top's
+synthesis, DEF and GDS given by ``-D``. The own power is the block's less
+eight times the slice's 5.568 mW. Release 1.2's figures come from its
+release run, which rebuilds top 33 from the committed files.
+
+Release 1.1's RTL through the scripts of top 33 gives a final DEF identical
+to top 29's (the same SHA-256), since no gate of that netlist stands more
+than 15 um from its buffer and no leaf of it is late. So the two changes act
+only where the cause appears.
+
+What this leaves open: the global-route overflow is 5 tracks, not 2, and the
+top's own power 13.55 mW, not 13.46, against targets of 0 and 13.4 mW. Both
+move with placement alone (Perch-IQ area and power of the top, release 1.1's
+spread of 13.36 to 13.82 mW), and neither was worked on further here.
