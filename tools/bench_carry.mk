@@ -39,7 +39,7 @@ define carry_expect_fail
 	@result=$$(grep -E '^BENCH (PASS|FAIL)' $(3) | tail -1 || true); \
 	if [ "$$result" = "BENCH PASS" ]; then echo "$(1): FAIL, the bus run passed"; exit 1; fi; \
 	if [ "$$result" != "BENCH FAIL" ]; then tail -5 $(3); echo "$(1): FAIL, the bus run ended without a verdict"; exit 1; fi; \
-	grep -m 3 -E '^ERROR cycle [0-9]+: counter [0-9]+ reads' $(3) || { \
+	grep -m 3 -E '^ERROR cycle [0-9]+: counter [0-9]+ reads [0-9]+, model [0-9]+ to [0-9]+ in cycles' $(3) || { \
 	  grep -m 3 '^ERROR' $(3); echo "$(1): FAIL, the run failed without a counter read outside its window"; exit 1; }
 	@echo "$(1): PASS, the bus run failed as it must"
 endef
@@ -68,3 +68,28 @@ $(CARRY_SIGNOFF)/verilator/iq_tb: $(CARRY_BENCH) $(CARRY_RTL) $(CARRY_MUTANTS)/m
 
 bench-carry-signoff-mutant: $(CARRY_SIGNOFF)/verilator/iq_tb
 	$(call carry_expect_fail,$@,$<,$(CARRY_SIGNOFF)/bus_$(CARRY_MUTANT).log,+signoff_mutant=$(CARRY_MUTANT))
+
+# The bus run's lag checks on a bench copy that learns a lag one cycle too long from every third
+# read, so that phases disagree and the issue counters drift off their own lag
+CARRY_JITTER := $(CARRY_BUILD)/jitter
+
+.PHONY: bench-carry-lag-fault
+
+$(CARRY_JITTER)/tb/iq_tb.sv: tb/iq_tb.sv tests/cases/bench_lag_jitter.patch
+	@mkdir -p $(dir $@)
+	$(CARRY_PATCH) -o - tb/iq_tb.sv < tests/cases/bench_lag_jitter.patch > $@ \
+	  || { echo "bench-carry-lag-fault: FAIL, the patch does not apply to tb/iq_tb.sv"; exit 1; }
+
+$(CARRY_JITTER)/verilator/iq_tb: model/iq_model.sv $(CARRY_JITTER)/tb/iq_tb.sv $(CARRY_RTL)
+	$(call carry_build,$(CARRY_JITTER)/verilator,model/iq_model.sv $(CARRY_JITTER)/tb/iq_tb.sv $(CARRY_RTL) $(CARRY_CELLS))
+
+bench-carry-lag-fault: $(CARRY_JITTER)/verilator/iq_tb
+	@echo "$@: bus run, which must fail on its lag checks, log in $(CARRY_JITTER)/bus.log"
+	@$< +test=bus +period_ns=$(CARRY_PERIOD_NS) > $(CARRY_JITTER)/bus.log 2>&1 || true
+	@result=$$(grep -E '^BENCH (PASS|FAIL)' $(CARRY_JITTER)/bus.log | tail -1 || true); \
+	if [ "$$result" != "BENCH FAIL" ]; then tail -5 $(CARRY_JITTER)/bus.log; echo "$@: FAIL, the bus run gave '$${result:-no result}'"; exit 1; fi
+	@grep -E '^ERROR cycle [0-9]+: [0-9]+ phases of hclk against clk gave two different lags' $(CARRY_JITTER)/bus.log \
+	  || { grep -m 5 '^ERROR' $(CARRY_JITTER)/bus.log; echo "$@: FAIL, no lag conflict reported"; exit 1; }
+	@grep -E '^ERROR cycle [0-9]+: issue counters take their values -?[0-9]+ cycles off their own lag' $(CARRY_JITTER)/bus.log \
+	  || { grep -m 5 '^ERROR' $(CARRY_JITTER)/bus.log; echo "$@: FAIL, no issue counter offset reported"; exit 1; }
+	@echo "$@: PASS, the bus run failed on both lag checks as it must"

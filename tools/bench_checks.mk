@@ -1,4 +1,4 @@
-# Reset and flush checks of the testbench on faulted copies
+# Reset, flush and port checks of the testbench on faulted copies
 #
 # Included from the Makefile after tools/sim.mk, whose bench variables it uses.
 
@@ -10,12 +10,22 @@ BENCH_FAULT_SIM = poppy sim --seed $(BENCH_SEED) --x-initial 0 --threads $(BENCH
 .PHONY: check-bench-short-fabric-reset-fault check-bench-flush-entry-fault check-bench-flush-column-fault
 .PHONY: check-bench-late-read-fault check-bench-late-word-fault check-bench-fabric-word-fault check-bench-quiet-reset-fault
 .PHONY: check-bench-fabric-read-fault check-bench-kill-timing-fault check-bench-flush-credit-fault check-bench-flush-model-fault check-bench-flush-rename-fault
+.PHONY: check-bench-port-fault check-bench-unknown-read-fault check-bench-unknown-issue-fault check-bench-unknown-response-fault
+.PHONY: check-bench-short-error-window-fault check-bench-long-error-window-fault check-bench-fall-error-fault
+.PHONY: check-bench-stale-clear-fault check-bench-model-clear-fault check-bench-reset-edges-fault check-bench-fabric-outputs-fault
+.PHONY: check-bench-rise-extension-fault check-bench-read-wait-fault check-bench-held-wait-fault check-bench-master-fault
+.PHONY: check-bench-fabric-take-fault
 
-check-bench-fault: check-bench-reset-fault check-bench-flush-fault
+check-bench-fault: check-bench-reset-fault check-bench-flush-fault check-bench-port-fault
 check-bench-reset-fault: check-bench-slow-hclk-fault check-bench-fast-hclk-fault check-bench-short-core-reset-fault \
   check-bench-short-fabric-reset-fault check-bench-late-read-fault check-bench-late-word-fault \
   check-bench-fabric-word-fault check-bench-quiet-reset-fault check-bench-fabric-read-fault \
   check-bench-kill-timing-fault
+check-bench-port-fault: check-bench-unknown-read-fault check-bench-unknown-issue-fault check-bench-unknown-response-fault \
+  check-bench-short-error-window-fault check-bench-long-error-window-fault check-bench-fall-error-fault \
+  check-bench-stale-clear-fault check-bench-model-clear-fault check-bench-reset-edges-fault check-bench-fabric-outputs-fault \
+  check-bench-rise-extension-fault check-bench-read-wait-fault check-bench-held-wait-fault check-bench-master-fault \
+  check-bench-fabric-take-fault
 check-bench-flush-fault: check-bench-flush-entry-fault check-bench-flush-column-fault check-bench-flush-credit-fault \
   check-bench-flush-model-fault check-bench-flush-rename-fault
 
@@ -96,3 +106,58 @@ check-bench-flush-model-fault: $(BENCH_FILES) tests/cases/flush_model_filter.pat
 
 check-bench-flush-rename-fault: $(BENCH_FILES) tests/cases/bench_rename_takes_late.patch
 	$(call bench_fault,$@,tests/cases/bench_rename_takes_late.patch,core_reset,late report on ld[0-2] in cycle [0-9]+ for op [0-9]+. flushed by the core reset of cycle [0-9]+. taken by rename)
+
+# Unknown values at the ports: read data, issue data, and the response of an idle slave
+check-bench-unknown-read-fault: $(BENCH_FILES) tests/cases/slave_unknown_read_data.patch
+	$(call bench_fault,$@,tests/cases/slave_unknown_read_data.patch,fabric_reset,ahb_hrdata is [0-9a-fA-FxXzZ]+. unknown at the end of an OKAY data phase)
+
+check-bench-unknown-issue-fault: $(BENCH_FILES) tests/cases/slice_unknown_issue_data.patch
+	$(call bench_fault,$@,tests/cases/slice_unknown_issue_data.patch,transit,iss[0-7]_data is [0-9a-fA-FxXzZ]+. unknown while the port is valid)
+
+check-bench-unknown-response-fault: $(BENCH_FILES) tests/cases/slave_unknown_response.patch
+	$(call bench_fault,$@,tests/cases/slave_unknown_response.patch,fabric_reset,ahb_hreadyout [01xXzZ] or ahb_hresp [01xXzZ] unknown after the fabric reset)
+
+# The ERROR window of a core reset: one cycle short and two cycles long after the rise, and never
+# entered at the fall
+check-bench-short-error-window-fault: $(BENCH_FILES) tests/cases/slave_short_error_window.patch
+	$(call bench_fault,$@,tests/cases/slave_short_error_window.patch,reset_write,read of 0x00 in hclk cycle [2-4] after rst_n rose got OKAY. ERROR expected)
+
+check-bench-long-error-window-fault: $(BENCH_FILES) tests/cases/slave_long_error_window.patch
+	$(call bench_fault,$@,tests/cases/slave_long_error_window.patch,reset_write,read of 0x00 in hclk cycle [6-8] after rst_n rose got ERROR)
+
+check-bench-fall-error-fault: $(BENCH_FILES) tests/cases/slave_okay_in_core_reset.patch
+	$(call bench_fault,$@,tests/cases/slave_okay_in_core_reset.patch,reset_write,read of 0x04 in hclk cycle [34] after rst_n fell got OKAY. ERROR expected)
+
+# Writes that meet a core reset: a clear started by a write that ended ERROR, and a model that
+# misses the clear of a write that ended OKAY
+check-bench-stale-clear-fault: $(BENCH_FILES) tests/cases/slave_clear_after_error.patch
+	$(call bench_fault,$@,tests/cases/slave_clear_after_error.patch,reset_write,read of 0x00 in hclk cycle [5-8] after rst_n rose gave [0-9]+. model [0-9]+ to [0-9]+ in cycles)
+
+check-bench-model-clear-fault: $(BENCH_FILES) tests/cases/bench_model_keeps_counters.patch
+	$(call bench_fault,$@,tests/cases/bench_model_keeps_counters.patch,reset_write,read of 0x[0-9a-f]+ gave 0. model [1-9][0-9]* to [1-9][0-9]* in cycles)
+
+# A 4-cycle core reset seen at three hclk edges only
+check-bench-reset-edges-fault: $(BENCH_FILES) tests/cases/bench_three_edge_reset.patch
+	$(call bench_fault,$@,tests/cases/bench_three_edge_reset.patch,core_reset,the fewest hclk edges that saw a core reset is 3. not 2)
+
+# Slave timing around resets: ready low in a fabric reset, the first read after rst_n held in its
+# address phase, and reads that wait past the limits
+check-bench-fabric-outputs-fault: $(BENCH_FILES) tests/cases/slave_busy_in_fabric_reset.patch
+	$(call bench_fault,$@,tests/cases/slave_busy_in_fabric_reset.patch,fabric_reset,slave shows ready 0 and response 0 at hclk edge [0-9]+ after hresetn fell. in its reset)
+
+check-bench-rise-extension-fault: $(BENCH_FILES) tests/cases/slave_idle_not_ready.patch
+	$(call bench_fault,$@,tests/cases/slave_idle_not_ready.patch,core_reset,read of 0x04 in the first hclk cycle after rst_n rose taken [0-9]+ hclk edges late. at once expected)
+
+check-bench-read-wait-fault: $(BENCH_FILES) tests/cases/bridge_slow_acknowledge.patch
+	$(call bench_fault,$@,tests/cases/bridge_slow_acknowledge.patch,fabric_reset,access to 0x[0-9a-f]+ waited more than 16 hclk cycles)
+
+check-bench-held-wait-fault: $(BENCH_FILES) tests/cases/bridge_slow_acknowledge.patch
+	$(call bench_fault,$@,tests/cases/bridge_slow_acknowledge.patch,fabric_reset,read of 0x[0-9a-f]+ after hresetn rose waited [0-9]+ hclk cycles. more than 18)
+
+# The master: an address phase driven in a wait state, and the read that a fabric reset
+# interrupts started while the slave is busy
+check-bench-master-fault: $(BENCH_FILES) tests/cases/bench_master_overlaps.patch
+	$(call bench_fault,$@,tests/cases/bench_master_overlaps.patch,fabric_reset,address phase to 0x[0-9a-f]+ started or changed while the slave held ready low)
+
+check-bench-fabric-take-fault: $(BENCH_FILES) tests/cases/bench_fabric_read_busy.patch
+	$(call bench_fault,$@,tests/cases/bench_fabric_read_busy.patch,fabric_reset,read of 0x[0-9a-f]+ that hresetn interrupts not taken. ready 0 at its address edge)
