@@ -90,7 +90,7 @@ signoff-power-fast:
 # The project's own checks of what sign-off does not measure
 signoff-checks: signoff-top
 	@echo "signoff: own checks"
-	$(MAKE) --no-print-directory -k bench-four-state check-bench-fault bench-carry-mutant check-xprop \
+	$(MAKE) --no-print-directory -k bench-four-state check-bench-fault bench-carry-mutant bench-carry-lag-fault check-xprop \
 	  check-scan-slice check-scan-top top-check check-flat check-clock check-ir-sum ir-maps activity \
 	  check-handoff-sdc check-handoff-sdc-fault check-formal check-formal-fault signoff-power-fast
 

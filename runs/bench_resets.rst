@@ -59,7 +59,7 @@ only, so the checks hold at the bench's own clock ratio (1.176 ns against
      - 4
    * - ``rst_n``
      - 2 ``hclk`` edges or more, which the counter handshake needs
-     - 2 (``credit``, ``reset_write``), 3 (``core_reset``)
+     - 2 (``credit``, ``reset_write``, ``core_reset``)
    * - ``hresetn``
      - 2 ``hclk`` edges or more
      - 2

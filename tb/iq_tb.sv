@@ -23,8 +23,10 @@ module iq_tb;
   end
 
   // Start hclk at an odd phase so that its edges drift against clk
+  localparam real HCLK_START = 0.377;
+
   initial begin
-    #0.377;
+    #(HCLK_START);
     forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
   end
 
@@ -760,7 +762,7 @@ module iq_tb;
 
   // Work of one clk edge: check cycle `cycle`, then step the model
   task automatic core_edge();
-    bit [71:0] words [8];
+    logic [71:0] words [8];
     bit [15:0] kills;
     bit [15:0] clears;
     bit        in_reset;
@@ -776,6 +778,8 @@ module iq_tb;
       if (cycle < 6) continue;
       if (iss_valid[s] !== model.out_iss_valid(s))
         fail($sformatf("iss%0d_valid is %b, model %b", s, iss_valid[s], model.out_iss_valid(s)));
+      else if (iss_valid[s] === 1'b1 && $isunknown(words[s]))
+        fail($sformatf("iss%0d_data is %h, unknown while the port is valid", s, words[s]));
       else if (iss_valid[s] === 1'b1 && words[s] !== model.out_iss_data(s))
         fail($sformatf("iss%0d_data is %h, model %h", s, words[s], model.out_iss_data(s)));
       if (rn_credit[s] !== model.out_credit(s))
@@ -1077,9 +1081,14 @@ module iq_tb;
   endfunction
 
   // AHB-Lite master
+  // A read waits at most 16 hclk cycles, and one held through the end of a fabric reset two more
+  localparam int NORMAL_WAITS = 16;
+  localparam int HELD_WAITS = NORMAL_WAITS + 2;
+  int longest_wait = 0;
+  int longest_held_wait = 0;
 
   task automatic ahb_transfer(input bit write, input bit [7:0] address, input bit [2:0] size,
-                              input bit [31:0] wdata, output bit [31:0] rdata, output bit response,
+                              input bit [31:0] wdata, output logic [31:0] rdata, output bit response,
                               output longint first_cycle, output longint last_cycle);
     int waits;
     @(posedge hclk);
@@ -1112,18 +1121,21 @@ module iq_tb;
       end
       if (ahb_hreadyout !== 1'b0) fail($sformatf("ahb_hreadyout unknown during access to 0x%02h", address));
       waits++;
-      if (waits > 18) begin
-        fail($sformatf("access to 0x%02h waited more than 16 hclk cycles", address));
+      if (waits > NORMAL_WAITS) begin
+        fail($sformatf("access to 0x%02h waited more than %0d hclk cycles", address, NORMAL_WAITS));
         break;
       end
     end
+    if (waits > longest_wait) longest_wait = waits;
     rdata = ahb_hrdata;
+    if (!response && $isunknown(rdata))
+      fail($sformatf("ahb_hrdata is %h, unknown at the end of an OKAY data phase to 0x%02h", rdata, address));
     last_cycle = cycle + 1;
   endtask
 
   // Expected response: 0 OKAY, 1 ERROR, 2 either
   task automatic ahb_read_check(bit [7:0] address, int expect_error, bit [2:0] size = 3'd2);
-    bit [31:0] rdata;
+    logic [31:0] rdata;
     bit        response;
     longint    first_cycle;
     longint    last_cycle;
@@ -1147,7 +1159,7 @@ module iq_tb;
   endtask
 
   task automatic ahb_write_check(bit [7:0] address, bit [31:0] wdata, int expect_error, bit [2:0] size = 3'd2);
-    bit [31:0] rdata;
+    logic [31:0] rdata;
     bit        response;
     longint    first_cycle;
     longint    last_cycle;
@@ -1156,12 +1168,51 @@ module iq_tb;
     if (expect_error == 1 && !response) fail($sformatf("write of 0x%02h got OKAY, ERROR expected", address));
   endtask
 
-  // The slave takes a transfer only while it shows ready, as on an AHB-Lite bus whose ready is the
-  // slave's own. A new counter read therefore never starts while the core side of the last one is
-  // still up.
-  always @(posedge hclk)
-    if (hresetn && ahb_hsel && ahb_htrans[1] && ahb_hready === 1'b1 && ahb_hreadyout !== 1'b1)
-      fail($sformatf("transfer to 0x%02h taken while the slave holds the last one", ahb_haddr));
+  // Check the master: after an edge at which the slave held ready low, it neither starts nor changes
+  // an address phase, so a new counter read never starts while the core side of the last one is
+  // still up. An edge inside a fabric reset does not count, because the master is in reset there.
+  bit          master_held = 0;
+  logic [12:0] master_phase = '0;
+
+  always @(posedge hclk) begin
+    logic [12:0] phase;
+    phase = ahb_hsel && ahb_htrans[1] ? {1'b1, ahb_haddr, ahb_hwrite, ahb_hsize} : '0;
+    if (master_held && phase !== master_phase)
+      fail($sformatf("address phase to 0x%02h started or changed while the slave held ready low", ahb_haddr));
+    master_held = hresetn === 1'b1 && ahb_hready !== 1'b1;
+    master_phase = phase;
+  end
+
+  // Slave outputs in a fabric reset
+  // The slave takes its reset values at the third hclk edge after hresetn falls and keeps them
+  // until two edges after the rise, so the edges from the fourth on sample ready with OKAY. An
+  // address phase that it takes after the rise is held with ready low, which ends the check.
+  int fabric_edge = 0;
+  int fabric_low_edges = 0;
+  bit fabric_taken = 0;
+  bit bus_acted = 0;
+
+  always @(posedge hclk) begin
+    if (hresetn !== 1'b1) begin
+      fabric_edge++;
+      fabric_low_edges++;
+    end else if (fabric_edge > 0) begin
+      fabric_edge++;
+    end
+    if (fabric_edge >= 4) bus_acted = 1;
+    if (fabric_edge >= 4 && fabric_edge <= fabric_low_edges + 2 && !fabric_taken
+        && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      listed_fail($sformatf("slave shows ready %b and response %b at hclk edge %0d after hresetn fell, in its reset",
+                            ahb_hreadyout, ahb_hresp, fabric_edge));
+    if (bus_acted && $isunknown({ahb_hreadyout, ahb_hresp}))
+      fail($sformatf("ahb_hreadyout %b or ahb_hresp %b unknown after the fabric reset", ahb_hreadyout, ahb_hresp));
+    if (fabric_edge > 0 && ahb_hsel && ahb_htrans[1] && ahb_hready === 1'b1) fabric_taken = 1;
+    if (hresetn === 1'b1 && fabric_edge >= fabric_low_edges + 2) begin
+      fabric_edge = 0;
+      fabric_low_edges = 0;
+      fabric_taken = 0;
+    end
+  end
 
   // Idle bus must show ready and OKAY
   task automatic ahb_idle_check(int cycles);
@@ -1182,7 +1233,7 @@ module iq_tb;
     kill_total = 0;
     replay_total = 0;
     for (int a = 0; a < 24; a++) begin
-      bit [31:0] rdata;
+      logic [31:0] rdata;
       bit        response;
       longint    first_cycle;
       longint    last_cycle;
@@ -1250,22 +1301,30 @@ module iq_tb;
     if (fabric_pulses > 0)
       $display("%0d fabric resets, the fewest hclk edges %0d, the fewest clk edges %0d", fabric_pulses,
                fabric_fewest_hclk, fabric_fewest_clk);
+    $display("longest wait of a bus transfer %0d hclk cycles, of a read held through a fabric reset %0d",
+             longest_wait, longest_held_wait);
     if (late_reports_seen > 0)
       $display("%0d reports for flushed loads, %0d of them after the reset ended, all dropped", late_reports_seen,
                late_reports_after);
   endfunction
 
-  // Read a counter with the address phase driven in the first hclk cycle after a reset pin rose,
-  // so that the first edge after the rise samples it. The slave may still hold the bus not ready
-  // at that edge, and the address phase then lasts until it is ready.
-  task automatic first_edge_read(bit [7:0] address, realtime rise_time, string pin, int expect_error);
-    bit [31:0] rdata;
-    bit        response;
-    longint    first_cycle;
-    realtime   first_edge;
-    realtime   sampled;
-    int        waits;
-    int        extended;
+  // Read a counter with its address phase driven now, to be sampled first at the given hclk edge
+  // after a reset pin rose (or fell). Edge 1 is the first edge after the pin moved. After rst_n the
+  // slave must take the address phase at once. After hresetn it can hold the read through the end
+  // of its own reset, two wait states more than a normal read.
+  task automatic first_edge_read(bit [7:0] address, realtime rise_time, string pin, int expect_error,
+                                 int at_edge = 1, bit fell = 0);
+    logic [31:0] rdata;
+    bit          response;
+    longint      first_cycle;
+    realtime     first_edge;
+    realtime     sampled;
+    int          waits;
+    int          extended;
+    int          wait_limit;
+    string       moment;
+    if (at_edge == 1) moment = $sformatf("the first hclk cycle after %0s %0s", pin, fell ? "fell" : "rose");
+    else moment = $sformatf("hclk cycle %0d after %0s %0s", at_edge, pin, fell ? "fell" : "rose");
     ahb_hsel = 1;
     ahb_htrans = 2'b10;
     ahb_haddr = address;
@@ -1273,11 +1332,11 @@ module iq_tb;
     ahb_hsize = 3'd2;
     @(posedge hclk);
     first_edge = $realtime;
-    if (first_edge <= rise_time || first_edge > rise_time + HCLK_PERIOD)
-      listed_fail($sformatf("read of 0x%02h first sampled at %0.3f ns, not the first hclk edge after %s rose at %0.3f ns",
-                            address, first_edge, pin, rise_time));
+    if (hclk_edges_between(rise_time, first_edge) != at_edge)
+      listed_fail($sformatf("read of 0x%02h first sampled at %0.3f ns, not hclk edge %0d after %s moved at %0.3f ns",
+                            address, first_edge, at_edge, pin, rise_time));
     extended = 0;
-    while (ahb_hreadyout !== 1'b1 && extended < 18) begin
+    while (ahb_hreadyout !== 1'b1 && extended < HELD_WAITS + 2) begin
       @(posedge hclk);
       extended++;
     end
@@ -1286,8 +1345,12 @@ module iq_tb;
     #0.1;
     ahb_hsel = 0;
     ahb_htrans = 2'b00;
+    if (pin == "rst_n" && extended != 0)
+      listed_fail($sformatf("read of 0x%02h in %s taken %0d hclk edges late, at once expected", address, moment,
+                            extended));
 
     // Follow the data phase
+    wait_limit = pin == "hresetn" ? HELD_WAITS - extended : NORMAL_WAITS;
     waits = 0;
     response = 0;
     forever begin
@@ -1304,30 +1367,56 @@ module iq_tb;
         break;
       end
       waits++;
-      if (waits > 18) begin
-        listed_fail($sformatf("read of 0x%02h after %s rose waited more than 16 hclk cycles", address, pin));
+      if (waits > wait_limit) begin
+        listed_fail($sformatf("read of 0x%02h after %s rose waited %0d hclk cycles, more than %0d", address, pin,
+                              extended + waits, extended + wait_limit));
         break;
       end
     end
+    if (pin == "hresetn" && extended + waits > longest_held_wait) longest_held_wait = extended + waits;
     rdata = ahb_hrdata;
+    if (!response && $isunknown(rdata))
+      listed_fail($sformatf("ahb_hrdata is %h, unknown at the end of an OKAY data phase to 0x%02h", rdata, address));
 
     // Judge the answer
     if (expect_error == 0 && response)
-      listed_fail($sformatf("read of 0x%02h in the first hclk cycle after %s rose got ERROR", address, pin));
+      listed_fail($sformatf("read of 0x%02h in %s got ERROR", address, moment));
     if (expect_error == 1 && !response)
-      listed_fail($sformatf("read of 0x%02h in the first hclk cycle after %s rose got OKAY, ERROR expected", address, pin));
+      listed_fail($sformatf("read of 0x%02h in %s got OKAY, ERROR expected", address, moment));
     if (!response) begin
       bit found;
       found = 0;
       for (longint c = first_cycle; c <= cycle + 1; c++)
-        if (model.counter_at(c, address >> 2) == rdata) found = 1;
+        if (model.counter_at(c, address >> 2) === rdata) found = 1;
       if (!found)
-        listed_fail($sformatf("read of 0x%02h in the first hclk cycle after %s rose gave %0d, model %0d to %0d in cycles %0d to %0d",
-                              address, pin, rdata, model.counter_at(first_cycle, address >> 2),
+        listed_fail($sformatf("read of 0x%02h in %s gave %0d, model %0d to %0d in cycles %0d to %0d",
+                              address, moment, rdata, model.counter_at(first_cycle, address >> 2),
                               model.counter_at(cycle + 1, address >> 2), first_cycle, cycle + 1));
     end
-    $display("cycle %0d: read of 0x%02h driven from %s rising, first edge %0.3f ns later, taken %0d hclk cycles after it: %0s, %0d",
-             cycle, address, pin, first_edge - rise_time, extended, response ? "ERROR" : "OKAY", rdata);
+    $display("cycle %0d: read of 0x%02h driven from %s %0s, sampled at edge %0d, %0.3f ns later, taken %0d hclk cycles after it: %0s, %0d",
+             cycle, address, pin, fell ? "falling" : "rising", at_edge, first_edge - rise_time, extended,
+             response ? "ERROR" : "OKAY", rdata);
+  endtask
+
+  // Count rising hclk edges up to a time, and in (from, to], from the clock's own start phase
+  function automatic int hclk_edges_by(realtime at);
+    realtime first;
+    first = HCLK_START + HCLK_PERIOD / 2.0;
+    if (at < first - 0.001) return 0;
+    return int'($floor((at - first + 0.001) / HCLK_PERIOD)) + 1;
+  endfunction
+
+  function automatic int hclk_edges_between(realtime from, realtime to);
+    return hclk_edges_by(to) - hclk_edges_by(from);
+  endfunction
+
+  // Wait until a read driven now is sampled at the given hclk edge after a pin moved, and step off
+  // an hclk edge by 0.1 ns. Returns the edge that the read will meet, later than asked when the
+  // task is called too late.
+  task automatic wait_for_edge(realtime moved, int at_edge, output int meets);
+    while (hclk_edges_between(moved, $realtime) < at_edge - 1) @(posedge hclk);
+    if (hclk_edges_by($realtime) != hclk_edges_by($realtime - 0.05)) #0.1;
+    meets = hclk_edges_between(moved, $realtime) + 1;
   endtask
 
   // After a core reset, sixteen loads behind a chain of divides all take their columns before the
@@ -1970,7 +2059,8 @@ module iq_tb;
 
   // Core resets of 4, 5 and 30 cycles in mid-traffic, with loads in flight whose reports still
   // come after the 4-cycle one. A read's address phase is sampled at the first hclk edge after
-  // rst_n rises, inside the slave's ERROR window.
+  // rst_n rises, inside the slave's ERROR window. The 4-cycle reset starts at a phase of hclk that
+  // sees it at two edges, the fewest that the counter handshake allows.
   task automatic run_core_reset();
     knob_load = 20;
     knob_dep = 50;
@@ -1987,6 +2077,8 @@ module iq_tb;
       lanes_in_reset = 1;
       resets_before = resets_done;
       late_before = late_reports_after;
+      if (low_cycles == 4)
+        for (int tries = 0; tries < 16 && !two_edge_phase(low_cycles); tries++) wait_cycles(1);
       fork
         begin
           core_reset(low_cycles);
@@ -2014,7 +2106,20 @@ module iq_tb;
     traffic(200);
     drain();
     read_all_counters();
+    if (core_fewest_hclk != 2)
+      listed_fail($sformatf("the fewest hclk edges that saw a core reset is %0d, not 2", core_fewest_hclk));
   endtask
+
+  // Whether a core reset started now, whose pin falls 0.1 clk cycles after this clk edge, is seen
+  // at exactly two hclk edges, with no hclk edge within 0.2 ns of either end of the pulse
+  function automatic bit two_edge_phase(int low_cycles);
+    realtime fall;
+    realtime rise;
+    fall = $realtime + 0.1 * period_ns;
+    rise = fall + low_cycles * period_ns;
+    return hclk_edges_between(fall, rise) == 2 && hclk_edges_between(fall - 0.2, fall + 0.2) == 0
+           && hclk_edges_between(rise - 0.2, rise + 0.2) == 0;
+  endfunction
 
   // Fabric resets of two hclk cycles in mid-traffic, each in the data phase of a read. The next
   // read's address phase is sampled at the first hclk edge after hresetn rises, and the first
@@ -2037,6 +2142,9 @@ module iq_tb;
               ahb_hwrite = 0;
               ahb_hsize = 2;
               @(posedge hclk);
+              if (ahb_hready !== 1'b1)
+                listed_fail($sformatf("read of 0x%02h that hresetn interrupts not taken, ready %b at its address edge",
+                                      ahb_haddr, ahb_hready));
               #0.1;
               ahb_hsel = 0;
               ahb_htrans = 0;
@@ -2055,6 +2163,15 @@ module iq_tb;
           first_edge_read(8'(4 * round + 4), $realtime, "hresetn", 0);
           ahb_read_check(8'(4 * round), 0);
         end
+
+        // Hold a fabric reset for four hclk cycles with the bus idle, so that the slave shows its
+        // reset outputs at more than one edge
+        repeat (20) @(posedge hclk);
+        #0.3 hresetn = 0;
+        repeat (4) @(posedge hclk);
+        #0.4 hresetn = 1;
+        repeat (4) @(posedge hclk);
+        ahb_read_check(8'h14, 0);
       end
     join
     drain();
@@ -2106,7 +2223,7 @@ module iq_tb;
   always @(posedge clk) last_clk_edge = $realtime;
 
   // Read one counter and compare it with the model at every cycle of the read's window
-  task automatic poll_counter(int index, output bit [31:0] rdata, output longint first_cycle,
+  task automatic poll_counter(int index, output logic [31:0] rdata, output longint first_cycle,
                               output longint last_cycle);
     bit        response;
     bit        found;
@@ -2351,7 +2468,7 @@ module iq_tb;
     while (polling) begin
       int        phase;
       longint    start;
-      bit [31:0] rdata;
+      logic [31:0] rdata;
       longint    first_cycle;
       longint    last_cycle;
       bit        background;
@@ -2581,8 +2698,14 @@ module iq_tb;
       end
       $display("cycle %0d: %0d reads in %0d cycles, %0d of them across a carry out of the low byte",
                cycle, carry_reads, cycle - carry_first, carry_spans);
-      $display("cycle %0d: lag learned at %0d phases with %0d conflicts, offsets of the kill and replay counters %0d and %0d",
-               cycle, carry_lag.num(), carry_lag_conflicts, kind_offset(8), kind_offset(16));
+      $display("cycle %0d: lag learned at %0d phases with %0d conflicts, offsets of the issue, kill and replay counters %0d, %0d and %0d",
+               cycle, carry_lag.num(), carry_lag_conflicts, kind_offset(0), kind_offset(8), kind_offset(16));
+      // Check that one lag a phase explains every clean read, and that the issue counters that it
+      // was learned from agree with it
+      if (carry_lag_conflicts != 0)
+        listed_fail($sformatf("%0d phases of hclk against clk gave two different lags", carry_lag_conflicts));
+      if (kind_offset(0) != 0)
+        listed_fail($sformatf("issue counters take their values %0d cycles off their own lag", kind_offset(0)));
       // The specification counts every kind from the slice's outputs of one cycle
       if (kind_offset(8) != 0 || kind_offset(16) != 0)
         fail($sformatf("kill and replay counters take their values %0d and %0d cycles off the issue counters",
@@ -2601,37 +2724,105 @@ module iq_tb;
     end
   endtask
 
-  // A core reset of four clk cycles is seen in hclk for two or three edges. A CONTROL write whose
-  // address phase meets the first edge that sees it, or a read, must leave no request behind: the
-  // read that follows the reset returns the counter's value in its window, as after any reset.
-  // Counter 0 is read before each reset, so that a value left from before it would show. Writes
-  // and reads take turns in blocks of eight trials, the transfer's start moves over eight clk
-  // cycles, and the phase of hclk against clk drifts from one trial to the next.
+  // A core reset of four clk cycles is seen in hclk for two or three edges, and a bus transfer
+  // meets each of 48 such resets. Writes to CONTROL and reads of counter 1 take turns in blocks of
+  // eight trials, their start moving over eight clk cycles while the phase of hclk drifts. In the
+  // middle two blocks the reset comes late enough for the transfer to end OKAY first, and the
+  // model clears its counters when a write does, which a read before the reset then sees. The
+  // last two trials of the other read blocks place the address phase at the third or fourth hclk
+  // edge after rst_n falls, which must get ERROR.
+  // After the rise, a read of counter 0 is sampled at hclk edge 1 to 4 in the middle blocks, where
+  // the bus is free, and at edge 5 to 8 in the others, later only when the trial's transfer still
+  // holds the bus. Up to edge 4 it must get ERROR and from edge 6 OKAY, with edge 5 left to the
+  // synchronizers' phase. Traffic then runs and drains, and an issue counter and a kill or replay
+  // counter other than the one in flight must match the model, so a stale read or clear left
+  // behind by the reset would show.
+  bit reset_bus_busy = 0;
+
   task automatic run_reset_write();
+    int write_ok;
+    int write_error;
+    int met [10];
+    int late_reads;
+    write_ok = 0;
+    write_error = 0;
+    late_reads = 0;
+    foreach (met[n]) met[n] = 0;
     knob_load = 12;
     start_block();
     for (int trial = 0; trial < 48; trial++) begin
+      bit write_trial;
+      bit bus_free;
+      int read_edge;
+      write_trial = trial % 16 < 8;
+      bus_free = trial / 16 == 1;
+      read_edge = bus_free ? trial % 4 + 1 : trial % 4 + 5;
       traffic(20);
       drain();
       ahb_read_check(8'h00, 0);
+      reset_bus_busy = 1;
       fork
         begin
-          wait_cycles(trial % 8);
-          if (trial % 16 < 8) ahb_write_check(8'h60, 32'h1, 2);
-          else ahb_read_check(8'h04, 2);
-          ahb_read_check(8'h00, 2);
-          ahb_read_check(8'h04, 2);
+          if (!write_trial && !bus_free && trial % 8 >= 6) begin
+            realtime fall_time;
+            int      meets;
+            @(negedge rst_n);
+            fall_time = $realtime;
+            wait_for_edge(fall_time, trial % 8 - 3, meets);
+            first_edge_read(8'h04, fall_time, "rst_n", 1, meets, 1);
+          end else begin
+            wait_cycles(trial % 8);
+            if (write_trial) begin
+              logic [31:0] rdata;
+              bit          response;
+              longint      first_cycle;
+              longint      last_cycle;
+              ahb_transfer(1, 8'h60, 3'd2, 32'h1, rdata, response, first_cycle, last_cycle);
+              if (response) write_error++;
+              else begin
+                write_ok++;
+                model.clear_counters();
+                ahb_read_check(8'(4 * (2 + trial % 6)), 2);
+              end
+            end else begin
+              ahb_read_check(8'h04, 2);
+            end
+          end
+          reset_bus_busy = 0;
         end
         begin
-          wait_cycles(2);
+          wait_cycles(bus_free ? 40 : 2);
           core_reset(4);
+        end
+        begin
+          realtime rise_time;
+          int      meets;
+          @(posedge rst_n);
+          rise_time = $realtime;
+          wait (!reset_bus_busy);
+          wait_for_edge(rise_time, read_edge, meets);
+          if (meets != read_edge) late_reads++;
+          first_edge_read(8'h00, rise_time, "rst_n", meets <= 4 ? 1 : (meets == 5 ? 2 : 0), meets);
+          met[meets < 9 ? meets : 9]++;
         end
       join
       wait_rename();
-      repeat (8) @(posedge hclk);
-      ahb_read_check(8'h00, 0);
+      traffic(16);
+      drain();
+      ahb_read_check(8'(4 * (2 + trial % 6)), 0);
+      ahb_read_check(8'(4 * (8 + trial % 16)), 0);
     end
     read_all_counters();
+
+    // Report what the trials met
+    $display("CONTROL writes: %0d OKAY before the reset, %0d ERROR", write_ok, write_error);
+    $display("reads after rst_n rose, by hclk edge 1 to 8: %0d %0d %0d %0d %0d %0d %0d %0d, %0d later, %0d moved by a busy bus",
+             met[1], met[2], met[3], met[4], met[5], met[6], met[7], met[8], met[9], late_reads);
+    if (write_ok == 0 || write_error == 0)
+      listed_fail($sformatf("CONTROL writes met the reset %0d times with OKAY and %0d with ERROR, both expected",
+                            write_ok, write_error));
+    for (int n = 1; n <= 8; n++)
+      if (met[n] < 3) listed_fail($sformatf("only %0d reads sampled at hclk edge %0d after rst_n rose", met[n], n));
   endtask
 
   task automatic run_bus();

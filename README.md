@@ -190,6 +190,7 @@ What is open:
 | [runs/runs.rst](runs/runs.rst) | Table of layout runs, with a record of each decision |
 | [runs/top_area_power.rst](runs/top_area_power.rst) | Release 1.1's diagnosis of the top, the causes and the runs that fixed them |
 | [runs/bench_resets.rst](runs/bench_resets.rst) | The testbench's reset lengths, first cycles after a reset and flushed ops, with their checks on faulted copies |
+| [runs/bench_review.rst](runs/bench_review.rst) | The testbench's checks of unknown values, the ERROR window, slave outputs in a fabric reset and the master, with their checks on faulted copies |
 | [tools/README.rst](tools/README.rst) | Tool versions and which tool runs each step |
 
 ## Building
@@ -206,7 +207,7 @@ count.
 |---|---|
 | `make ci` | The test command: function checks (lock, design, bench, coverage, mutants) of both levels, the slice from synthesis through global placement with its checks and equivalence proof, and the early constraint checks of both levels |
 | `make bench`, `make bench-four-state` | The eleven testbench runs in two-state and four-state simulation |
-| `make check-bench-fault` | The testbench's reset and flush checks, each failing on a faulted copy of the bench, model or RTL |
+| `make check-bench-fault` | The testbench's reset, flush and port checks, each failing on a faulted copy of the bench, model or RTL |
 | `make check-formal`, `make check-formal-fault` | The proofs in tests/formal (mutant readings, the counter handshake, the counter select against release 1.0's), and each proof failing on a faulted copy |
 | `make model` | The Murphi replay models (needs the Debian package `rumur`) |
 | `make signoff` | Rebuilds both levels from RTL to GDS, runs the sign-off command at each level and the project's own checks, with the fast-corner power and drop (`signoff-power-fast`) and the resolved constraints' check; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars |
