@@ -10,7 +10,11 @@ release 1.0 found, the last by one of its new checks. Rows 28 to 33 come
 from the reviews that each change of release 1.1 to the RTL or the floorplan
 had before the layout run that depends on it, and row 34 a fault that the
 first release run found. Row 35 is a fault that release 1.2's testbench
-found, and rows 36 and 37 come from the review of its repair. Each row gives the
+found, and rows 36 and 37 come from the review of its repair. Row 38 comes
+from the review of the two clock changes that the repaired top's layout
+needed, held after its layout run. Rows 39 to 46 come from a review of
+release 1.2's testbench by a reader who had the specification and the bench
+only. Each row gives the
 failing case, its severity, the fix that the specification now carries (or
 why it is still open) and the testbench run, replay model or flow run that
 covers it. Runs are named by their ``+test`` plusarg; the replay models are
@@ -393,3 +397,110 @@ described in Replay models.
        (Reset) now state each of these.
      - ``fabric_reset`` and ``core_reset`` runs for the normal cases; the
        boundary of the ERROR window against a held transfer is not run
+   * - 38
+     - The repaired slave's netlist failed the port skew limit at SS (61.2
+       ps against 58.8): a clock gate stood 24.4 um from its only buffer,
+       and the clock ECO's sizing of late leaves made the latest register
+       later. The fix moves a gate over 15 um from its buffer after the
+       tree, and leaves late leaves alone. The review found: the 15 um
+       reach measures distance, not the gate's delay, and counter 19's gate
+       stood 14.7 um off; the move comes after the tree builder balanced
+       the tree; 30 late leaves of whole gated subtrees, late from the tree
+       above their gates, now get no action; a counter's gate would be
+       moved out of its placement region; gates left in place were not
+       reported; and the run record miscounted the sized leaves and left
+       figures out.
+     - medium
+     - The move step reports each gate that it leaves in place and skips
+       any that is not simply placed, and the record is corrected. Choosing
+       gates by delay, placing them before the tree, acting on late gated
+       subtrees above their gates and keeping a moved gate in its region
+       are open (runs, top layout with the held-transfer slave).
+     - sign-off ``clocks`` check of the top (port skew 31.4 ps in top 33)
+   * - 39
+     - The bench held read data and issue data in two-state variables, so
+       an unknown ``ahb_hrdata`` or issue word read as 0 in the four-state
+       simulator and passed wherever the model expected 0, as every read
+       after a core reset did.
+     - medium
+     - Four-state variables; an OKAY data phase must end with known read
+       data, a valid issue port must show known data, and the slave's ready
+       and response must be known once the fabric reset has acted.
+     - every run in ``make bench-four-state``;
+       ``check-bench-unknown-read-fault``,
+       ``check-bench-unknown-issue-fault``,
+       ``check-bench-unknown-response-fault``
+   * - 40
+     - The ERROR window after ``rst_n`` rises was tried at the first
+       ``hclk`` edge only, and the next read accepted either answer, so a
+       window that ended after one edge or lasted nine passed.
+     - medium
+     - Reads at edges 1 to 8 after the rise must get ERROR up to edge 4 and
+       OKAY from edge 6; reads at edges 3 and 4 after the fall must get
+       ERROR.
+     - ``reset_write``; ``check-bench-short-error-window-fault``,
+       ``check-bench-long-error-window-fault``,
+       ``check-bench-fall-error-fault``
+   * - 41
+     - In ``reset_write`` every ``CONTROL`` write ended in ERROR and every
+       read after a reset saw zero counters, so a slave that replayed an
+       old read or an old clear after the reset passed.
+     - medium
+     - Some writes end OKAY before the reset and the model clears with
+       them; after each reset traffic runs and two counters that were not
+       in flight must match the model.
+     - ``reset_write``; ``check-bench-stale-clear-fault``,
+       ``check-bench-model-clear-fault``
+   * - 42
+     - The four-cycle core reset of ``core_reset`` was seen at three
+       ``hclk`` edges, so the flush and first-edge checks never met the
+       two-edge minimum that the handshake relies on.
+     - medium
+     - The reset starts at a phase that gives exactly two edges, and the
+       run fails otherwise.
+     - ``core_reset``; ``check-bench-reset-edges-fault``
+   * - 43
+     - Whether the block drops a late load report after a core reset does
+       not show at the ports: its masks apply by ``R + 3`` and the first op
+       comes at ``R + 17``.
+     - low
+     - The bench may not look inside the block. The report filter's emptied
+       history is proved instead (``check-formal-survivors-clear-filter``),
+       and the bench checks the model, rename and the order of masks and
+       ops.
+     - the proof above; ``core_reset`` for the model and rename
+   * - 44
+     - A check of the master could never fire, since ``ahb_hready`` is the
+       slave's own ready, and nothing checked that the slave took the read
+       that ``hresetn`` interrupts, nor its outputs during a fabric reset.
+     - low
+     - The master may not start or change an address phase while the slave
+       holds ready low outside a fabric reset; the interrupted read must
+       meet ready high; from the fourth edge after ``hresetn`` falls until
+       the reset ends the slave must show ready with OKAY.
+     - ``fabric_reset``; ``check-bench-master-fault``,
+       ``check-bench-fabric-take-fault``,
+       ``check-bench-fabric-outputs-fault``
+   * - 45
+     - Every transfer could wait 18 cycles where the interface allows 16,
+       and the first read after a reset could be stretched in its address
+       phase, so a slow bridge or a slave that stayed busy passed.
+     - low
+     - 16 wait states for a normal transfer and 18 only for one held
+       through a fabric reset; the first read after ``rst_n`` must be taken
+       at once.
+     - every run; ``check-bench-read-wait-fault``,
+       ``check-bench-held-wait-fault``,
+       ``check-bench-rise-extension-fault``
+   * - 46
+     - In the bus run a lag conflict was only printed and the issue
+       counters' own offset was never judged, and the mutant target's
+       message also matched a quiet-point error. The clk-domain inputs
+       change 0.1 of a period after the edge, too early for a netlist with
+       back-annotated delays.
+     - low
+     - Conflicts and a nonzero offset of any counter kind fail the run, and
+       the mutant target needs the read-window message. The drive offset
+       stays, since gate-level runs take no delays.
+     - ``bus``; ``bench-carry-lag-fault``, ``bench-carry-mutant``; the
+       drive offset is open
