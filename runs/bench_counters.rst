@@ -63,8 +63,8 @@ against ``clk``. The bench learns this lag, per phase in ps, from reads of
 the issue counters away from carries, since their values name one cycle. It
 learns 126 of the 147 phases that occur at 1.176 ns, and a phase not yet
 seen takes the lag of its neighbours where both agree. It also learns the
-offset of each counter kind from the issue counters: 0 for the replay
-counters and -1 for the kill counters.
+offset of each counter kind from the issue counters, which must be 0 for
+every kind.
 
 To aim at a carry, the bench predicts the cycle in which the count reaches
 the boundary by repeating the loads' nine-cycle period, and starts the read
@@ -200,14 +200,13 @@ Weaknesses
   handshake timing that moves the carries or the lag can leave a counter
   without one. The run then fails rather than passing without the reads,
   but the phase would need retuning.
-* The lag and the kind offsets are learned, not derived from the
-  specification. A counter that takes its value up to three cycles off the
-  model still passes, and only the read's window is checked against the
-  interface.
-* The kill offset of -1 comes from the model. Its ``event_kill_count``
-  counts the kills of the cycle before, where the specification (Slice,
-  Free count and events) counts those of two cycles before, as the RTL
-  does. The read window hides the difference, and the model was not
-  changed.
+* The lag is learned, not derived from the specification, and only the
+  read's window is checked against the interface.
+* The phase first learned a kill offset of -1: the model's
+  ``event_kill_count`` counted the kills of the cycle before, where the
+  specification (Slice, Free count and events) counts those of two cycles
+  before. The model now follows the specification, the learned offsets are
+  0, and the run fails on any other offset or on a lag conflict (``make
+  check-bench-kill-timing-fault`` applies the old model and must fail).
 * Gate-level runs were not run. The bus run's length grows by 437 cycles,
   under 1%, but every slice is now full for 67,000 cycles.
