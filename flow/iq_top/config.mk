@@ -109,9 +109,10 @@ export TOP_CLOCK_GROUPS = flow/scripts/top_clock_groups.tcl
 # driver and double width. One round then puts BUFx2 delay buffers, about
 # 20 ps each at SS, in front of leaves more than 20 ps before the median of
 # the top's registers. Leaves more than 20 ps after it are left as they are,
-# since a larger leaf buffer slows its parent net and every leaf on it. Timing is repaired last with 30 ps of setup margin, because the
-# two-corner session places the port budgets' reference register up to 20 ps
-# off the slow corner's mean, and 10 ps of hold margin.
+# since a larger leaf buffer slows its parent net and every leaf on it.
+# Timing is repaired last with 30 ps of setup margin, because the two-corner
+# session places the port budgets' reference register up to 20 ps off the
+# slow corner's mean, and 10 ps of hold margin.
 export POST_DETAIL_ROUTE_TCL = flow/scripts/top_clock_eco.tcl
 export CLOCK_ECO_WIRE_LIMIT = 20
 export CLOCK_ECO_WIRE_ROUNDS = 3

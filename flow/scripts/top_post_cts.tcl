@@ -9,28 +9,38 @@ source [file join [file dirname [info script]] top_scan_restitch.tcl]
 # its own wire to the subtree's first buffer makes that subtree the latest of
 # the tree. The gate's clock input comes from a leaf of large buffers, which
 # drives the longer wire instead.
-set gate_reach [expr {$::env(CLOCK_GATE_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+set gate_reach [expr {$::env(CLOCK_GATE_REACH) * $micron}]
 set gates_moved 0
 foreach gate [[ord::get_db_block] getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
   }
-  set output [$gate findITerm GCLK]
-  set net [$output getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] ne $gate} {
-      set buffer [$iterm getInst]
+  set name [$gate getName]
+  set net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $gate} {
+        lappend loads [$iterm getInst]
+      }
     }
   }
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    puts "top_post_cts: $name left in place, it drives [llength $loads] cells, not a single buffer"
+    continue
+  }
+  if {[$gate getPlacementStatus] ne "PLACED"} {
+    puts "top_post_cts: $name left in place, its placement is [$gate getPlacementStatus]"
+    continue
+  }
+  set buffer [lindex $loads 0]
   lassign [$gate getLocation] gate_x gate_y
   lassign [$buffer getLocation] buffer_x buffer_y
   set reach [expr {abs($buffer_x - $gate_x) + abs($buffer_y - $gate_y)}]
   if {$reach > $gate_reach} {
     $gate setLocation $buffer_x $buffer_y
-    puts "top_post_cts: [$gate getName] moved [format %.1f [expr {$reach / 1000.0}]] um, beside [$buffer getName]"
+    puts "top_post_cts: $name moved [format %.1f [expr {double($reach) / $micron}]] um, beside [$buffer getName]"
     incr gates_moved
   }
 }
