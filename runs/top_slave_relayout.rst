@@ -24,10 +24,11 @@ after the tree, against 363.8 ps in top 29. All six leaves under the clock
 gate of lane 5's word 1 were late together. Global placement had left that
 gate 24.4 um from the one buffer it drives, and the tree builder put that
 buffer by the registers. The gate is an x1 cell, which the repairs may not
-size, so its own wire made the subtree late. In top 29 no gate stood more
+size (the project's list of cells that repairs may not use names every
+clock gate), so its own wire made the subtree late. In top 29 no gate stood more
 than 11.7 um from its buffer.
 
-The clock ECO then sized up the buffers of 40 late leaves, and the latest
+The clock ECO then sized up the buffers of 37 late leaves, and the latest
 register went from 393.7 to 409.1 ps. A larger leaf buffer loads the net
 above it, which feeds the other leaves of the same gate, so every one of
 them got later. The ECO's notes already said this of a second round.
@@ -46,7 +47,14 @@ not late. Leaves beside such a sized leaf got later instead, and the latest
 register reached 385.0 ps. So sizing a leaf helps none of its siblings.
 
 Top 33 leaves late leaves as they are, and the ECO moves only early ones.
-Nothing was early or moved, and the latest register stayed at 371.9 ps.
+Nothing was early or moved, and the latest register stayed at 371.9 ps. The
+ECO reports 30 late leaves, 360.0 to 371.4 ps against a window of 339.9 ±
+20 ps, and changes none of them. They make up whole gated subtrees of lanes
+4 to 7, whose gates stand within 2 um of their buffers. Their lateness comes
+from the tree above the gates: lane 6's gates get their clock at 249.3 ps,
+against 232 to 236 ps for top 29's latest lane gates. The latest port
+register is now ``g_lane[6].u_fifo.g_word[0].fixed_q[42]``, 31.4 ps after
+the mean at sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +71,8 @@ Nothing was early or moved, and the latest register stayed at 371.9 ps.
      - 363.8
      - 395.2
      - 377.5
-   * - Spread over the top's registers after the ECO, flow (ps)
+   * - Spread over the top's registers and the slices' clock pins after
+       the ECO, flow (ps)
      - 38.1
      - 86.1
      - 50.6
@@ -81,7 +90,7 @@ Nothing was early or moved, and the latest register stayed at 371.9 ps.
      - 31.4
    * - Clock slew at TT, sign-off (ps)
      - 32.1
-     - 
+     - 26.4
      - 26.6
    * - Block power, virus, TT (mW)
      - 58.01
@@ -93,12 +102,15 @@ Nothing was early or moved, and the latest register stayed at 371.9 ps.
      - 13.55
    * - Top drop, VDD and VSS, TT
      - 0.904%, 1.021%
-     - 
+     - 0.886%, 1.013%
      - 0.886%, 1.030%
 
-Sign-off figures of tops 30 and 33 come from runs of the slack, electrical,
-power, ir, routing and clocks checks on each layout, with the top's
-synthesis, DEF and GDS given by ``-D``. The own power is the block's less
+Sign-off figures of tops 30 and 33 come from partial runs of the sign-off
+command (slack, electrical, power, ir, routing and clocks, and placement for
+top 33) on each layout, with the top's synthesis, DEF and GDS given by
+``-D``. DRC, LVS, equivalence and the rest did not run on them. In shift
+mode at SS the worst setup slack is +116.9 ps in top 33, against +157.8 ps in
+top 29, on the counter bridge's path from ``index_q`` to ``data_q``. The own power is the block's less
 eight times the slice's 5.568 mW. Release 1.2's figures come from its
 release run, which rebuilds top 33 from the committed files.
 
@@ -106,6 +118,15 @@ Release 1.1's RTL through the scripts of top 33 gives a final DEF identical
 to top 29's (the same SHA-256), since no gate of that netlist stands more
 than 15 um from its buffer and no leaf of it is late. So the two changes act
 only where the cause appears.
+
+A review of the two changes, after top 33 had run, found no fault in them
+and four weaknesses (design review, row 38): the 15 um reach is a distance,
+not the gate's delay, and counter 19's gate stood 14.7 um off in top 30; the
+gate moves after the tree builder has balanced the tree; the late leaves
+now get no action at all; and a gate in a counter's placement region would
+be moved outside it. The move step now reports each gate that it leaves in
+place and why, and a layout with that step gave the same final DEF as top
+33.
 
 What this leaves open: the global-route overflow is 5 tracks, not 2, and the
 top's own power 13.55 mW, not 13.46, against targets of 0 and 13.4 mW. Both
