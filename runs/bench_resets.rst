@@ -6,8 +6,9 @@ every fabric reset for two ``hclk`` cycles or more, as the specification asks
 (Perch-IQ specification, Reset), and it checks each pulse at the pins. After
 each reset it starts a bus read and a lane word in the first cycle that the
 protocols allow, and it accounts for every op that a core reset flushes. The
-fabric reset's first read fails on the committed RTL (Fabric reset: first
-read below), so ``fabric_reset`` is the one run that does not pass.
+fabric reset's first read failed on release 1.1's RTL (Fabric reset: first
+read below). The slave was repaired (design review, row 35), and every run
+passes on release 1.2's RTL.
 
 Resets applied
 --------------
@@ -136,9 +137,8 @@ rename checks cover the filters that the bench compares against.
 Fabric reset: first read
 ------------------------
 
-The fabric reset's first read fails on the committed RTL, in every round and
-in both simulators. It was not worked round, and the run stays failing. In
-round 0, ``hresetn`` falls in the data phase of a read of 0x00 and is sampled
+The fabric reset's first read failed on release 1.1's RTL, in every round
+and in both simulators. In round 0, ``hresetn`` falls in the data phase of a read of 0x00 and is sampled
 low at two ``hclk`` edges, and a read of 0x04 is driven from its rise::
 
     ERROR cycle 57: read of 0x04 in the first hclk cycle after hresetn rose gave 0, model 22 to 24 in cycles 56 to 58
@@ -153,9 +153,10 @@ transfer whose address phase is sampled at the first or second ``hclk`` edge
 after ``hresetn`` rises is lost and answered as a read of 0, against
 Perch-IQ interface, Resets (the first transfer after either reset ends is
 answered normally). The slave sees ``hresetn`` through its two-flop
-synchronizer and is still in reset at those edges. Either the RTL or the
-interface (the first edge at which a transfer may start after ``hresetn``
-rises) must change.
+synchronizer and was still in reset at those edges. Release 1.2's slave
+holds such a transfer with ``ahb_hreadyout`` low and serves it once its
+reset has passed, and the run passes. ``make check-bench-fabric-read-fault``
+applies release 1.1's slave and must fail with the message above.
 
 Faulted copies
 --------------
@@ -315,8 +316,7 @@ Not covered
   seen to fail on a faulted input.
 - ``ahb_hreadyout`` stays low at the two edges that sample ``hresetn`` low
   and at the first edge after it rises, while a read waits. Perch-IQ
-  interface says nothing on it and no check reads it, but AHB-Lite expects a
-  slave to show ready during reset.
+  interface (Resets) now states this departure from AHB-Lite.
 - The faulted copies run in the four-state simulator with registers starting
   at 0, not in Verilator.
-- The mutant draws were not run again with this bench.
+- The mutant draws of this bench are in the release run (Mutants).
