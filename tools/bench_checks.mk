@@ -14,7 +14,8 @@ BENCH_FAULT_SIM = poppy sim --seed $(BENCH_SEED) --x-initial 0 --threads $(BENCH
 .PHONY: check-bench-short-error-window-fault check-bench-long-error-window-fault check-bench-fall-error-fault
 .PHONY: check-bench-stale-clear-fault check-bench-model-clear-fault check-bench-reset-edges-fault check-bench-fabric-outputs-fault
 .PHONY: check-bench-rise-extension-fault check-bench-read-wait-fault check-bench-held-wait-fault check-bench-master-fault
-.PHONY: check-bench-fabric-take-fault
+.PHONY: check-bench-fabric-take-fault check-bench-reset-edge-load-fault check-bench-reset-edge-op-fault
+.PHONY: check-bench-probe-hang-fault
 
 check-bench-fault: check-bench-reset-fault check-bench-flush-fault check-bench-port-fault
 check-bench-reset-fault: check-bench-slow-hclk-fault check-bench-fast-hclk-fault check-bench-short-core-reset-fault \
@@ -27,7 +28,8 @@ check-bench-port-fault: check-bench-unknown-read-fault check-bench-unknown-issue
   check-bench-rise-extension-fault check-bench-read-wait-fault check-bench-held-wait-fault check-bench-master-fault \
   check-bench-fabric-take-fault
 check-bench-flush-fault: check-bench-flush-entry-fault check-bench-flush-column-fault check-bench-flush-credit-fault \
-  check-bench-flush-model-fault check-bench-flush-rename-fault
+  check-bench-flush-model-fault check-bench-flush-rename-fault check-bench-reset-edge-load-fault \
+  check-bench-reset-edge-op-fault check-bench-probe-hang-fault
 
 # Patch a copy of the bench, model and RTL, run one test on it, and require BENCH FAIL with the
 # expected message. Registers start at 0, as in Verilator, so that a patch may drop a reset.
@@ -106,6 +108,18 @@ check-bench-flush-model-fault: $(BENCH_FILES) tests/cases/flush_model_filter.pat
 
 check-bench-flush-rename-fault: $(BENCH_FILES) tests/cases/bench_rename_takes_late.patch
 	$(call bench_fault,$@,tests/cases/bench_rename_takes_late.patch,core_reset,late report on ld[0-2] in cycle [0-9]+ for op [0-9]+. flushed by the core reset of cycle [0-9]+. taken by rename)
+
+# Issues shown in the first cycle of a core reset: a load on a port above 2, and a port valid
+# with no grant behind it
+check-bench-reset-edge-load-fault: $(BENCH_FILES) tests/cases/slice_reset_edge_load.patch
+	$(call bench_fault,$@,tests/cases/slice_reset_edge_load.patch,core_reset,load op [0-9]+ on issue port [3-7] in the first cycle of a core reset)
+
+check-bench-reset-edge-op-fault: $(BENCH_FILES) tests/cases/slice_reset_edge_valid.patch
+	$(call bench_fault,$@,tests/cases/slice_reset_edge_valid.patch,core_reset,port [0-7] issued op -?[0-9]+ in the first cycle of a core reset. not an op that the reset flushes)
+
+# Loads of the column probe that never issue, because no column is free after the reset
+check-bench-probe-hang-fault: $(BENCH_FILES) tests/cases/column_alloc_reset_taken.patch
+	$(call bench_fault,$@,tests/cases/column_alloc_reset_taken.patch,core_reset,loads after the core reset of cycle [0-9]+ not all issued in 400 cycles)
 
 # Unknown values at the ports: read data, issue data, and the response of an idle slave
 check-bench-unknown-read-fault: $(BENCH_FILES) tests/cases/slave_unknown_read_data.patch
