@@ -118,6 +118,10 @@ reset arrive in ``R`` and ``R + 1``.
        must show all 16
      - ``column X, held by op N when the core reset of cycle C flushed it,
        not given out after the reset``
+   * - The 16 loads of that probe all issue within 400 cycles of its first
+       lane word
+     - ``loads after the core reset of cycle C not all issued in 400
+       cycles``
    * - Every report for a flushed load is dropped by the model and by
        rename's report rule
      - ``late report on ldP in cycle K for op N, flushed by the core reset of
@@ -165,7 +169,7 @@ build/ with each input in tests/cases, runs one test in the four-state
 simulator with registers starting at 0, and requires BENCH FAIL with the
 check's message. Each target fails if the copy passes or fails otherwise.
 ``check-bench-reset-fault`` and ``check-bench-flush-fault`` run the two
-halves. All 13 failed as they must:
+halves. All 16 below failed as they must:
 
 .. list-table::
    :header-rows: 1
@@ -220,8 +224,44 @@ halves. All 13 failed as they must:
      - bench whose rename ignores the reset in its report rule
      - ``late report on ld0 in cycle 167 for op 702, flushed by the core
        reset of cycle 167, taken by rename``
+   * - ``check-bench-reset-edge-load-fault``
+     - RTL whose slices set the load bit of the issue word registered at the
+       edge where the synchronized reset arrives
+     - ``load op 749 on issue port 3 in the first cycle of a core reset``
+   * - ``check-bench-reset-edge-op-fault``
+     - RTL whose slices show their issue port valid at that edge, granted or
+       not
+     - ``port 2 issued op 0 in the first cycle of a core reset, not an op
+       that the reset flushes``
+   * - ``check-bench-probe-hang-fault``
+     - RTL whose column allocator leaves every column taken after each core
+       reset but the power-on one
+     - ``loads after the core reset of cycle 168 not all issued in 400
+       cycles``
 
-The 13 targets take about 30 s together.
+The first copy's load bit reaches every port that issues in that cycle. In
+the first reset of ``core_reset`` ports 3, 4, 5 and 7 show one, and each
+gives a load message in the first cycle of the reset, cycle 168, next to
+its mismatch in ``iss3_data`` and the others. The two later resets give four
+more each. No correct block steers a load to a slice above 2, so only a
+faulted copy reaches this check.
+
+The second copy shows the empty word of an idle slice, op 0, on ports 2 and
+6 in cycle 168, and on other ports in the later two resets, each next to a
+``valid`` mismatch. It covers the test for an op number that was never sent.
+An op that was sent but is done, which the same check rejects, was not
+faulted on its own.
+
+The third copy comes out of each of the three resets with no free column,
+so the first load of the probe cannot go and holds dispatch behind it. The
+port and credit mismatches of the stalled dispatch come first, from cycle
+192. The check fires 400 cycles after the first lane word, in cycles 589,
+1589 and 2651, each time ahead of the probe's column messages. On the
+committed RTL the 16 loads all issue by 21 cycles after the first lane
+word.
+
+The 18 targets of the two halves take 46 s together, and each of the last
+three about 2 s.
 
 Run times
 ---------
@@ -310,9 +350,8 @@ Not covered
 - The column check runs after the three resets of ``core_reset`` only. The
   resets of ``credit`` and ``reset_write`` come after a drain and flush
   nothing.
-- The checks of an issue in the first cycle of a reset (a flushed op, a load
-  on ports 0 to 2) and the limit of 400 cycles for the 16 loads were not
-  seen to fail on a faulted input.
+- The check of an issue in the first cycle of a reset was seen to fail with
+  op 0 only, not with an op that was sent and is done.
 - ``ahb_hreadyout`` stays low at the two edges that sample ``hresetn`` low
   and at the first edge after it rises, while a read waits. Perch-IQ
   interface says nothing on it and no check reads it, but AHB-Lite expects a
