@@ -347,7 +347,8 @@ Not covered
 
 - The block's own acceptance of a late report is not seen at the ports. The
   bench checks the model, rename and the order of the late masks against the
-  first op after the reset.
+  first op after the reset, and the report filter's emptied history is
+  proved instead (``make check-formal-survivors-clear-filter``).
 - The column check runs after the three resets of ``core_reset`` only. The
   resets of ``credit`` and ``reset_write`` come after a drain and flush
   nothing.
