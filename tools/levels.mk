@@ -69,14 +69,25 @@ flat-timing:
 check-flat: flat-timing
 	$(LEVELS_CHECK) slack $(FLAT_DIR) --runs func/SS func/FF shift/SS shift/FF --instances $(LEVELS_SLICES)
 
-# The functional constraints with the core clock at 1,000 ps
-check-flat-fault: tests/cases/flat_short_period.sdc
+# The functional constraints with the core clock at 1,000 ps, and the
+# functional SS run with its budgets counted over both levels' registers
+check-flat-fault: tests/cases/flat_short_period.sdc tests/cases/flat_levels_reference.py
 	$(call levels_flat,check-flat-fault,func,SS,tests/cases/flat_short_period.sdc,$(LEVELS_BUILD)/flat-fault/func/SS)
 	@if $(LEVELS_CHECK) slack $(LEVELS_BUILD)/flat-fault --runs func/SS --instances $(LEVELS_SLICES) | tee $(LEVELS_BUILD)/flat-fault/check.log; then \
 	  echo "check-flat-fault: FAIL, the check passed a clock 176 ps short"; exit 1; fi
 	@grep -q 'func/SS setup slack -' $(LEVELS_BUILD)/flat-fault/check.log || { \
 	  echo "check-flat-fault: FAIL, the check failed, but not on setup slack"; exit 1; }
-	@echo "check-flat-fault: PASS, the check failed on the short clock as it must"
+	@test -f $(FLAT_DIR)/func/SS/references.tsv || { \
+	  echo "check-flat-fault: FAIL, $(FLAT_DIR)/func/SS/references.tsv is missing; run check-flat first"; exit 1; }
+	rm -rf $(LEVELS_BUILD)/flat-fault-levels
+	python3 -B tests/cases/flat_levels_reference.py $(FLAT_DIR)/func/SS $(LEVELS_BUILD)/flat-fault-levels/func/SS --clock clk
+	@if $(LEVELS_CHECK) slack $(LEVELS_BUILD)/flat-fault-levels --runs func/SS --instances $(LEVELS_SLICES) \
+	    | tee $(LEVELS_BUILD)/flat-fault-levels/check.log; then \
+	  echo "check-flat-fault: FAIL, the check passed budgets counted over both levels"; exit 1; fi
+	@grep -qE 'func/SS: clk budgets count from .*(inside a block instance|nearest their mean)' \
+	    $(LEVELS_BUILD)/flat-fault-levels/check.log || { \
+	  echo "check-flat-fault: FAIL, the check failed, but not on the budgets' register"; exit 1; }
+	@echo "check-flat-fault: PASS, the check failed on the short clock and on the budgets counted over both levels as it must"
 
 # Insertion delay and skew of clk over every flop, from the functional runs
 check-clock:
