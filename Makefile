@@ -166,14 +166,16 @@ HANDOFF_LEVELS := iq_slice iq_top
 
 # Name in the hand-off and source of each file of a level
 # Arguments: level, layout results, views, sign-off output
-# The constraints of each mode go out resolved, with every port budget
-# counting from a named register, so that they read without the sign-off
+# The constraints of each mode go out resolved, one file for each corner of
+# the parasitics, with every port budget counting from the register that
+# sign-off picked at that corner, so that they read without the sign-off
 # command. The layout's own file is not handed off.
 handoff_level = $(1)/$(1).gds=$(2)/6_final.gds $(1)/$(1).lef=$(3)/$(1).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib=$(3)/$(1)_$(corner).lib) \
   $(1)/$(1).v=$(4)/layout/final.v \
   $(foreach corner,$(HANDOFF_PARASITICS),$(1)/$(1)_$(corner).spef=$(4)/parasitics/$(corner).spef) \
-  $(foreach mode,$(HANDOFF_SDC_MODES),$(1)/$(1)_$(mode).sdc=$(HANDOFF_SDC)/$(1)_$(mode).sdc)
+  $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS), \
+    $(1)/$(1)_$(mode)_$(corner).sdc=$(HANDOFF_SDC)/$(1)_$(mode)_$(corner).sdc))
 
 HANDOFF_FILES = $(call handoff_level,iq_slice,$(SLICE_RESULTS),$(SLICE_VIEWS),$(SLICE_SIGNOFF_OUT)) \
   $(call handoff_level,iq_top,$(TOP_RESULTS),$(TOP_VIEWS),$(TOP_SIGNOFF_OUT)) \

@@ -39,9 +39,9 @@ Views
    * - Parasitics, SS, TT and FF
      - ``iq_top_SS.spef`` and the others
      - ``iq_slice_SS.spef`` and the others
-   * - Constraints, resolved
-     - ``iq_top_func.sdc``, ``iq_top_shift.sdc``
-     - ``iq_slice_func.sdc``, ``iq_slice_shift.sdc``
+   * - Constraints, resolved, SS, TT and FF
+     - ``iq_top_func_SS.sdc``, ``iq_top_shift_SS.sdc`` and the others
+     - ``iq_slice_func_SS.sdc``, ``iq_slice_shift_SS.sdc`` and the others
 
 The hand-off also holds the static drop maps of both levels at the virus
 power at the typical corner and the activity of the virus and sustained-workload runs. Its
@@ -54,92 +54,156 @@ and loads.
 Constraints
 ~~~~~~~~~~~
 
-The constraints of both modes of each level are handed off in resolved form.
-They are plain SDC and read without the sign-off command. Times are in ps
-and loads in fF, as in the ASAP7 libraries. The clocks are left ideal, so
-propagate them when you time the layout. The layout flow's own constraint
-file is not handed off.
+The constraints of both modes of each level are handed off in resolved form,
+one file for each corner of the parasitics, named by level, mode and corner
+(``iq_top_func_SS.sdc``). They are plain SDC and read without the sign-off
+command. Times are in ps and loads in fF, as in the ASAP7 libraries. The
+clocks are left ideal, so propagate them when you time the layout. The
+layout flow's own constraint file is not handed off.
 
 Every port budget counts from the clock arrival at one named register, given
 with ``-clock`` and ``-reference_pin`` and named again in a comment above each
-group of ports. It is the register whose arrival, midway between early and
-late, is nearest the mean over all registers of its clock at SS, TT and FF at
-once.
+group of ports and in a table at the head of the file. It is the register
+whose arrival, midway between early and late, is nearest the mean over all
+registers of its clock at the file's corner, which is the register that
+sign-off counts from in its session of that corner. The register differs
+from corner to corner, so time each corner with its own file, parasitics and
+timing views. Both modes of a level count from the same registers, and the
+budgets themselves are those of the table in Ports and budgets. The manifest
+lists the corner and the registers of each file.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Clock
+     - Corner
      - Reference register
-     - Arrival (mean) at SS
-     - Arrival (mean) at TT
-     - Arrival (mean) at FF
+     - Arrival (mean)
    * - ``iq_slice``
      - ``clk``
-     - ``g_entry[15].u_entry.word[51]$_DFF_P_/CLK``
-     - 176.3 ps (176.3)
-     - 128.2 ps (128.3)
+     - SS
+     - ``g_entry[21].u_entry.word[37]$_DFF_P_/CLK``
+     - 176.4 ps (176.4)
+   * - ``iq_slice``
+     - ``clk``
+     - TT
+     - ``g_entry[20].u_entry.issued$_DFF_P_/CLK``
+     - 128.3 ps (128.3)
+   * - ``iq_slice``
+     - ``clk``
+     - FF
+     - ``g_entry[8].u_entry.word[36]$_DFF_P_/CLK``
      - 101.4 ps (101.4)
    * - ``iq_top``
      - ``clk``
-     - ``g_lane[5].u_fifo.g_word[2].state_q[17]$_DFF_P_/CLK``
-     - 315.0 ps (314.9)
-     - 228.8 ps (228.6)
-     - 180.5 ps (180.4)
+     - SS
+     - ``u_column_alloc.free_below_q[41]$_SDFF_PP0_/CLK``
+     - 314.9 ps (314.9)
+   * - ``iq_top``
+     - ``clk``
+     - TT
+     - ``u_report_filter.held_column_q[21]$_DFF_P_/CLK``
+     - 228.5 ps (228.5)
+   * - ``iq_top``
+     - ``clk``
+     - FF
+     - ``g_lane[4].u_fifo.g_word[2].state_q[7]$_DFF_P_/CLK``
+     - 180.4 ps (180.4)
    * - ``iq_top``
      - ``hclk``
+     - SS
      - ``u_counter_bridge.index_q[3]$_DFFE_PP_/CLK``
      - 52.4 ps (52.4)
+   * - ``iq_top``
+     - ``hclk``
+     - TT
+     - ``u_counter_bridge.request_q$_DFFE_PP_/CLK``
      - 39.2 ps (39.2)
-     - 31.7 ps (31.6)
+   * - ``iq_top``
+     - ``hclk``
+     - FF
+     - ``u_ahb_slave.start_index[4]$_DFFE_PP_/CLK``
+     - 31.7 ps (31.7)
 
-``make handoff-sdc`` writes the files. It reads the final layout of each
-level with its parasitics at SS, TT and FF in one timing session, the top
-with the slices by their abstract and timing views, and sources the
-project's constraints of the mode. Each constraint is written as the timer
-received it, with its values, its port patterns and the resolved register.
-Repeated runs, also on one thread, gave the same files.
+A budget's launch and capture are timed from the late and early arrival at
+its register, which differ between registers near the mean. Read at SS with
+the FF file's register in place of its own, the slice's setup WNS falls
+from 26.8 to 20.8 ps, and with the TT file it rises to 28.9 ps, so never
+time one corner with another corner's file.
 
-``make check-handoff-sdc`` reads each resolved file in a session that cannot
-see the sign-off command and refuses to source any file outside the
-hand-off folder. Every file read with no warning or error, and the project's
-own constraints stopped in the same kind of session. The check compares the
-constraints as the timer holds them and the slack of every endpoint with a
-session that read the project's constraints, and both were identical at
-every corner.
+``make handoff-sdc`` writes the files. For each level, mode and corner it
+reads the final layout with the parasitics of that corner alone in an
+OpenROAD session, as sign-off does, the top with the slices by their
+abstract and timing views, and sources the project's constraints of the
+mode. Each constraint is written as the timer received it, with its values,
+its port patterns and the resolved register.
+
+The sessions read the sequential cells with the condition removed from each
+clock gate's falling-only arc, as sign-off reads them. With the kit's files
+as they stand, OpenROAD passes no rising edge through a clock gate that
+``scan_en`` holds open, and in scan shift 1,344 of the slice's 3,166
+registers lost their clock. Do the same if you time the block in scan shift
+with OpenROAD or OpenSTA. The router's timer reached every register with the
+kit's files.
+
+``make check-handoff-sdc`` reads each resolved file at its corner in a
+session that cannot see the sign-off command and refuses to source any file
+outside the hand-off folder. Every file read with no warning or error, and
+the project's own constraints stopped in the same kind of session. The check
+compares the constraints as the timer holds them, exactly, and the slack of
+every endpoint with the session that read the project's constraints at the
+same corner, and fails on any endpoint more than 0.01 ps apart. It also
+holds each file's registers, their arrival and the WNS of each corner to
+sign-off's, within 0.01 ps. Every endpoint was identical (in an earlier
+run one differed by 0.004 ps), and every figure of the table below equals
+sign-off's.
 
 .. list-table::
    :header-rows: 1
 
    * - Level and mode
      - Setup WNS, SS
-     - Hold WNS, SS
+     - Setup WNS, TT
      - Setup WNS, FF
+     - Hold WNS, SS
+     - Hold WNS, TT
      - Hold WNS, FF
    * - ``iq_slice``, functional
      - 26.8 ps
+     - 66.7 ps
+     - 83.5 ps
      - 22.4 ps
-     - 83.6 ps
+     - 14.0 ps
      - 9.0 ps
    * - ``iq_slice``, scan shift
      - 8,850.8 ps
+     - 8,890.7 ps
+     - 8,907.6 ps
      - 22.4 ps
-     - 8,907.7 ps
+     - 14.0 ps
      - 9.0 ps
    * - ``iq_top``, functional
-     - 47.1 ps
+     - 49.4 ps
+     - 215.0 ps
+     - 305.0 ps
      - 17.5 ps
-     - 304.2 ps
+     - 14.6 ps
      - 14.2 ps
    * - ``iq_top``, scan shift
-     - 150.8 ps
+     - 157.8 ps
+     - 399.7 ps
+     - 538.1 ps
      - 17.5 ps
-     - 533.5 ps
+     - 14.6 ps
      - 14.2 ps
 
-The same target times both levels flat with the project's and the resolved
-top constraints.
+The same target times both levels flat at each corner, once from the
+project's constraints and once from the corner's resolved top file, in the
+router's timer. Flat, the project's constraints count each budget from the
+register of the top's own nearest their mean, as sign-off does, and not from
+the mean over the registers of both levels, which lies 2.7 ps earlier at SS
+and 5.6 ps later at FF. ``make check-flat`` reports both.
 
 .. list-table::
    :header-rows: 1
@@ -150,12 +214,17 @@ top constraints.
      - Hold WNS, project's file
      - Hold WNS, resolved
    * - Functional, SS
-     - 49.8 ps
-     - 47.1 ps
+     - 47.8 ps
+     - 48.7 ps
      - 17.5 ps
      - 17.5 ps
+   * - Functional, TT
+     - 214.1 ps
+     - 214.4 ps
+     - 14.0 ps
+     - 14.0 ps
    * - Functional, FF
-     - 297.8 ps
+     - 304.2 ps
      - 304.2 ps
      - 9.0 ps
      - 9.0 ps
@@ -164,23 +233,31 @@ top constraints.
      - 150.8 ps
      - 17.5 ps
      - 17.5 ps
+   * - Scan shift, TT
+     - 394.0 ps
+     - 394.0 ps
+     - 14.0 ps
+     - 14.0 ps
    * - Scan shift, FF
      - 533.5 ps
      - 533.5 ps
      - 9.0 ps
      - 9.0 ps
 
-Only paths through a port differ. Read flat, the project's file takes the
-mean over the registers of both levels and counts from a register inside a
-slice, while sign-off and the resolved file count from the block's own
-registers (314.9 ps at SS). At SS the rename lanes' budgets therefore start
-2.7 ps later in the resolved file, and the path from ``rn3_data[36]`` gives
-47.1 ps; at FF they start 6.4 ps earlier. Every other path in both reports
-keeps its slack, and a port path moves only by its clock lines. The check
-holds every path to that rule.
+Every path without a port keeps its slack. At FF both runs count from the
+same registers, and every path is identical. At SS and TT the flat session
+finds another register of ``clk`` nearest the mean than sign-off does
+(``g_lane[1].u_fifo.g_word[0].state_q[5]$_DFF_P_/CLK`` at SS, 0.07 ps from
+sign-off's at its midway arrival), so the port paths on ``clk`` move by
+their clock lines: the rename lanes by 0.85 ps at SS and 0.35 ps at TT, and
+the scan outputs in scan shift by -6.0 to +4.8 ps, because the pessimism
+that a slice's clock path shares with the register differs. The check
+allows such a move only where the two runs count from registers at most
+0.5 ps apart, and fails on any other path more than 0.01 ps apart.
 
-These figures come from ``make check-handoff-sdc`` in the release run of
-commit 0b131d1, on the layouts of runs top 29 and slice 11.
+These figures come from ``make check-handoff-sdc`` on the layouts of runs top
+29 and slice 11 (release 1.1). Sign-off's setup WNS of the top at SS is
+49.4 ps, and flat the same endpoint gives 48.7 ps in the router's timer.
 
 Clocks
 ------
@@ -545,15 +622,16 @@ What was not checked
 - The timing views leave out the path exceptions that name ``-through`` or
   ``-to`` points, so they can be tighter than the block. They were not
   compared with a flat timing run of both levels.
-- Sign-off counts each corner's budgets from the register nearest the mean
-  at that corner alone. The resolved files name one register for all three
-  corners, which moved the slice's setup WNS at SS from 26.81 to 26.75 ps
-  in OpenSTA.
-- The resolved files were read with the project's timer and with OpenSTA
-  only.
-- The project's flat check reads the project's constraints, whose budgets
-  count from the mean over both levels' registers, 7.3 ps off the block's
-  own mean at SS.
+- The resolved files were read with OpenROAD at each level and with the
+  router's timer flat, and with no other tool.
+- The router's timer and OpenROAD give different clock arrivals on the same
+  layout, by about 0.1 ps, so at_mean_arrival in the router's timer picked
+  other registers than sign-off at SS and TT. On the top's worst scan shift
+  path at SS, which has no port, they differ by 7.1 ps (150.8 against
+  157.8 ps). The cause was not looked into.
+- Flat, the project's constraints count from the register that the router's
+  timer finds nearest the top's mean, not from sign-off's own, and port
+  paths differ from the resolved files' by up to 6.0 ps in scan shift.
 - The abstract was not routed to from a core-level floorplan, and no DRC or
   LVS was run with the block in the core.
 - The drop analysis is static and takes each bump as ideal. Bumps, package

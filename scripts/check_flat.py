@@ -57,8 +57,53 @@ def worst_path(report):
     return start, end
 
 
+def read_references(path):
+    """Rows of a flat run's references.tsv by clock and scope: register, arrival, mean and count."""
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split("\t") != ["clock", "scope", "register", "arrival_ps", "mean_ps", "registers"]:
+        raise CheckError(f"{path}: no header line")
+    found = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 6 or fields[1] not in ("counted", "block", "levels"):
+            raise CheckError(f"{path}:{number}: cannot parse '{line}'")
+        try:
+            arrival, mean, count = float(fields[3]), float(fields[4]), int(fields[5])
+        except ValueError:
+            raise CheckError(f"{path}:{number}: no arrival at {fields[2]}")
+        found.setdefault(fields[0], {}).setdefault(fields[1], []).append((fields[2], arrival, mean, count))
+    for clock, scopes in found.items():
+        for scope in ("counted", "block", "levels"):
+            if scope not in scopes:
+                raise CheckError(f"{path}: no {scope} row of {clock}")
+    if not found:
+        raise CheckError(f"{path}: no clock with port budgets")
+    return found
+
+
+def check_references(run, path, instances):
+    """Where each clock's port budgets count from: the top's own register nearest their mean, as in sign-off."""
+    failures = []
+    for clock, scopes in sorted(read_references(path).items()):
+        nearest, _, mean, count = scopes["block"][0]
+        both, both_arrival, both_mean, both_count = scopes["levels"][0]
+        for register, arrival, _, _ in scopes["counted"]:
+            print(f"  {run} {clock}: budgets from {register} at {arrival:.1f} ps; mean {mean:.1f} ps over the "
+                  f"top's {count} registers, {both_mean:.1f} ps over {both_count} of both levels (nearest "
+                  f"{both} at {both_arrival:.1f} ps), so they start {arrival - both_arrival:+.1f} ps from there")
+            if register.split("/")[0] in instances:
+                failures.append(f"{run}: {clock} budgets count from {register}, inside a block instance")
+            elif register != nearest:
+                failures.append(f"{run}: {clock} budgets count from {register}, and the top's own register "
+                                f"nearest their mean is {nearest}")
+    return failures
+
+
 def check_slack(args):
     failures = []
+    counted = []
     print(f"{'run':<10} {'setup WNS':>10} {'TNS':>10} {'fail':>6} {'hold WNS':>10} {'TNS':>10} {'fail':>6} {'no parasitics':>12}")
     for run in args.runs:
         folder = args.folder / run
@@ -82,11 +127,20 @@ def check_slack(args):
             elif slack < 0:
                 start, end = worst_path(folder / report)
                 failures.append(f"{run} {side} slack {slack:.1f} ps, worst path {start} -> {end}")
+        counted.append(run)
         if summary["unannotated_loaded_drivers"]:
             failures.append(f"{run}: {summary['unannotated_loaded_drivers']} drivers with loads have no parasitics, "
                             f"see {folder / 'annotation.rpt'}")
         if summary["partially_annotated_drivers"]:
             failures.append(f"{run}: {summary['partially_annotated_drivers']} drivers partly annotated")
+
+    # Port budgets both ways: from the top's own registers, and from both levels'
+    print("port budgets, clock arrival midway between early and late")
+    for run in counted:
+        try:
+            failures += check_references(run, args.folder / run / "references.tsv", args.instances)
+        except CheckError as error:
+            failures.append(str(error))
     return failures
 
 

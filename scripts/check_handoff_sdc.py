@@ -23,9 +23,29 @@ BUDGETS = {"set_input_delay", "set_output_delay"}
 REFERENCE = re.compile(r"-clock (\S+) -reference_pin \[get_pins \{?([^{}\s]+)\}?\]")
 COUNTED = re.compile(r"^# Counted from (\S+) at (\S+)$")
 LISTED = re.compile(r"^# (\S+)\s+(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(\S+)$")
+BUDGET = re.compile(r"^(set_(?:input|output)_delay) .*-(max|min) (\S+) \[get_ports \{?([^{}]+?)\}?\]$")
 
-# Report values carry 0.1 ps, so two of them can differ by 0.2 ps in rounding
-ROUNDING_PS = 0.2
+# A level's two sessions at one corner run the same timer on the same layout
+# and read the same values, so an endpoint's slack may differ only by the
+# rounding of its report (0.001 ps).
+LEVEL_TOLERANCE_PS = 0.01
+
+# The resolving session and sign-off run the same timer on the same layout,
+# the one from DEF and the other from its database, and sign-off writes its
+# arrivals and worst slacks to 0.001 ps.
+SIGNOFF_TOLERANCE_PS = 0.01
+
+# Flat, the project's constraints count from the register of the top's own
+# that the flat session finds nearest their mean, and a resolved file from
+# the register that sign-off found with the slices as macros. Where the two
+# differ, a port path's clock lines move by the two registers' late or early
+# arrival and by the pessimism that its clock path shares with each, which
+# reached 6 ps on the scan outputs. Such a path may move by its clock lines
+# alone, and the two registers must lie within 0.5 ps of each other at their
+# midway arrival. Every other path keeps its slack to the rounding of the
+# report (0.001 ps).
+FLAT_TOLERANCE_PS = 0.01
+FLAT_REFERENCE_TOLERANCE_PS = 0.5
 
 
 class CheckError(Exception):
@@ -44,23 +64,68 @@ def read_pairs(path):
     return values
 
 
-def read_references(path):
-    """The register that at_mean_arrival chose for each clock, from the resolving session."""
+def read_table(path, header):
+    """Rows of a tab-separated file, as dictionaries by its header."""
     if not path.is_file():
         raise CheckError(f"{path} is missing")
     lines = path.read_text().splitlines()
-    if not lines or lines[0].split("\t") != ["clock", "corner", "arrival_ps", "mean_ps", "register"]:
-        raise CheckError(f"{path}: no header line")
-    chosen = {}
+    if not lines or lines[0].split("\t") != header:
+        raise CheckError(f"{path}: no header line {' '.join(header)}")
+    rows = []
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
-        if len(fields) != 5:
+        if len(fields) != len(header):
             raise CheckError(f"{path}:{number}: cannot parse '{line}'")
-        if chosen.setdefault(fields[0], fields[4]) != fields[4]:
-            raise CheckError(f"{path}:{number}: two registers for {fields[0]}")
+        rows.append(dict(zip(header, fields)))
+    if not rows:
+        raise CheckError(f"{path}: no row")
+    return rows
+
+
+def number(text, where):
+    try:
+        return float(text)
+    except ValueError:
+        raise CheckError(f"{where}: '{text}' is not a number")
+
+
+def read_references(path, corner):
+    """The register that at_mean_arrival chose for each clock in the resolving session, with its arrival and mean."""
+    chosen = {}
+    for row in read_table(path, ["clock", "corner", "arrival_ps", "mean_ps", "register"]):
+        if row["corner"] != corner:
+            raise CheckError(f"{path}: a register chosen at {row['corner']}, not at {corner}")
+        if row["clock"] in chosen:
+            raise CheckError(f"{path}: two registers for {row['clock']}")
+        chosen[row["clock"]] = (row["register"], number(row["arrival_ps"], path), number(row["mean_ps"], path))
+    return chosen
+
+
+def read_signoff(folder, mode, corner):
+    """The register that sign-off counted each clock's budgets from, its arrival and the mean, in ps."""
+    path = folder / "timing" / mode / corner / "sta.tsv"
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    chosen = {}
+    sinks = {}
+    worst = {}
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "worst" and len(fields) == 3:
+            worst[{"max": "setup", "min": "hold"}.get(fields[1], fields[1])] = number(fields[2], path) * 1000
+        elif fields[0] == "reference" and len(fields) == 4:
+            if fields[1] in chosen:
+                raise CheckError(f"{path}: two reference registers for {fields[1]}")
+            chosen[fields[1]] = (fields[2], number(fields[3], path) * 1000)
+        elif fields[0] == "sink" and len(fields) == 4:
+            sinks.setdefault(fields[1], []).append(number(fields[3], path) * 1000)
     if not chosen:
         raise CheckError(f"{path}: no reference register")
-    return chosen
+    if set(worst) != {"setup", "hold"}:
+        raise CheckError(f"{path}: no worst setup and hold slack")
+    return {clock: (register, arrival, sum(sinks.get(clock, [0.0])) / max(len(sinks.get(clock, [])), 1),
+                    len(sinks.get(clock, [])))
+            for clock, (register, arrival) in chosen.items()}, worst
 
 
 def strip_braces(text):
@@ -79,17 +144,19 @@ def strip_braces(text):
     return "".join(kept) if depth == 0 else None
 
 
-def check_file(path, sources):
-    """Problems of a resolved file, and the reference register of each clock in it."""
+def check_file(path, sources, corner):
+    """Problems of a resolved file, the reference register of each clock in it, and its port budgets."""
     if not path.is_file():
         raise CheckError(f"{path} is missing")
     problems = []
     used = {}
     listed = set()
+    table_corners = set()
     named = set()
     commands = set()
-    for number, line in enumerate(path.read_text().splitlines(), 1):
-        where = f"{path.name}:{number}"
+    budgets = []
+    for line_number, line in enumerate(path.read_text().splitlines(), 1):
+        where = f"{path.name}:{line_number}"
         text = line.strip()
         if not text:
             named = set()
@@ -101,6 +168,7 @@ def check_file(path, sources):
             row = LISTED.match(text)
             if row and row.group(1) != "clock":
                 listed.add((row.group(1), row.group(5)))
+                table_corners.add(row.group(2))
             continue
         command = text.split()[0]
         commands.add(command)
@@ -126,9 +194,18 @@ def check_file(path, sources):
                 problems.append(f"{where}: {clock} counts from {register} here and from {used[clock]} above")
             if (clock, register) not in named:
                 problems.append(f"{where}: {register} is not named above its group")
+            budget = BUDGET.match(text)
+            if not budget:
+                problems.append(f"{where}: cannot read the budget of '{text}'")
+                continue
+            kind, side, value, ports = budget.groups()
+            budgets.append((kind.split("_")[1], side, value, clock, ports.split()))
     for clock, register in used.items():
         if (clock, register) not in listed:
             problems.append(f"{path.name}: {clock} at {register} is missing from the table of reference registers")
+    if used and table_corners != {corner}:
+        problems.append(f"{path.name}: its table of reference registers is for {', '.join(sorted(table_corners))}, "
+                        f"not {corner}")
 
     # Each constraint command that the project's files call must be written
     for source in sources:
@@ -139,7 +216,7 @@ def check_file(path, sources):
             if words and words[0] in CONSTRAINTS and words[0] not in commands:
                 problems.append(f"{path.name}: no {words[0]}, which {source} calls")
                 commands.add(words[0])
-    return problems, used
+    return problems, used, budgets
 
 
 def constraint_lines(path):
@@ -178,70 +255,95 @@ def endpoint_slacks(path):
             continue
         row = re.match(r"^(\S+) \(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$", line)
         if row:
-            slacks[(group, row.group(1))] = row.group(4)
+            slacks[(group, row.group(1))] = float(row.group(4))
     if not slacks:
         raise CheckError(f"{path}: no endpoint")
     return slacks
 
 
-def check_level(case, sdc_folder, project_folder, resolved_folder, constraints_folder, corners):
-    """Compare one level and mode, read from the resolved file, with its project's constraints."""
-    level = case.rsplit("_", 1)[0]
-    sdc = sdc_folder / f"{case}.sdc"
-    project = project_folder / case
-    resolved = resolved_folder / case
+def check_level(case, corner, folders, signoff):
+    """Compare one level, mode and corner, read from its resolved file, with the project's constraints."""
+    sdc_folder, project_folder, resolved_folder, constraints_folder = folders
+    level, mode = case.rsplit("_", 1)
+    name = f"{case}_{corner}"
+    sdc = sdc_folder / f"{name}.sdc"
+    project = project_folder / name
+    resolved = resolved_folder / name
     sources = [constraints_folder / f"{case}.sdc", constraints_folder / f"{level}.sdc"]
-    failures, used = check_file(sdc, sources)
+    failures, used, budgets = check_file(sdc, sources, corner)
 
-    chosen = read_references(project / "references.tsv")
-    for clock, register in sorted(chosen.items()):
+    # The register of each clock: the file's, the resolving session's and sign-off's
+    chosen = read_references(project / "references.tsv", corner)
+    counted, worst = read_signoff(signoff[level], mode, corner) if level in signoff else ({}, {})
+    references = []
+    for clock in sorted(set(chosen) | set(used)):
+        register, arrival, mean = chosen.get(clock, ("none", float("nan"), float("nan")))
         if used.get(clock) != register:
-            failures.append(f"{case}: the reference register of {clock} is {used.get(clock, 'missing')} in {sdc.name}, "
-                            f"and at_mean_arrival chose {register}")
-    for clock in sorted(set(used) - set(chosen)):
-        failures.append(f"{case}: {sdc.name} counts from {clock}, for which at_mean_arrival chose no register")
+            failures.append(f"{name}: {clock} counts from {used.get(clock, 'no register')} in {sdc.name}, "
+                            f"and at_mean_arrival chose {register} at {corner}")
+        if level in signoff:
+            if clock not in counted:
+                failures.append(f"{name}: sign-off counted no budget of {clock} from a register at {corner}")
+            else:
+                theirs, their_arrival, _, _ = counted[clock]
+                if theirs != used.get(clock):
+                    failures.append(f"{name}: {clock} counts from {used.get(clock, 'no register')} in {sdc.name}, "
+                                    f"and sign-off counted from {theirs} at {corner}")
+                elif abs(their_arrival - arrival) > SIGNOFF_TOLERANCE_PS:
+                    failures.append(f"{name}: {clock} arrives at {theirs} at {arrival:.3f} ps here and "
+                                    f"{their_arrival:.3f} ps in sign-off, more than {SIGNOFF_TOLERANCE_PS} ps apart")
+        references.append((clock, used.get(clock, "none"), arrival, mean, counted.get(clock, ("none",))[0]))
 
     failures += read_log(resolved / "level.log")
 
+    # The constraints as the timer holds them, values to 0.000001 ps
     held = constraint_lines(project / "constraints.sdc")
     read = constraint_lines(resolved / "constraints.sdc")
     if held != read:
         only_held = sorted(set(held) - set(read))
         only_read = sorted(set(read) - set(held))
-        failures.append(f"{case}: the timer holds {len(only_held)} constraint lines from the project's files "
+        failures.append(f"{name}: the timer holds {len(only_held)} constraint lines from the project's files "
                         f"and {len(only_read)} from the resolved one that the other lacks")
         for line in only_held[:2]:
             failures.append(f"  project:  {line}")
         for line in only_read[:2]:
             failures.append(f"  resolved: {line}")
 
+    # Slack of every endpoint
     project_summary = read_pairs(project / "summary.tsv")
     resolved_summary = read_pairs(resolved / "summary.tsv")
-    rows = []
-    for corner in corners:
-        row = [case, corner]
-        for check in ("setup", "hold"):
-            key = f"{corner}_{check}_wns_ps"
+    row = [name]
+    for check in ("setup", "hold"):
+        for measure in ("wns", "tns"):
+            key = f"{corner}_{check}_{measure}_ps"
             if key not in project_summary or key not in resolved_summary:
-                raise CheckError(f"{case}: no {key} in a summary")
-            row += [project_summary[key], resolved_summary[key]]
-            for measure in ("wns", "tns"):
-                key = f"{corner}_{check}_{measure}_ps"
-                if project_summary.get(key) != resolved_summary.get(key):
-                    failures.append(f"{case} {corner} {check} {measure.upper()} {project_summary.get(key)} ps from the "
-                                    f"project's files, {resolved_summary.get(key)} ps from the resolved one")
-            before = endpoint_slacks(project / f"{corner}_{check}_endpoints.rpt")
-            after = endpoint_slacks(resolved / f"{corner}_{check}_endpoints.rpt")
-            moved = sorted(key for key in before.keys() | after.keys() if before.get(key) != after.get(key))
-            row.append(len(before))
-            row.append(len(moved))
-            if moved:
-                group, endpoint = moved[0]
-                failures.append(f"{case} {corner} {check}: {len(moved)} of {len(before)} endpoints differ, such as "
-                                f"{endpoint} in {group}, {before.get(moved[0], 'none')} against "
-                                f"{after.get(moved[0], 'none')} ps")
-        rows.append(row)
-    return rows, failures
+                raise CheckError(f"{name}: no {key} in a summary")
+            before = number(project_summary[key], project / "summary.tsv")
+            after = number(resolved_summary[key], resolved / "summary.tsv")
+            if abs(after - before) > LEVEL_TOLERANCE_PS:
+                failures.append(f"{name} {check} {measure.upper()} {before:.3f} ps from the project's files, "
+                                f"{after:.3f} ps from the resolved one")
+            if measure == "wns":
+                row += [before, after]
+                if check in worst and abs(worst[check] - before) > SIGNOFF_TOLERANCE_PS:
+                    failures.append(f"{name} {check} WNS {before:.3f} ps from the project's files, and "
+                                    f"{worst[check]:.3f} ps in sign-off")
+        before = endpoint_slacks(project / f"{corner}_{check}_endpoints.rpt")
+        after = endpoint_slacks(resolved / f"{corner}_{check}_endpoints.rpt")
+        missing = sorted(before.keys() ^ after.keys())
+        if missing:
+            failures.append(f"{name} {check}: {len(missing)} endpoints are timed in one session only, "
+                            f"such as {missing[0][1]}")
+        differences = {key: after[key] - before[key] for key in before.keys() & after.keys()}
+        largest = max(differences.values(), key=abs, default=0.0)
+        moved = sorted(key for key, change in differences.items() if abs(change) > LEVEL_TOLERANCE_PS)
+        row += [len(before), largest, len(moved)]
+        if moved:
+            group, endpoint = moved[0]
+            failures.append(f"{name} {corner} {check}: {len(moved)} of {len(before)} endpoints differ by more than "
+                            f"{LEVEL_TOLERANCE_PS} ps, such as {endpoint} in {group}, {before[moved[0]]:.3f} against "
+                            f"{after[moved[0]]:.3f} ps")
+    return row, references, budgets, failures
 
 
 def read_paths(path):
@@ -267,7 +369,8 @@ def read_paths(path):
 def parse_path(block, path):
     """Slack, arrival and required time of a path, and the clock lines that a budget's reference moves."""
     start = block[0].split(":", 1)[1].split()[0]
-    port = "(input port" in block[0]
+    port = re.search(r"\((?:in|out)put port clocked by (\S+)\)", block[0])
+    port = port.group(1) if port else None
     end = group = None
     values = {"launch": 0.0, "capture": 0.0}
     section = "launch"
@@ -275,7 +378,8 @@ def parse_path(block, path):
         words = line.split()
         if line.startswith("Endpoint:"):
             end = words[1]
-            port = port or "(output port" in line
+            output = re.search(r"\((?:in|out)put port clocked by (\S+)\)", line)
+            port = port or (output.group(1) if output else None)
         elif line.startswith("Path Group:"):
             group = line.split(":", 1)[1].strip()
         elif line.rstrip().endswith("data arrival time") and "arrival" not in values:
@@ -292,10 +396,30 @@ def parse_path(block, path):
     return (group, start, end), (values, port)
 
 
-def check_flat(folder, runs):
+def flat_references(path):
+    """Per clock: the registers that the budgets count from, and the nearest register of the top and of both levels."""
+    found = {}
+    for row in read_table(path, ["clock", "scope", "register", "arrival_ps", "mean_ps", "registers"]):
+        entry = found.setdefault(row["clock"], {"counted": []})
+        values = (row["register"], row["arrival_ps"], number(row["mean_ps"], path), row["registers"])
+        if row["scope"] == "counted":
+            entry["counted"].append(values)
+        elif row["scope"] in ("block", "levels"):
+            entry[row["scope"]] = values
+        else:
+            raise CheckError(f"{path}: unknown scope '{row['scope']}'")
+    for clock, entry in found.items():
+        if not entry["counted"] or "block" not in entry or "levels" not in entry:
+            raise CheckError(f"{path}: {clock} lacks a counted, block or levels row")
+    return found
+
+
+def check_flat(folder, runs, signoff_top):
     rows = []
+    notes = []
     failures = []
     for run in runs:
+        mode, corner = run.split("/")
         project = folder / "project" / run
         resolved = folder / "resolved" / run
         before = read_pairs(project / "summary.tsv")
@@ -305,18 +429,50 @@ def check_flat(folder, runs):
             for summary, name in ((before, "project"), (after, "resolved")):
                 if summary.get(key) != "0":
                     failures.append(f"flat {run} {name}: {key} is {summary.get(key)}")
+
+        # Where the budgets count from in each run, and sign-off's register count
+        ours = flat_references(project / "references.tsv")
+        theirs = flat_references(resolved / "references.tsv")
+        counted = read_signoff(signoff_top, mode, corner)[0] if signoff_top else {}
+        apart = set()
+        for clock in sorted(ours.keys() | theirs.keys()):
+            if clock not in ours or clock not in theirs:
+                failures.append(f"flat {run}: {clock} has budgets in one run only")
+                continue
+            mine, resolved_from = ours[clock]["counted"], theirs[clock]["counted"]
+            if len(mine) != 1 or len(resolved_from) != 1:
+                failures.append(f"flat {run}: {clock} counts from more than one register")
+                continue
+            register, arrival, mean, count = mine[0]
+            other, other_arrival, _, _ = resolved_from[0]
+            levels = ours[clock]["levels"]
+            notes.append(f"{run} {clock}: project from {register} at {arrival} ps (mean {mean:.3f} ps over {count} "
+                         f"of the top's registers), resolved from {other} at {other_arrival} ps; over both levels "
+                         f"the mean is {levels[2]:.3f} ps ({levels[3]} registers), nearest {levels[0]} at "
+                         f"{levels[1]} ps")
+            for name in (register, other):
+                if name.count("/") > 1:
+                    failures.append(f"flat {run}: {clock} counts from {name}, inside a slice")
+            if register != other:
+                apart.add(clock)
+                if abs(number(arrival, project) - number(other_arrival, resolved)) > FLAT_REFERENCE_TOLERANCE_PS:
+                    failures.append(f"flat {run}: {clock} counts from {register} at {arrival} ps and from {other} "
+                                    f"at {other_arrival} ps, more than {FLAT_REFERENCE_TOLERANCE_PS} ps apart")
+            if clock in counted and str(counted[clock][3]) != count:
+                failures.append(f"flat {run}: {count} registers of the top's own on {clock}, "
+                                f"and sign-off counted {counted[clock][3]}")
+
         row = [run]
         for check in ("setup", "hold"):
             worst_before = float(before[f"{check}_wns_ps"])
             worst_after = float(after[f"{check}_wns_ps"])
             paths_before = read_paths(project / f"{check}.rpt")
             paths_after = read_paths(resolved / f"{check}.rpt")
-            first_before = min(paths_before.items(), key=lambda item: item[1][0]["slack"])
             first_after = min(paths_after.items(), key=lambda item: item[1][0]["slack"])
 
-            # A path in both reports must keep its data path. Only a port's
-            # path may move, and only by its clock lines, which count from
-            # the budget's reference register.
+            # A path in both reports keeps its data path. A port's path may
+            # move where its clock counts from another register in the two
+            # runs, and then by its clock lines alone.
             moved = []
             for key in sorted(paths_before.keys() & paths_after.keys()):
                 (old, port), (new, _) = paths_before[key], paths_after[key]
@@ -324,32 +480,29 @@ def check_flat(folder, runs):
                 capture = new["capture"] - old["capture"]
                 arrival = new["arrival"] - old["arrival"]
                 required = new["required"] - old["required"]
+                change = new["slack"] - old["slack"]
                 where = f"flat {run} {check}: {key[1]} -> {key[2]}"
-                if abs(arrival - launch) > ROUNDING_PS or abs(required - capture) > ROUNDING_PS:
-                    failures.append(f"{where} moves by {arrival:+.1f} ps in arrival and {required:+.1f} ps in required "
-                                    f"time, and its clock lines by {launch:+.1f} and {capture:+.1f} ps")
-                elif not port and max(abs(launch), abs(capture), abs(new["slack"] - old["slack"])) > ROUNDING_PS:
-                    failures.append(f"{where}, a path with no port, moves by {new['slack'] - old['slack']:+.1f} ps")
-                elif abs(new["slack"] - old["slack"]) > ROUNDING_PS:
-                    moved.append(new["slack"] - old["slack"])
-
-            # A change of worst slack must come from a port's path
-            note = "same path" if first_before[0] == first_after[0] else "other path"
-            if abs(worst_after - worst_before) > ROUNDING_PS / 2:
-                worse = first_after if worst_after < worst_before else first_before
-                if not worse[1][1]:
-                    failures.append(f"flat {run} {check}: worst slack {worst_before} ps from the project's files and "
-                                    f"{worst_after} ps from the resolved one, on {worse[0][1]} -> {worse[0][2]}, "
-                                    f"which has no port")
+                if abs(arrival - launch) > FLAT_TOLERANCE_PS or abs(required - capture) > FLAT_TOLERANCE_PS:
+                    failures.append(f"{where} moves by {arrival:+.3f} ps in arrival and {required:+.3f} ps in "
+                                    f"required time, and its clock lines by {launch:+.3f} and {capture:+.3f} ps")
+                elif abs(change) <= FLAT_TOLERANCE_PS:
+                    continue
+                elif port not in apart:
+                    failures.append(f"{where} moves by {change:+.3f} ps, and both runs count "
+                                    f"{port or 'its clock'} from one register" if port else
+                                    f"{where}, a path with no port, moves by {change:+.3f} ps")
+                else:
+                    moved.append(change)
+            note = f"{len(moved)} port paths moved"
             if moved:
-                note += f", {len(moved)} port paths moved {min(moved):+.1f} to {max(moved):+.1f} ps"
+                note += f" {min(moved):+.3f} to {max(moved):+.3f} ps"
             row += [f"{worst_before:.1f}", f"{worst_after:.1f}", note, f"{first_after[0][1]} -> {first_after[0][2]}"]
         rows.append(row)
-    return rows, failures
+    return rows, notes, failures
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare resolved constraints with the project's own.")
+    parser = argparse.ArgumentParser(description="Compare each corner's resolved constraints with the project's own.")
     parser.add_argument("folder", type=Path, help="hand-off constraints folder, with project/ and resolved/")
     parser.add_argument("--cases", nargs="+", required=True, help="level_mode names, such as iq_slice_func")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
@@ -357,32 +510,54 @@ def main():
     parser.add_argument("--sdc-folder", type=Path, help="folder of the resolved files; default the folder")
     parser.add_argument("--project-folder", type=Path, help="default FOLDER/project")
     parser.add_argument("--resolved-folder", type=Path, help="default FOLDER/resolved")
+    parser.add_argument("--signoff", nargs="+", default=[], metavar="LEVEL=FOLDER",
+                        help="sign-off output of a level, whose registers each file must name")
     parser.add_argument("--flat", type=Path, help="flat timing folder, with project/ and resolved/")
     parser.add_argument("--flat-runs", nargs="+", default=[])
     args = parser.parse_args()
 
-    sdc_folder = args.sdc_folder or args.folder
-    project_folder = args.project_folder or args.folder / "project"
-    resolved_folder = args.resolved_folder or args.folder / "resolved"
+    folders = (args.sdc_folder or args.folder, args.project_folder or args.folder / "project",
+               args.resolved_folder or args.folder / "resolved", args.constraints)
     failures = []
     try:
-        print("check-handoff-sdc: each level, WNS in ps from the project's files and the resolved one, "
-              "and endpoints whose slack differs")
-        print(f"{'level and mode':<16} {'corner':<6} {'setup':>9} {'resolved':>9} {'ends':>6} {'differ':>6} "
-              f"{'hold':>9} {'resolved':>9} {'ends':>6} {'differ':>6}")
+        signoff = {}
+        for item in args.signoff:
+            level, separator, folder = item.partition("=")
+            if not separator:
+                raise CheckError(f"'{item}' is not LEVEL=FOLDER")
+            signoff[level] = Path(folder)
+
+        print(f"check-handoff-sdc: each level and corner from its resolved file, endpoints beyond "
+              f"{LEVEL_TOLERANCE_PS} ps of the project's constraints")
+        rows = []
         for case in args.cases:
-            print(f"check-handoff-sdc: checking {case}")
-            rows, found = check_level(case, sdc_folder, project_folder, resolved_folder, args.constraints, args.corners)
-            for row in rows:
-                print(f"{row[0]:<16} {row[1]:<6} {row[2]:>9} {row[3]:>9} {row[4]:>6} {row[5]:>6} "
-                      f"{row[6]:>9} {row[7]:>9} {row[8]:>6} {row[9]:>6}")
-            failures += found
+            for corner in args.corners:
+                print(f"check-handoff-sdc: checking {case} at {corner}")
+                row, references, budgets, found = check_level(case, corner, folders, signoff)
+                rows.append(row)
+                failures += found
+                for clock, register, arrival, mean, theirs in references:
+                    agreement = "sign-off's too" if theirs == register else f"sign-off's {theirs}"
+                    print(f"  {clock} from {register}, {arrival:.3f} ps against a mean of {mean:.3f} ps, {agreement}")
+                if corner == args.corners[0]:
+                    for kind, side, value, clock, ports in budgets:
+                        more = f" and {len(ports) - 2} more" if len(ports) > 2 else ""
+                        print(f"  {kind} -{side} {value} ps on {clock}: {' '.join(ports[:2])}{more}")
+        print(f"{'level, mode, corner':<20} {'setup':>9} {'resolved':>9} {'ends':>6} {'largest':>8} {'over':>5} "
+              f"{'hold':>9} {'resolved':>9} {'ends':>6} {'largest':>8} {'over':>5}")
+        for row in rows:
+            print(f"{row[0]:<20} {row[1]:>9.3f} {row[2]:>9.3f} {row[3]:>6} {row[4]:>+8.3f} {row[5]:>5} "
+                  f"{row[6]:>9.3f} {row[7]:>9.3f} {row[8]:>6} {row[9]:>+8.3f} {row[10]:>5}")
+
         if args.flat:
-            print("check-handoff-sdc: flat timing, WNS in ps from the project's files and the resolved one")
-            rows, found = check_flat(args.flat, args.flat_runs)
-            print(f"{'run':<9} {'setup':>7} {'resolved':>8}  {'paths':<44} {'hold':>7} {'resolved':>8}  paths")
+            print(f"check-handoff-sdc: flat timing from the project's constraints and each corner's resolved top file, "
+                  f"paths within {FLAT_TOLERANCE_PS} ps but where a port's clock counts from two registers")
+            rows, notes, found = check_flat(args.flat, args.flat_runs, signoff.get("iq_top"))
+            for note in notes:
+                print(f"  {note}")
+            print(f"{'run':<9} {'setup':>7} {'resolved':>8}  {'paths':<40} {'hold':>7} {'resolved':>8}  paths")
             for row in rows:
-                print(f"{row[0]:<9} {row[1]:>7} {row[2]:>8}  {row[3]:<44} {row[5]:>7} {row[6]:>8}  {row[7]}")
+                print(f"{row[0]:<9} {row[1]:>7} {row[2]:>8}  {row[3]:<40} {row[5]:>7} {row[6]:>8}  {row[7]}")
                 print(f"{'':<9} worst setup path read from the resolved file: {row[4]}")
                 print(f"{'':<9} worst hold path read from the resolved file: {row[8]}")
             failures += found
@@ -394,7 +569,8 @@ def main():
         for failure in failures:
             print(f"  {failure}")
         sys.exit(1)
-    print("check-handoff-sdc: PASS, each level times as with the project's files, and flat only port paths move")
+    print("check-handoff-sdc: PASS, each corner's file names sign-off's registers and times as the project's "
+          "constraints do, at each level and flat")
 
 
 if __name__ == "__main__":

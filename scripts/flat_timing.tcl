@@ -67,6 +67,94 @@ foreach instance $instances {
   read_spef -path $instance $block_spef
 }
 
+# Count port budgets from the top's own registers, as sign-off does
+# Sign-off times the top with the slices as macros, so at_mean_arrival there
+# ranks the top's registers alone. Flat, the procedure that the constraints
+# source would rank the slices' registers too, so it is replaced as soon as
+# it is defined, and each register that a budget counts from is noted.
+namespace eval flat {
+  variable counted {}
+}
+
+# Find the clock arrival at each rising-edge register, midway between early
+# and late, by name
+proc flat::arrivals {clock} {
+  set found {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set time [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    dict set found [get_full_name $pin] [list $time $pin]
+  }
+  return $found
+}
+
+proc flat::own {arrivals} {
+  dict filter $arrivals script {name entry} {
+    expr {[lsearch -exact $::instances [lindex [split $name /] 0]] < 0}
+  }
+}
+
+# Find the register nearest the mean, ties taken by name, and return its
+# name, arrival and pin with the mean and the count
+proc flat::nearest {arrivals} {
+  if {![dict size $arrivals]} {
+    return {}
+  }
+  set sum 0.0
+  dict for {name entry} $arrivals {
+    set sum [expr {$sum + [lindex $entry 0]}]
+  }
+  set mean [expr {$sum / [dict size $arrivals]}]
+  set ranked {}
+  dict for {name entry} $arrivals {
+    lappend ranked [list [expr {abs([lindex $entry 0] - $mean)}] $name {*}$entry]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name time pin
+  return [list $name $time $pin $mean [dict size $arrivals]]
+}
+
+proc flat::at_mean_arrival {clock} {
+  set_propagated_clock [all_clocks]
+  set chosen [nearest [own [arrivals $clock]]]
+  if {![llength $chosen]} {
+    fail "$clock reaches no register of $::top's own"
+  }
+  return [list -clock $clock -reference_pin [lindex $chosen 2]]
+}
+
+# Replace the procedure once a sourced file defines it, and note the budgets
+rename ::source ::flat::real_source
+proc ::source {args} {
+  set result [uplevel 1 [list ::flat::real_source {*}$args]]
+  if {[info procs ::at_mean_arrival] ne ""} {
+    rename ::at_mean_arrival {}
+    interp alias {} ::at_mean_arrival {} ::flat::at_mean_arrival
+    puts "flat: port budgets count from the nearest register of $::top's own, not of both levels"
+  }
+  return $result
+}
+
+proc flat::budget {command args} {
+  variable counted
+  set at [lsearch -exact $args -reference_pin]
+  if {$at >= 0} {
+    set clock [lindex $args [lsearch -exact $args -clock]+1]
+    if {[regexp {_p_Clock$} $clock]} {
+      set clock [get_name $clock]
+    }
+    set pin [lindex $args $at+1]
+    if {![regexp {_p_Pin$} $pin]} {
+      set pin [get_pins $pin]
+    }
+    dict set counted $clock [get_full_name $pin] 1
+  }
+  uplevel 1 [list ::flat::real_$command {*}$args]
+}
+
+foreach command {set_input_delay set_output_delay} {
+  rename ::$command ::flat::real_$command
+  interp alias {} ::$command {} ::flat::budget $command
+}
+
 # Read the mode's constraints behind a built tree, as sign-off does
 set ::clock_tree_built 1
 read_sdc [input FLAT_SDC]
@@ -143,16 +231,38 @@ close $stream
 puts "flat: $mode $corner setup WNS [format %.1f $setup_wns] ps, TNS [format %.1f $setup_tns] ps, $setup_failing failing"
 puts "flat: $mode $corner hold WNS [format %.1f $hold_wns] ps, TNS [format %.1f $hold_tns] ps, $hold_failing failing"
 
+# Write where the port budgets count from, with the nearest register of the
+# top's own and of both levels and the mean of each
+set stream [open $out/references.tsv w]
+puts $stream "clock\tscope\tregister\tarrival_ps\tmean_ps\tregisters"
+foreach clock [lsort [dict keys $flat::counted]] {
+  set all [flat::arrivals $clock]
+  set block [flat::nearest [flat::own $all]]
+  set both [flat::nearest $all]
+  foreach name [dict keys [dict get $flat::counted $clock]] {
+    set time [expr {[dict exists $all $name] ? [format %.3f [lindex [dict get $all $name] 0]] : "none"}]
+    puts $stream "$clock\tcounted\t$name\t$time\t[format %.3f [lindex $block 3]]\t[lindex $block 4]"
+    puts "flat: $mode $corner $clock budgets count from $name at $time ps"
+  }
+  foreach scope {block levels} row [list $block $both] {
+    lassign $row name time pin mean count
+    puts $stream "$clock\t$scope\t$name\t[format %.3f $time]\t[format %.3f $mean]\t$count"
+  }
+  puts "flat: $mode $corner $clock mean [format %.1f [lindex $block 3]] ps over [lindex $block 4] registers of $top,\
+    [format %.1f [lindex $both 3]] ps over [lindex $both 4] of both levels"
+}
+close $stream
+
 # Write the worst paths, one per endpoint, in each group
 set fields {slew cap fanout}
 with_output_to_variable text {
-  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields $fields -digits 1
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields $fields -digits 3
 }
 set stream [open $out/setup.rpt w]
 puts $stream $text
 close $stream
 with_output_to_variable text {
-  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields $fields -digits 1
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields $fields -digits 3
 }
 set stream [open $out/hold.rpt w]
 puts $stream $text

@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -54,11 +55,44 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def constraint_corners(folder, names):
+    """Corner and reference registers of each resolved constraint file, from the table in its header.
+
+    A file is named LEVEL_MODE_CORNER.sdc, and its table must list that corner
+    alone. Every level and mode must have a file for the same corners.
+    """
+    found = []
+    rows = []
+    corners = {}
+    for name in names:
+        path = folder / name
+        if path.suffix != ".sdc":
+            continue
+        group, _, corner = path.stem.rpartition("_")
+        registers = []
+        for line in path.read_text().splitlines():
+            fields = line[1:].split() if line.startswith("#") else []
+            if len(fields) == 5 and fields[0] != "clock" and re.fullmatch(r"-?[0-9.]+", fields[2]):
+                if fields[1] != corner:
+                    found.append(f"{name} lists {fields[0]} at corner {fields[1]}, not {corner}")
+                registers.append(f"{fields[0]} {fields[4]}")
+        if not registers:
+            found.append(f"{name} has no table of reference registers")
+        corners.setdefault(str(Path(name).parent / group), set()).add(corner)
+        rows.append((name, corner, registers))
+    if len({frozenset(value) for value in corners.values()}) > 1:
+        found += [f"{group} has constraints for {', '.join(sorted(value))}" for group, value in sorted(corners.items())]
+    if found:
+        raise HandoffError(f"{len(found)} problems with the resolved constraints", found)
+    return rows
+
+
 def write_manifest(folder, names):
     """Check every named file in the folder, then list it with its size and hash."""
     found = problems(folder / name for name in names)
     if found:
         raise HandoffError(f"{len(found)} of {len(names)} hand-off files are missing or empty", found)
+    constraints = constraint_corners(folder, names)
     commit, stamp, note = source_state()
     print(f"handoff: commit {commit}, {note}")
     lines = ["# Perch-IQ hand-off",
@@ -69,6 +103,14 @@ def write_manifest(folder, names):
         path = folder / name
         print(f"handoff: hashing {name}")
         lines.append(f"{name}\t{path.stat().st_size}\t{sha256(path)}\t{stamp}")
+
+    # List the corner of each constraint file and its reference registers
+    if constraints:
+        lines += ["#", "# Resolved constraints, each with the reference registers of its own corner",
+                  "# path\tcorner\tclock and register"]
+        for name, corner, registers in constraints:
+            print(f"handoff: {name} counts from the registers of {corner}")
+            lines += [f"# {name}\t{corner}\t{register}" for register in registers]
     # Write through a new file, which also replaces a link rather than its target
     draft = folder / "MANIFEST.txt.new"
     draft.write_text("\n".join(lines) + "\n")

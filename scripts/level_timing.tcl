@@ -51,9 +51,15 @@ proc read_parasitics {} {
 read_parasitics
 
 # Keep the project's constraints as they are resolved
+# Resolve at one corner only. With several corners loaded, at_mean_arrival
+# picks one register for all of them, while sign-off picks one for each
+# corner in a session of its own.
 set resolved ""
 if {[info exists ::env(LEVEL_RESOLVE)] && $::env(LEVEL_RESOLVE) ne ""} {
   set resolved $::env(LEVEL_RESOLVE)
+  if {[llength $corners] != 1} {
+    fail "a resolved file is written at one corner, not at [join $corners {, }]"
+  }
   source [file join [file dirname [info script]] resolve_sdc.tcl]
   resolve::start $sdc
 }
@@ -113,22 +119,14 @@ foreach corner $corners {
 close $stream
 
 # Write every endpoint's slack and the worst paths at each corner
+# The reports are redirected to their files, because with_output_to_variable
+# catches nothing of them in OpenROAD.
 foreach corner $corners {
   foreach side {max min} check {setup hold} {
-    with_output_to_variable text {
-      report_checks -path_delay $side -scenes $corner -group_path_count 1000000 -endpoint_path_count 1 \
-        -format end -digits 3
-    }
-    set stream [open $out/${corner}_${check}_endpoints.rpt w]
-    puts $stream $text
-    close $stream
-    with_output_to_variable text {
-      report_checks -path_delay $side -scenes $corner -group_path_count 5 -endpoint_path_count 1 \
-        -fields {slew cap fanout} -digits 1
-    }
-    set stream [open $out/${corner}_${check}.rpt w]
-    puts $stream $text
-    close $stream
+    report_checks -path_delay $side -scenes $corner -group_path_count 1000000 -endpoint_path_count 1 \
+      -format end -digits 3 > $out/${corner}_${check}_endpoints.rpt
+    report_checks -path_delay $side -scenes $corner -group_path_count 5 -endpoint_path_count 1 \
+      -fields {slew cap fanout} -digits 1 > $out/${corner}_${check}.rpt
   }
 }
 
@@ -141,19 +139,20 @@ if {$resolved eq ""} {
   exit 0
 }
 
-# Find each reference register's arrival and the mean at every corner
+# Find each reference register's arrival and the mean
+set corner [lindex $corners 0]
 set arrivals {}
 foreach reference $resolve::references {
   lassign $reference clock pin
-  foreach corner $corners {
-    with_output_to_variable text { report_arrival -scene $corner -digits 6 [get_pins $pin] }
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-      fail "no rising arrival of $clock at $pin at $corner"
-    }
-    set arrival [expr {($early + $late) / 2}]
-    set mean [mean_clock_arrival $clock $corner]
-    lappend arrivals [list $clock $corner $arrival $mean $pin]
+  set register [get_pins $pin]
+  set reaching [lmap item [get_property $register clocks] { get_name $item }]
+  if {$reaching ne [list $clock]} {
+    fail "$pin is reached by [expr {[llength $reaching] ? [join $reaching {, }] : {no clock}}], not by $clock alone"
   }
+  set arrival [expr {([get_property $register arrival_min_rise] + [get_property $register arrival_max_rise]) / 2}]
+  set mean [mean_clock_arrival $clock $corner]
+  lappend arrivals [list $clock $corner $arrival $mean $pin]
+  puts "level: $clock counts from $pin at $corner, [format %.1f $arrival] ps against a mean of [format %.1f $mean] ps"
 }
 set stream [open $out/references.tsv w]
 puts $stream "clock\tcorner\tarrival_ps\tmean_ps\tregister"
@@ -167,19 +166,17 @@ close $stream
 set stream [open $sdc]
 set title [string trimleft [gets $stream] "# "]
 close $stream
-set corner_text [join [lrange $corners 0 end-1] ", "]
-if {[llength $corners] > 1} {
-  append corner_text " and [lindex $corners end]"
-}
 set note "Written by scripts/level_timing.tcl from $sdc on the final layout of\
-  $level and its parasitics at $corner_text. Every port budget counts from the\
-  register that at_mean_arrival finds nearest the mean clock arrival at all of\
-  these corners at once. Times are in ps and loads in fF, as in the ASAP7\
-  libraries. The clocks are left ideal, as in the project's constraints, so\
-  propagate them when you time the layout."
+  $level and its parasitics at $corner. Every port budget counts from the\
+  register that at_mean_arrival finds nearest the mean clock arrival at\
+  $corner, as sign-off's session of that corner does. Time the layout at\
+  $corner with this file and the file of each other corner at its own. Times\
+  are in ps and loads in fF, as in the ASAP7 libraries. The clocks are left\
+  ideal, as in the project's constraints, so propagate them when you time the\
+  layout."
 
 # Fill the note to 76 columns
-set header [list "$title, resolved" ""]
+set header [list "$title, resolved at $corner" ""]
 set line ""
 foreach word $note {
   if {$line ne "" && [string length "$line $word"] > 76} {

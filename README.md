@@ -56,7 +56,7 @@ same layout (`make top-diagnose`).
 | Placed top cells | 53,500 | | 46,947 | yes | top-check |
 | Top's own virus power, TT (FF beside) | 13.4 mW | | 13.46 mW (17.58 mW at FF) | no, 0.06 mW over, best of three attempts | sign-off; signoff-power-fast |
 | Release 1.0's RTL closes through the same scripts, flow extraction | setup and hold met, flat skew 100 ps at SS and FF | | setup +58.8 ps, hold +8.4 ps; skew 42.2 ps at SS, 25.6 ps at FF | yes | check-rtl10 |
-| Setup at SS, 5% OCV, 35 ps uncertainty, func and shift | > 0; at the top +20 ps, as release 1.0 | +26.8 ps | +49.4 ps, +49.8 ps flat over both levels | yes | sign-off; check-flat |
+| Setup at SS, 5% OCV, 35 ps uncertainty, func and shift | > 0; at the top +20 ps, as release 1.0 | +26.8 ps | +49.4 ps, +47.8 ps flat over both levels | yes | sign-off; check-flat |
 | Hold at FF and SS, 10 ps uncertainty | > 0; at the top +5 ps, as release 1.0 | +9.0 ps | +14.2 ps, +9.0 ps flat over both levels | yes | sign-off; check-flat |
 | Clock insertion, `clk` to any flip-flop | 595 ps | | 358.3 ps flat | yes | check-clock |
 | Clock skew over all flip-flops of both levels | 100 ps | | 45.8 ps at SS, 33.8 ps at FF, flat | yes | check-clock |
@@ -164,11 +164,12 @@ What is open:
   is locked as it stands.
 - The check that loads issue only on ports 0 to 2 misses a load that a
   core reset flushes before it issues.
-- The project's flat check counts port budgets from the mean over both
-  levels' registers, a few ps off the block's own mean; the resolved
-  hand-off constraints count from the block's own registers.
-- The resolved constraints name one reference register for all three
-  corners, where sign-off picks one a corner.
+- The flat check counts port budgets from the top's own register nearest
+  their mean as the router's timer finds it, which at SS and TT is not
+  sign-off's register; port paths then differ from the resolved
+  constraints' by up to 6.0 ps in scan shift.
+- The router's timer and OpenROAD differ by 7.1 ps on the top's worst scan
+  shift path at SS, which has no port; the cause was not looked into.
 - The clock ECO reads its own slack in a session with both corners loaded,
   so the flow repairs with a 30 ps setup margin; only the sign-off runs and
   the flat check judge the result.
@@ -187,6 +188,7 @@ What is open:
 | [doc/replay_models.rst](doc/replay_models.rst) | The two Murphi models of the replay rules |
 | [runs/runs.rst](runs/runs.rst) | Table of layout runs, with a record of each decision |
 | [runs/top_area_power.rst](runs/top_area_power.rst) | Release 1.1's diagnosis of the top, the causes and the runs that fixed them |
+| [runs/handoff_corners.rst](runs/handoff_corners.rst) | The hand-off constraints written for each corner, and the flat check's port budgets from the top's own registers |
 | [tools/README.rst](tools/README.rst) | Tool versions and which tool runs each step |
 
 ## Building
@@ -210,7 +212,7 @@ count.
 | `make check-rtl10` | Release 1.0's RTL through the same layout scripts, in build/iq_top_rtl10, with flat timing and the clock at the flow's extraction |
 | `make pictures` | After `make signoff` and `make top-diagnose`: the layout and congestion pictures in doc/images |
 | `make handoff` | After `make signoff`: the hand-off views of both levels, their resolved constraints, the drop maps and the activity files, with a manifest, in build/handoff |
-| `make check-handoff-sdc` | Reads the resolved constraints without the sign-off command and compares their slack with the project's constraints, at each level and flat |
+| `make check-handoff-sdc` | Reads each corner's resolved constraints without the sign-off command and compares their registers and slack with the project's constraints and with sign-off, at each level and flat |
 
 The tests' own inputs, such as the bad inputs that each project check must
 fail on, are in tests/cases. No test input is taken from elsewhere, so there
