@@ -56,7 +56,7 @@ same layout (`make top-diagnose`).
 | Placed top cells | 53,500 | | 46,947 | yes | top-check |
 | Top's own virus power, TT (FF beside) | 13.4 mW | | 13.46 mW (17.58 mW at FF) | no, 0.06 mW over, best of three attempts | sign-off; signoff-power-fast |
 | Release 1.0's RTL closes through the same scripts, flow extraction | setup and hold met, flat skew 100 ps at SS and FF | | setup +58.8 ps, hold +8.4 ps; skew 42.2 ps at SS, 25.6 ps at FF | yes | check-rtl10 |
-| Setup at SS, 5% OCV, 35 ps uncertainty, func and shift | > 0; at the top +20 ps, as release 1.0 | +26.8 ps | +49.4 ps, +49.8 ps flat over both levels | yes | sign-off; check-flat |
+| Setup at SS, 5% OCV, 35 ps uncertainty, func and shift | > 0; at the top +20 ps, as release 1.0 | +26.8 ps | +49.4 ps, +47.8 ps flat over both levels | yes | sign-off; check-flat |
 | Hold at FF and SS, 10 ps uncertainty | > 0; at the top +5 ps, as release 1.0 | +9.0 ps | +14.2 ps, +9.0 ps flat over both levels | yes | sign-off; check-flat |
 | Clock insertion, `clk` to any flip-flop | 595 ps | | 358.3 ps flat | yes | check-clock |
 | Clock skew over all flip-flops of both levels | 100 ps | | 45.8 ps at SS, 33.8 ps at FF, flat | yes | check-clock |
@@ -159,18 +159,12 @@ What is open:
 - Top coverage is 99.4% of lines and 99.2% of branches: the counter
   select's branch for indices 24 to 31, which read as 0, is never taken,
   since the slave reads counters 0 to 23 alone.
-- After a fabric reset of two `hclk` cycles, a read whose address phase is
-  sampled at the first or second `hclk` edge after `hresetn` rises ends OKAY
-  with 0, so the bench's fabric_reset run fails
-  ([runs/bench_resets.rst](runs/bench_resets.rst)).
-- Whether the block takes a load report for an op that a core reset flushed
-  does not show at the ports; the bench checks the model, rename and that
-  such a report's masks come before the first op after the reset.
-- The project's flat check counts port budgets from the mean over both
-  levels' registers, a few ps off the block's own mean; the resolved
-  hand-off constraints count from the block's own registers.
-- The resolved constraints name one reference register for all three
-  corners, where sign-off picks one a corner.
+- The flat check counts port budgets from the top's own register nearest
+  their mean as the router's timer finds it, which at SS and TT is not
+  sign-off's register; port paths then differ from the resolved
+  constraints' by up to 6.0 ps in scan shift.
+- The router's timer and OpenROAD differ by 7.1 ps on the top's worst scan
+  shift path at SS, which has no port; the cause was not looked into.
 - The clock ECO reads its own slack in a session with both corners loaded,
   so the flow repairs with a 30 ps setup margin; only the sign-off runs and
   the flat check judge the result.
@@ -191,6 +185,7 @@ What is open:
 | [runs/top_area_power.rst](runs/top_area_power.rst) | Release 1.1's diagnosis of the top, the causes and the runs that fixed them |
 | [runs/bench_resets.rst](runs/bench_resets.rst) | The testbench's reset lengths, first cycles after a reset and flushed ops, with their checks on faulted copies |
 | [runs/bench_review.rst](runs/bench_review.rst) | The testbench's checks of unknown values, the ERROR window, slave outputs in a fabric reset and the master, with their checks on faulted copies |
+| [runs/handoff_corners.rst](runs/handoff_corners.rst) | The hand-off constraints written for each corner, and the flat check's port budgets from the top's own registers |
 | [tools/README.rst](tools/README.rst) | Tool versions and which tool runs each step |
 
 ## Building
@@ -215,7 +210,7 @@ count.
 | `make check-rtl10` | Release 1.0's RTL through the same layout scripts, in build/iq_top_rtl10, with flat timing and the clock at the flow's extraction |
 | `make pictures` | After `make signoff` and `make top-diagnose`: the layout and congestion pictures in doc/images |
 | `make handoff` | After `make signoff`: the hand-off views of both levels, their resolved constraints, the drop maps and the activity files, with a manifest, in build/handoff |
-| `make check-handoff-sdc` | Reads the resolved constraints without the sign-off command and compares their slack with the project's constraints, at each level and flat |
+| `make check-handoff-sdc` | Reads each corner's resolved constraints without the sign-off command and compares their registers and slack with the project's constraints and with sign-off, at each level and flat |
 
 The tests' own inputs, such as the bad inputs that each project check must
 fail on, are in tests/cases. No test input is taken from elsewhere, so there
