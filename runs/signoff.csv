@@ -1,4 +1,10 @@
 name,figure,value
+iq_slice,bench_carry_reads_aimed_byte1,1731
+iq_slice,bench_carry_reads_aimed_byte2,32
+iq_slice,bench_carry_reads_pending_byte1,873
+iq_slice,bench_carry_reads_pending_byte1_least,27
+iq_slice,bench_carry_reads_pending_byte2,32
+iq_slice,bench_carry_reads_pending_byte2_least,1
 iq_slice,bench_issues_per_cycle,7.981
 iq_slice,bench_kill_cycles,2
 iq_slice,bench_virus_entries_mean,158.2
@@ -18,6 +24,12 @@ iq_slice,setup_slack_ns,0.026815
 iq_slice,synth_cells,21086
 iq_slice,timed_endpoints,12942
 iq_slice,wire_length_um,219734
+iq_top,bench_carry_reads_aimed_byte1,1731
+iq_top,bench_carry_reads_aimed_byte2,32
+iq_top,bench_carry_reads_pending_byte1,873
+iq_top,bench_carry_reads_pending_byte1_least,27
+iq_top,bench_carry_reads_pending_byte2,32
+iq_top,bench_carry_reads_pending_byte2_least,1
 iq_top,bench_issues_per_cycle,7.981
 iq_top,bench_kill_cycles,2
 iq_top,bench_virus_entries_mean,158.2
@@ -30,11 +42,11 @@ iq_top,core_area_um2,25916.8
 iq_top,die_area_um2,83202
 iq_top,excepted_endpoints,3740
 iq_top,exceptions,8
-iq_top,hold_slack_ns,0.014215
+iq_top,hold_slack_ns,0.012937
 iq_top,max_delays_ns,1.176
 iq_top,period_ns,1.176
-iq_top,power_mw,58.0054
-iq_top,setup_slack_ns,0.049372
-iq_top,synth_cells,34903
+iq_top,power_mw,58.0903
+iq_top,setup_slack_ns,0.037728
+iq_top,synth_cells,35207
 iq_top,timed_endpoints,25206
-iq_top,wire_length_um,827472
+iq_top,wire_length_um,838374
