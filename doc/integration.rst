@@ -9,8 +9,8 @@ bumps, and connect its bus slave to the fabric. This page gives what you need
 to do that. The ports and protocols are in Perch-IQ interface, and the
 behaviour behind them in Perch-IQ specification.
 
-Each figure below names its source. The layout is that of runs top 29 and
-slice 11 (runs, run table), which release 1.1 signs off and hands off.
+Each figure below names its source. The layout is that of runs top 33 and
+slice 11 (runs, run table), which release 1.2 signs off and hands off.
 Figures marked "flow" come from the layout flow's own extraction of it, and
 those marked "sign-off" from the sign-off run or the project's flat check of
 the same layout.
@@ -98,33 +98,33 @@ lists the corner and the registers of each file.
    * - ``iq_top``
      - ``clk``
      - SS
-     - ``u_column_alloc.free_below_q[41]$_SDFF_PP0_/CLK``
-     - 314.9 ps (314.9)
+     - ``g_lane[4].u_fifo.g_word[0].state_q[19]$_DFF_P_/CLK``
+     - 319.4 ps (319.4)
    * - ``iq_top``
      - ``clk``
      - TT
-     - ``u_report_filter.held_column_q[21]$_DFF_P_/CLK``
-     - 228.5 ps (228.5)
+     - ``g_lane[5].u_fifo.g_word[0].state_q[30]$_DFF_P_/CLK``
+     - 233.4 ps (233.4)
    * - ``iq_top``
      - ``clk``
      - FF
-     - ``g_lane[4].u_fifo.g_word[2].state_q[7]$_DFF_P_/CLK``
-     - 180.4 ps (180.4)
+     - ``g_lane[7].u_fifo.g_word[0].fixed_q[11]$_DFF_P_/CLK``
+     - 185.7 ps (185.7)
    * - ``iq_top``
      - ``hclk``
      - SS
-     - ``u_counter_bridge.index_q[3]$_DFFE_PP_/CLK``
-     - 52.4 ps (52.4)
+     - ``u_ahb_slave.state_q[2]$_DFFE_PP_/CLK``
+     - 53.3 ps (53.3)
    * - ``iq_top``
      - ``hclk``
      - TT
-     - ``u_counter_bridge.request_q$_DFFE_PP_/CLK``
-     - 39.2 ps (39.2)
+     - ``u_ahb_slave.held_q$_DFF_P_/CLK``
+     - 39.6 ps (39.6)
    * - ``iq_top``
      - ``hclk``
      - FF
-     - ``u_ahb_slave.start_index[4]$_DFFE_PP_/CLK``
-     - 31.7 ps (31.7)
+     - ``u_ahb_slave.held_q$_DFF_P_/CLK``
+     - 31.9 ps (31.9)
 
 A budget's launch and capture are timed from the late and early arrival at
 its register, which differ between registers near the mean. Read at SS with
@@ -184,26 +184,26 @@ sign-off's.
      - 14.0 ps
      - 9.0 ps
    * - ``iq_top``, functional
-     - 49.4 ps
-     - 215.0 ps
-     - 305.0 ps
-     - 17.5 ps
-     - 14.6 ps
-     - 14.2 ps
+     - 37.7 ps
+     - 212.0 ps
+     - 303.5 ps
+     - 15.2 ps
+     - 13.0 ps
+     - 12.9 ps
    * - ``iq_top``, scan shift
-     - 157.8 ps
-     - 399.7 ps
-     - 538.1 ps
-     - 17.5 ps
-     - 14.6 ps
-     - 14.2 ps
+     - 116.9 ps
+     - 388.1 ps
+     - 546.0 ps
+     - 15.2 ps
+     - 13.0 ps
+     - 12.9 ps
 
 The same target times both levels flat at each corner, once from the
 project's constraints and once from the corner's resolved top file, in the
 router's timer. Flat, the project's constraints count each budget from the
 register of the top's own nearest their mean, as sign-off does, and not from
-the mean over the registers of both levels, which lies 2.7 ps earlier at SS
-and 5.6 ps later at FF. ``make check-flat`` reports both.
+the mean over the registers of both levels, which lies 3.5 ps later at SS,
+5.2 ps later at TT and 6.2 ps later at FF. ``make check-flat`` reports both.
 
 .. list-table::
    :header-rows: 1
@@ -214,50 +214,56 @@ and 5.6 ps later at FF. ``make check-flat`` reports both.
      - Hold WNS, project's file
      - Hold WNS, resolved
    * - Functional, SS
-     - 47.8 ps
-     - 48.7 ps
-     - 17.5 ps
-     - 17.5 ps
+     - 44.5 ps
+     - 44.5 ps
+     - 15.2 ps
+     - 15.2 ps
    * - Functional, TT
-     - 214.1 ps
-     - 214.4 ps
-     - 14.0 ps
-     - 14.0 ps
+     - 210.3 ps
+     - 210.3 ps
+     - 13.0 ps
+     - 13.0 ps
    * - Functional, FF
-     - 304.2 ps
-     - 304.2 ps
+     - 300.1 ps
+     - 301.0 ps
      - 9.0 ps
      - 9.0 ps
    * - Scan shift, SS
-     - 150.8 ps
-     - 150.8 ps
-     - 17.5 ps
-     - 17.5 ps
+     - 116.3 ps
+     - 116.3 ps
+     - 15.2 ps
+     - 15.2 ps
    * - Scan shift, TT
-     - 394.0 ps
-     - 394.0 ps
-     - 14.0 ps
-     - 14.0 ps
+     - 387.7 ps
+     - 387.7 ps
+     - 13.0 ps
+     - 13.0 ps
    * - Scan shift, FF
-     - 533.5 ps
-     - 533.5 ps
+     - 545.6 ps
+     - 545.6 ps
      - 9.0 ps
      - 9.0 ps
 
-Every path without a port keeps its slack. At FF both runs count from the
-same registers, and every path is identical. At SS and TT the flat session
+Every path without a port keeps its slack. At SS both runs count from the
+same registers, and every path is identical. At TT and FF the flat session
 finds another register of ``clk`` nearest the mean than sign-off does
-(``g_lane[1].u_fifo.g_word[0].state_q[5]$_DFF_P_/CLK`` at SS, 0.07 ps from
-sign-off's at its midway arrival), so the port paths on ``clk`` move by
-their clock lines: the rename lanes by 0.85 ps at SS and 0.35 ps at TT, and
-the scan outputs in scan shift by -6.0 to +4.8 ps, because the pessimism
-that a slice's clock path shares with the register differs. The check
-allows such a move only where the two runs count from registers at most
-0.5 ps apart, and fails on any other path more than 0.01 ps apart.
+(``u_report_filter.held_vector_q[163]$_DFF_P_/CLK`` at TT, 0.07 ps from
+sign-off's at the flat session's arrival, and
+``g_lane[2].u_fifo.g_word[0].fixed_q[37]$_DFF_P_/CLK`` at FF, 0.05 ps
+from it), so the port paths on ``clk`` move by their clock lines: 20 port
+paths by -0.02 ps at TT and +0.84 ps at FF in functional mode, and 18 by
+-0.02 to +5.0 ps at TT and +0.74 to +0.84 ps at FF in scan shift, because
+the pessimism that a slice's clock path shares with the register differs.
+The check allows such a move only where the two runs count from registers
+at most 0.5 ps apart, and fails on any other path more than 0.01 ps apart.
 
-These figures come from ``make check-handoff-sdc`` on the layouts of runs top
-29 and slice 11 (release 1.1). Sign-off's setup WNS of the top at SS is
-49.4 ps, and flat the same endpoint gives 48.7 ps in the router's timer.
+These figures come from ``make check-handoff-sdc`` in the release run of
+commit b04726e, on the layouts of runs top 33 and slice 11 (release 1.2).
+Sign-off's setup WNS of the top at SS is 37.7 ps. Flat, with the slices'
+netlists and extraction in place of their views, the worst endpoint gives
+44.5 ps in the router's timer, on a rename lane's input (``rn6_data[69]``).
+Which endpoint sign-off's 37.7 ps comes from, and why the two differ, was
+not traced for this release.
 
 Clocks
 ------
@@ -300,25 +306,25 @@ slice's timing view gives.
      - FF, mean, farthest from it
    * - All ``clk`` port registers
      - 2,981
-     - 314.9 ps, 19.6 ps
-     - 228.5 ps, 14.8 ps
-     - 180.4 ps, 13.4 ps
+     - 319.4 ps, 31.4 ps
+     - 233.4 ps, 22.5 ps
+     - 185.7 ps, 17.6 ps
    * - Bus slave, on ``hclk``
-     - 45
-     - 52.4 ps, 0.6 ps
-     - 39.2 ps, 0.6 ps
-     - 31.7 ps, 0.6 ps
+     - 58
+     - 53.3 ps, 0.7 ps
+     - 39.6 ps, 0.8 ps
+     - 31.9 ps, 0.9 ps
 
-These figures come from the sign-off run of top 29 (release run of commit
-0b131d1). The split by port group that earlier notes gave came from the
+These figures come from the sign-off run of top 33 (release run of commit
+b04726e). The split by port group that earlier notes gave came from the
 flow's extraction of top 11 and was not measured again.
 
 Balancing with rename and execution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every port budget counts from the mean clock arrival at the block's port
-registers. Deliver ``clk`` to the block's pin early by that mean, 314.9 ps at
-SS and 180.4 ps at FF in sign-off's extraction, compared with the rename and
+registers. Deliver ``clk`` to the block's pin early by that mean, 319.4 ps at
+SS and 185.7 ps at FF in sign-off's extraction, compared with the rename and
 execution flops that face the ports, so that both sides see the same edge.
 The timing views carry the block's insertion as its clock tree path on
 ``clk``; ``make top-views`` writes them, one session a corner. A tree builder
@@ -326,10 +332,10 @@ that reads them balances the pin for you.
 
 The block follows the clock latency schedule of the specification
 (Clocking, Latency schedule). The project's flat check over both levels
-measured 358.3 ps of insertion at SS (limit 595 ps) and 45.8 ps of skew at
-SS and 33.8 ps at FF over all 29,941 flops (limit 100 ps), and sign-off
-found the port registers within 19.6 ps of their mean at every corner
-(limit 58.8 ps), in the release run of commit 0b131d1.
+measured 375.1 ps of insertion at SS (limit 595 ps) and 54.3 ps of skew at
+SS and 36.5 ps at FF over all 29,941 flops (limit 100 ps), and sign-off
+found the port registers within 31.4 ps of their mean at every corner
+(limit 58.8 ps), in the release run of commit b04726e.
 
 Ports and budgets
 -----------------
@@ -444,8 +450,8 @@ the package and your grid is not in its budget.
      - Source
    * - Block's own cells and grid, VDD and VSS
      - 1.8%
-     - 0.904%, 1.021%
-     - 0.978%, 1.108%
+     - 0.886%, 1.030%
+     - 0.962%, 1.114%
      - sign-off
    * - Inside a slice
      - 0.6%
@@ -454,13 +460,13 @@ the package and your grid is not in its budget.
      - sign-off
    * - Sum at the worst slice
      - 2.4%
-     - 0.981%, ``u_slice4`` on VDD
+     - 0.982%, ``u_slice4`` on VDD
      - 1.065%, ``u_slice4`` on VDD
      - sign-off
    * - Power of the block at the virus activity
      -
-     - 58.0 mW
-     - 76.0 mW
+     - 58.1 mW
+     - 76.1 mW
      - sign-off
 
 Each percentage is the drop divided by the supply of its corner. The typical
@@ -471,8 +477,8 @@ run, which the sign-off command marks as an estimate. The drop and power
 figures come from the virus run, which holds eight grants and eight
 matching wakeups in 0.989 of its cycles and a kill in 0.404 of them
 (Perch-IQ specification, Power workload). Scale them if your own worst case
-differs. They come from the release run of commit 0b131d1, on the
-layouts of top 29 and slice 11.
+differs. They come from the release run of commit b04726e, on the
+layouts of top 33 and slice 11.
 
 Reset and start-up
 ------------------
@@ -591,10 +597,10 @@ from its inverted output, so a chain of odd length inverts its data.
      - ``clk``
    * - 40
      - Top fabric chain
-     - 60
+     - 74
      - ``hclk``
 
-The lengths are those of the layout of top 29. The top's chains are
+The lengths are those of the layout of top 33. The top's chains are
 stitched again once the clock tree is built, each link between two flops of
 one clock leaf as far as the leaves allow, so the order of the flops in a
 chain, and the lengths by a few flops, can change from one layout to the
@@ -653,9 +659,9 @@ only as far as they go.
        top, run records).
      - Every setup check carries 35 ps of uncertainty and the 5% late
        derate, and the release run leaves +26.8 ps of setup slack in the
-       slice, +49.4 ps at the top and +49.8 ps flat. Hold carries 10 ps of
+       slice, +37.7 ps at the top and +44.5 ps flat. Hold carries 10 ps of
        uncertainty and the 5% early derate, with +9.0 ps left in the slice
-       and flat, +14.2 ps at the top. A coupling delay larger than the
+       and flat, +12.9 ps at the top. A coupling delay larger than the
        uncertainty plus the slack on a path is not covered. Glitches on
        quiet nets are not covered at all. The clock tree's root nets, and
        at the top its slowest clock wires, are routed at double spacing,
@@ -664,8 +670,8 @@ only as far as they go.
      - The kit's technology LEF carries no current-density limits, and the
        specification sets none, so neither the grid nor signal and clock
        wires are judged against one (design review, row 32).
-     - None against a limit. The virus run draws 58.0 mW at TT (0.7 V) and
-       76.0 mW at FF (0.77 V), about 83 mA and 99 mA. Shared evenly over the
+     - None against a limit. The virus run draws 58.1 mW at TT (0.7 V) and
+       76.1 mW at FF (0.77 V), about 83 mA and 99 mA. Shared evenly over the
        20 VDD bumps, that is about 5 mA a bump at FF, or 1.7 mA on each of
        the three M9 straps under it. These are estimates from the power
        figures, not a current analysis.
@@ -673,9 +679,9 @@ only as far as they go.
      - The activity comes from RTL simulation without cell delays, so
        transitions that settle within a cycle are not counted.
      - The drop analysis is also run at 1.25 times the virus power, with a
-       worst sum of 1.227% at TT and 1.331% at FF against the
+       worst sum of 1.227% at TT and 1.332% at FF against the
        specification's 3.0%. The power figures themselves carry no
-       allowance, and the top's own power (13.46 mW at TT) is already over
+       allowance, and the top's own power (13.54 mW at TT) is already over
        its 13.4 mW target.
 
 What was not checked
@@ -688,12 +694,13 @@ What was not checked
   router's timer flat, and with no other tool.
 - The router's timer and OpenROAD give different clock arrivals on the same
   layout, by about 0.1 ps, so at_mean_arrival in the router's timer picked
-  other registers than sign-off at SS and TT. On the top's worst scan shift
-  path at SS, which has no port, they differ by 7.1 ps (150.8 against
-  157.8 ps). The cause was not looked into.
+  other registers than sign-off at TT and FF. On the top's worst scan shift
+  path at SS, which has no port, the flat run gives 116.3 ps against
+  sign-off's 116.9 ps (on release 1.1's layout, 150.8 against 157.8 ps).
+  The cause was not looked into.
 - Flat, the project's constraints count from the register that the router's
   timer finds nearest the top's mean, not from sign-off's own, and port
-  paths differ from the resolved files' by up to 6.0 ps in scan shift.
+  paths differ from the resolved files' by up to 5.0 ps in scan shift.
 - The abstract was not routed to from a core-level floorplan, and no DRC or
   LVS was run with the block in the core.
 - The drop analysis is static and takes each bump as ideal. Bumps, package

@@ -241,19 +241,35 @@ views target would write the top's timing views again. The manifest step and
 handoff-fault ran on a link copy of release 1.1's hand-off with the twelve
 new files in place of the old four.
 
+Release run
+-----------
+
+The release run of commit b04726e (release 1.2, layouts of top 33 and
+slice 11) ran ``check-handoff-sdc`` and ``check-handoff-sdc-fault`` on the
+new layouts, both passing; their figures are in Integration notes (Views,
+Constraints) and runs/checks_own.txt. At SS the flat session counted from
+sign-off's own registers, and at TT and FF from others 0.07 and 0.05 ps
+from them, so up to 20 port paths moved, by at most 5.0 ps in scan shift.
+``make handoff`` then collected the hand-off from that run's layouts and
+wrote its manifest of 36 files (PASS), and ``make handoff-fault`` failed
+the manifest step on its three bad inputs as it must.
+
 Not checked
 -----------
 
 - The resolved files were read in OpenROAD at each level and in the router's
   timer flat, and in no other tool.
 - The router's timer and OpenROAD differ by 7.1 ps on the top's worst scan
-  shift path at SS (``u_counter_bridge.index_q[2]`` to ``data_q[31]``), which
-  has no port. The cause was not looked into.
+  shift path at SS (``u_counter_bridge.index_q[2]`` to ``data_q[31]``) of
+  top 29, which has no port (top 33: 116.3 against 116.9 ps). The cause was
+  not looked into.
 - Flat, the project's constraints count from the register that the router's
-  timer finds nearest the top's mean, which is not sign-off's at SS and TT.
+  timer finds nearest the top's mean, which is not sign-off's at SS and TT
+  on top 29, and at TT and FF on top 33.
   Matching it would need sign-off's own arrivals.
 - The flat runs read the kit's sequential cells as they stand. The router's
   timer reached every register of both levels in scan shift with them, but
   that was not compared path by path with the mended cells.
-- The new handoff-fault case and the manifest ran on a link copy, not on a
-  hand-off collected by ``make handoff``.
+- In the development runs above, the new handoff-fault case and the
+  manifest ran on a link copy; the release run's hand-off was collected by
+  ``make handoff``.

@@ -16,14 +16,17 @@ kill or a clear in the same cycle.
      - Directed column cases, full-slice stress
      - Counter carries, checks of the readings
      - Release 1.1
+     - Release 1.2
    * - Slice, all modules
      - 21 of 30
      - 23 of 30
      - 27 of 30
      - 27 of 30
      - 27 of 30
+     - 27 of 30
    * - Slice, control logic
      - 19 of 20
+     - 20 of 20
      - 20 of 20
      - 20 of 20
      - 20 of 20
@@ -34,18 +37,20 @@ kill or a clear in the same cycle.
      - 26 of 30
      - 27 of 30
      - 26 of 30
+     - 27 of 30
    * - Top, control logic
      - 19 of 20
      - not run
      - 19 of 20
      - 19 of 20
      - 19 of 20
+     - 19 of 20
 
-The last column comes from the sign-off runs of release 1.0.1, which hold
+The fourth column comes from the sign-off runs of release 1.0.1, which hold
 the counter slave repaired by the ECO (``make signoff-eco`` at commit
 0f37117). All eleven runs passed, and coverage rose to 100% of lines and
 branches at the top, since run ``reset_write`` reaches the slave's waiting
-ERROR branch, and stayed at 100% at the slice. On the committed slave, run
+ERROR branch, and stayed at 100% at the slice. On release 1.0's slave, run
 ``reset_write`` fails, and a run that fails on the original stops coverage
 and the mutants (Core reset and counter requests, below);
 ``make signoff-repaired`` gave the same scores on the repaired design (a
@@ -59,6 +64,14 @@ with it: its mutant 3 is new and survives (below), and its mutant 5 is now
 a change of the dispatch logic, caught by the credit run. Mutants 9, 11, 16
 and control 106 are the same as before and survive as before.
 
+The column of release 1.2 comes from its release run (``make signoff SIGNOFF_FLAGS=--release`` at commit b04726e). Its bench
+reads all 24 counters around their carries (Counter carries, below), which
+catches top mutant 3, and the slave's repair for the fabric reset (design
+review, row 35) left the draw as it was. The survivors are slice 10, 22 and
+26, top 9, 11 and 16, and top control 106. Each of them is proved to change
+no output in any run that keeps to the interface (Survivors and their
+proofs, below), so none rests on a bench assertion any more.
+
 Each survivor was answered with a better test, never with a change of the
 design or the draw. The directed cases place an op in a chosen entry of a
 chosen slice by the dispatch rules: a kill of column 15 while a dependent
@@ -68,14 +81,19 @@ columns are held, and near tags in a full slice. The full-slice stress phase
 fills every slice to its last entries with slow chains and loads read
 through both source slots.
 
-Survivors and their checks
+Survivors and their proofs
 --------------------------
 
-The survivors of the earlier draws were read and judged out of reach. Each
-reading now has a check that runs in every bench run and fails the run
-(``BENCH FAIL``) when its condition is broken, or a proof. Each check was
-seen to fail once on a bad input: a change to a scratch copy of the RTL or
-of the bench, never to the design or the bench themselves.
+The survivors of the earlier draws were read and judged out of reach. Until
+release 1.1 some readings rested on bench assertions of the rules that keep
+a run from them. Release 1.2 proves every survivor unobservable by
+k-induction on small units, under interface rules that the specification
+states, joined by written arguments (runs, survivor proofs; ``make
+check-formal``). Each proof fails on a bad input (``make
+check-formal-fault``), and each bench assertion of the earlier readings
+still runs. The table keeps each reading, the check or proof that stands,
+and the bad input it was seen to fail on: a change to a scratch copy of the
+RTL or of the bench, never to the design or the bench themselves.
 
 .. list-table::
    :header-rows: 1
@@ -88,50 +106,47 @@ of the bench, never to the design or the bench themselves.
    * - Top 5
      - Wrong: the carry of ``carry_q[1]`` leaves the low byte, every 256
        replays, not 65,536.
-     - Caught by the bus run's counter carry phase (below).
+     - Caught by the bus run's counter carry phase (below), and proved
+       with every carry (``make check-formal-counter-carry``).
      - RTL copy whose counter 19 drops ``carry_q[1]`` from its pending
        flag: 136 reads of the run return a value 256 short, the first
        ``counter 19 reads 512, model 762 to 775 in cycles 4392 to 4405``.
    * - Top 9
      - Wrong in part. The bus rule holds, but a short core reset could
        leave a request behind (Core reset and counter requests, below).
-     - Assertion ``transfer to 0x.. taken while the slave holds the last
-       one``: the slave takes no transfer while its ready is low. Run
-       ``reset_write`` reaches the reset case, which fails on the
-       committed slave and passes with the staged repair.
-     - Scratch bench with ``ahb_hready`` tied high and the address phase
-       held through the data phase: workload run, ``ERROR cycle 3050:
-       transfer to 0x00 taken while the slave holds the last one``.
+     - The handshake proof (Proofs, below), which holds on the committed
+       slave. The bench's master check (``address phase ... started or
+       changed while the slave held ready low``) and run ``reset_write``
+       still run.
+     - Release 1.0's slave: the proof fails with a counterexample of ten
+       ``hclk`` edges (``make check-formal-counter-handshake-fault``).
    * - Top 11
      - Holds: the first cycle after reset carries no lane word and no
        load-port issue, and a report then finds no held load.
-     - Assertions ``lane word in the first cycle after reset`` and ``load
-       port issue in the first cycle after reset``, in the cycle in which
-       the core domain leaves reset.
-     - Scratch bench whose rename drives its reset-time words one cycle
-       longer: core_reset run, ``ERROR cycle 169: lane word in the first
-       cycle after reset, rn_valid 11111111``.
+     - Proofs ``clear-filter`` and ``clear-fifo`` (runs, survivor proofs):
+       the report filter and the lane FIFOs give the same outputs with the
+       mutant from reset on, the FIFOs under the credit protocol.
+     - The filter keeping its history through reset, and the FIFOs without
+       the credit rule: each proof fails with a counterexample.
    * - Top 16 and control 106
      - Holds: loads are steered to slices 0 to 2 only (the specification,
        Rotation and steering).
-     - Check ``load on issue port N``, on every issue of every run. Every
-       op sent issues before its run drains, unless a core reset flushes
-       it, so a load steered elsewhere shows there.
-     - RTL copy with the dispatch connections (valid, word, column, free
-       count) of slices 0 and 4 swapped: workload run, ``ERROR cycle 34:
-       load on issue port 4``; with slices 0 and 6, ``load on issue port
-       6``.
+     - Proofs ``dispatch-steer``, ``slice-load`` and ``entry-load-16``,
+       ``entry-load-106``: dispatch never sends a load to slices 3 to 7, a
+       slice sent no load holds none, and an entry written no load acts as
+       the mutant's. The bench's check ``load on issue port N`` still runs,
+       flushed loads included.
+     - Dispatch without the credit rule sends a load to slice 7; the slice
+       and entry proofs fail with loads dispatched.
    * - Top 3 (release 1.1)
      - Wrong: the counter index's top bit taken as 1 where the select picks
        a pending carry makes a read of an issue counter wait on the slice's
-       replay counter, and a read of a kill counter on none. The bench
-       reads no issue or kill counter at a carry, and the testbench is
-       locked.
-     - Proof of the counter select against release 1.0's (``make
-       check-formal-counter-select``), which fails on the mutant (``make
-       check-formal-counter-select-mutant``).
-     - The mutant itself, as a patch to a copy of the RTL: one cell of the
-       select's pending path stays unproven.
+       replay counter, and a read of a kill counter on none.
+     - Caught in release 1.2 by the bus run, which reads all 24 counters
+       around their carries. The select's proof against release 1.0's also
+       fails on it (``make check-formal-counter-select-mutant``).
+     - The mutant as a patch (``make bench-carry-mutant``): ``counter 4
+       reads 0, model 250 to 263 in cycles 4273 to 4286``.
    * - Slice 10
      - Holds: a ready source with a count of 1 for one cycle reaches the
        same next state.
@@ -141,64 +156,32 @@ of the bench, never to the design or the bench themselves.
    * - Slice 22 and 26
      - Holds: a waiting source of an issued entry matches a remote bus only
        if two buses carry one register in one cycle.
-     - Assertion ``ports S and T broadcast register R in one cycle``. The
-       buses are the registered grants, so each shows on its issue port in
-       the same cycle.
-     - Scratch bench that gives op 3 the destination register of op 2:
-       transit run, ``ERROR cycle 36: ports 5 and 6 broadcast register 2 in
-       one cycle``.
+     - Proofs ``bus-live-22`` and ``bus-live-26`` on two entries, with
+       ``age-grant`` (runs, survivor proofs), under the rule that one tag is
+       on one bus at most in a cycle (Perch-IQ specification, Source
+       state). The bench's assertion ``ports S and T broadcast register R
+       in one cycle`` still runs.
+     - Without the tag rule each proof fails in step 3; the assertion fails
+       on a scratch bench that gives op 3 the destination of op 2.
 
 Counter carries
 ---------------
 
-Counter 19 counts the replays of slice 3. After the bus run's own checks, a
-phase sends three loads that miss until the phase ends and 24 stores in
-slice 3 that read them. The loads re-arm their readers every nine cycles and
-take turns, so slice 3 grants a replayed store in nearly every cycle. The
-bus reads counter 19 back to back. A read that would still be on its way at
-the next carry is aimed at it: it starts when the count is a few short of
-the carry. The value that it returns shows the cycle in which it took the
-counter, and the aim follows from one read to the next. Each read is
-compared with the model over its window, as every counter read is, so a
-value one byte short fails the run. At the end the loads hit, the run
-drains, and every counter is compared exactly at a quiet point.
+Release 1.1's bus run read counter 19 (the replays of slice 3) back to back
+and aimed reads at its carries out of the low byte and into the third. Its
+phase read no issue or kill counter at a carry, which left top mutant 3
+alive. Release 1.2's phase drives every counter past the carry out of its
+second byte and aims reads at the carries out of the first and second bytes
+of all 24 counters (runs, counter carry reads). In the release run's bench
+1,731 reads were aimed at first-byte carries and 873 of them took a counter
+while its carry was pending, at least 27 for each counter, and all 32 reads
+aimed at second-byte carries met them.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure of the bus run
-     - Value
-   * - Replays in slice 3 during the phase
-     - 66,575 (counter 19 from 1 to 66,576) in 66,639 cycles
-   * - Carries out of the low byte, into the third byte
-     - 260, 1
-   * - Reads of counter 19
-     - 4,161, of which 260 span a carry out of the low byte
-   * - Aimed reads that took the counter while a carry was pending or in
-       the cycle after
-     - 130 of 260, one of them at the carry into the third byte
-   * - RTL copy without ``carry_q[1]`` in the pending flag
-     - 136 reads a byte short
-   * - RTL copy without ``carry_q[2]`` in the pending flag
-     - 1 read short by 65,536: ``counter 19 reads 1, model 65531 to 65544``
-   * - Whole run
-     - 70,613 cycles
-   * - Time, Verilator
-     - 14.9 s
-   * - Time, four-state simulator
-     - 12.1 s with 3 threads (31 s of processor time); 8.3 s with 1
-       thread (15 s)
-
-The other nine runs take 0.1 to 1.9 s each in Verilator and 0.8 to 3.9 s in
-the four-state simulator with 3 threads. Sign-off counted 19.7 s of simulation for all ten runs
-at the top (6.8 s before). Gate-level runs of the bus run take longer: at
-the 1.3 us of simulated time per second that the present gate-level runs
-reach, the bus run's 83 us take about a minute for each of its eight
-gate-level runs. This is an estimate; gatesim was not run.
-
-Test gap: the carry into the fourth byte (``carry_q[3]``) needs 16,777,216
-replays, over 16 million cycles, far beyond a run. The phase stops after
-1,000 cycles without a replay, or short of its count, with ``BENCH FAIL``.
+The carry into the fourth byte needs 16,777,216 events, far beyond a run.
+The counters and all their byte carries are proved instead at full width by
+k-induction against a 32-bit reference count, with the read's pending flag
+exact, and four faulted carries fail (runs, counter carry proof; ``make
+check-formal-counter-carry``).
 
 Core reset and counter requests
 -------------------------------
@@ -240,9 +223,11 @@ Proofs
 
 Slice mutant 10 and the reading of top mutant 9 are proved with sby, and
 the counter select of release 1.1 is proved equal to release 1.0's with
-Yosys's equivalence passes. ``make check-formal`` runs the proofs, and
-``make check-formal-fault`` shows each failing on a faulted copy, and the
-select's proof failing on top mutant 3.
+Yosys's equivalence passes. Release 1.2 adds the proofs of slice mutants 22
+and 26 and top mutants 11, 16 and control 106 (runs, survivor proofs) and
+the counter carry proof. ``make check-formal`` runs the proofs, and ``make
+check-formal-fault`` shows each failing on a faulted copy, and the select's
+proof failing on top mutant 3.
 The mutated and faulted copies are made in the build folder from patches to
 the RTL (tests/formal).
 
@@ -263,17 +248,20 @@ up, the only state in which mutant 9 acts. The resets enter as synchronizer
 outputs in ``hclk``, and the core reset seen there stays low for at least
 two edges once it falls, the least that a four-cycle ``rst_n`` allows. The
 core half's reset, both clocks and the counter inputs are free. On the
-committed slave the proof fails with a counterexample of ten ``hclk`` edges,
-the ``reset_write`` case above (listed in signoff/pending). With the repair
-it holds (abc pdr, under 1 s, ``make check-formal-counter-handshake-eco``).
+slave of release 1.0 the proof fails with a counterexample of ten ``hclk``
+edges, the ``reset_write`` case above. With the repair, and with release
+1.2's held transfer, it holds (abc pdr, under 1 s, ``make
+check-formal-counter-handshake``).
 A cover run, not kept in the project, reached a completed read, a completed
 clear and a ``CONTROL`` write in its data phase under a two-edge core reset.
 With a core reset seen for one edge only, shorter than the specification
 allows, the repaired slave fails too, so the proof has no margin below the
 four-cycle minimum.
 
-The bench's own core resets of two and three ``clk`` cycles (core_reset and
-credit runs) are shorter than the four that the specification asks for.
+Until release 1.1 the bench's own core resets in the core_reset and credit
+runs were two and three ``clk`` cycles long, shorter than the four that the
+specification asks for. Release 1.2 holds every core reset for four cycles
+or more (runs, testbench reset lengths).
 
 The directed cases and the counter carry phase depend on the present
 dispatch and grant timing. A legitimate change of that timing leaves them

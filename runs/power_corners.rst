@@ -29,27 +29,27 @@ the top's FF power and drop as estimates for that reason.
      - 0.144%, 0.149%
    * - Top power with eight slices, virus
      -
-     - 58.01 mW
-     - 75.99 mW
+     - 58.09 mW
+     - 76.10 mW
    * - Top's own power
      -
-     - 13.46 mW
-     - 17.58 mW
+     - 13.54 mW
+     - 17.70 mW
    * - Top drop, VDD and VSS
      - 1.8%
-     - 0.904%, 1.021%
-     - 0.978%, 1.108%
+     - 0.886%, 1.030%
+     - 0.962%, 1.114%
    * - Worst sum at a slice instance
      - 2.4%
-     - 0.981%, ``u_slice4`` on VDD
+     - 0.982%, ``u_slice4`` on VDD
      - 1.065%, ``u_slice4`` on VDD
    * - Worst sum at 1.25 times the virus power
      - 3.0%
      - 1.227%
-     - 1.331%
+     - 1.332%
 
 Power rises by 31% from TT to FF, but at the higher supply the current rises
-by 19%, and the drop in volts with it (6.33 to 7.53 mV at the top's worst
+by 19%, and the drop in volts with it (6.20 to 7.41 mV at the top's worst
 VDD point). Divided by the higher supply, each percentage rises by about 8%.
 Every figure stays within its limit at both corners. The top's own drop rose
 from release 1.0's 0.854% and 0.768% at TT, since the spine's M5 straps
@@ -57,8 +57,11 @@ stand every 10.8 um in place of 5.4 um (design review, row 32); the worst
 point is now a buffer in the middle of the spine, not a slice.
 
 The figures come from ``make signoff SIGNOFF_FLAGS=--release`` of commit
-0b131d1 on the layouts of runs slice 11 and top 29: the sign-off runs for
-TT, and ``signoff-power-fast`` for FF, whose drop sum ran at 0.77 V.
-Release 1.0's figures (top 11) were 60.36 and 78.89 mW with the slices,
-15.81 and 20.48 mW of the top's own. The slow corner
+b04726e (release 1.2) on the layouts of runs slice 11 and top 33: the
+sign-off runs for TT, and ``signoff-power-fast`` for FF, whose drop sum ran
+at 0.77 V. Release 1.1's release run (commit 0b131d1, top 29) gave 58.01
+and 75.99 mW with the slices, 13.46 and 17.58 mW of the top's own, a top
+drop of 0.904% and 1.021% at TT and 0.978% and 1.108% at FF, and worst sums
+of 0.981% and 1.065%. Release 1.0's figures (top 11) were 60.36 and
+78.89 mW with the slices, 15.81 and 20.48 mW of the top's own. The slow corner
 was not run (Perch-IQ specification, Power).

@@ -363,11 +363,11 @@ of each decision is in the file named in the last column.
      - late leaves sized only beside leaves in time
      - top_slave_relayout.rst
    * - top 33
-     - GDS, sign-off slack, power and clocks
-     - +37.7
+     - GDS, sign-off PASS (release 1.2)
+     - +37.7, +44.5 flat
      - 0
-     - +12.9
+     - +12.9, +9.0 flat
      - 5
      - 0
-     - late leaves left as they are; port skew 31.4 ps, 13.55 mW
-     - top_slave_relayout.rst
+     - late leaves left as they are; port skew 31.4 ps, 13.54 mW; 35,207 synthesized, 47,060 placed
+     - top_slave_relayout.rst, signoff_iq_top.txt

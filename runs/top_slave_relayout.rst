@@ -112,7 +112,22 @@ top 33) on each layout, with the top's synthesis, DEF and GDS given by
 mode at SS the worst setup slack is +116.9 ps in top 33, against +157.8 ps in
 top 29, on the counter bridge's path from ``index_q`` to ``data_q``. The own power is the block's less
 eight times the slice's 5.568 mW. Release 1.2's figures come from its
-release run, which rebuilds top 33 from the committed files.
+release run (commit b04726e), which rebuilt top 33 from the committed files
+with the same final DEF: sign-off PASS, setup +37.7 ps, hold +12.9 ps, port
+skew 31.4 ps and 58.09 mW, which with the slice's 5.5685 mW leaves 13.54 mW
+of the top's own. A first release run of b04726e passed sign-off at both
+levels and was cut off by a machine stop during the project's own checks;
+the release run of record then ran on a new machine from an empty build
+folder, and its top's final DEF has the same SHA-256 (b9a9b764...) as top 33's.
+
+Release 1.0's RTL through the scripts of top 33 (``make check-rtl10``, run
+beside the release run) gives the same clock as under release 1.1's
+scripts: insertion 370.6 ps, flat skew 42.2 ps at SS and 25.6 ps at FF. Flat
+setup is +47.5 ps and hold +21.5 ps at SS (release 1.1: +58.8 ps and
++13.1 ps), hold +8.4 ps at FF, and scan-shift setup +170.1 ps at SS, as
+before. The port paths moved because the flat check now counts the budgets
+from the top's own registers, whose mean arrival at SS is 330.9 ps against
+319.9 ps over both levels (runs/handoff_corners.rst).
 
 Release 1.1's RTL through the scripts of top 33 gives a final DEF identical
 to top 29's (the same SHA-256), since no gate of that netlist stands more
@@ -129,6 +144,6 @@ place and why, and a layout with that step gave the same final DEF as top
 33.
 
 What this leaves open: the global-route overflow is 5 tracks, not 2, and the
-top's own power 13.55 mW, not 13.46, against targets of 0 and 13.4 mW. Both
+top's own power 13.54 mW in the release run, not 13.46, against targets of 0 and 13.4 mW. Both
 move with placement alone (Perch-IQ area and power of the top, release 1.1's
 spread of 13.36 to 13.82 mW), and neither was worked on further here.
