@@ -149,10 +149,11 @@ of hold at FF, insertion 370.6 ps, and flat skew 42.2 ps at SS and 25.6 ps
 at FF. The clock figures equal release 1.1's. Setup and hold at SS moved
 from release 1.1's +58.8 ps and +13.1 ps because the flat check now counts
 the port budgets from the top's own registers, whose mean arrival at SS is
-330.9 ps against 319.9 ps over both levels. Release 1.1's README gave the
+330.9 ps against 319.9 ps over both levels. Release 1.1's status gave the
 same two skews the other way round (25.6 ps at SS); its own run record
-(runs/top_area_power.rst, "Release 1.0's RTL") and this run give 42.2 ps at
-SS and 25.6 ps at FF.
+([Top area, overflow and power at their causes](runs/top_area_power.rst),
+section "Release 1.0's RTL through the same scripts") and this run give
+42.2 ps at SS and 25.6 ps at FF.
 
 Excerpts of the release's sign-off reports are in
 [runs/signoff_iq_slice.txt](runs/signoff_iq_slice.txt),
