@@ -12,11 +12,14 @@ FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_EXE ?= /usr/local/bin/laypnr
 
 SLICE_RTL := rtl/iq_slice.v rtl/iq_slice_entry.v rtl/iq_source_update.v rtl/iq_age_matrix.v rtl/iq_clock_gate.v
-SLICE_SDC := constraints/iq_slice.sdc constraints/iq_slice_func.sdc constraints/iq_slice_shift.sdc
-SLICE_CONFIG := flow/iq_slice/config.mk
+# The grade's constraints and settings (GRADE and G in the Makefile)
+SLICE_GRADE_SDC := constraints/iq_slice$(G).sdc
+SLICE_SDC := $(sort constraints/iq_slice.sdc $(SLICE_GRADE_SDC) constraints/iq_slice$(G)_func.sdc constraints/iq_slice$(G)_shift.sdc)
+SLICE_CONFIG := flow/iq_slice/config$(G).mk
+SLICE_CONFIGS := $(sort flow/iq_slice/config.mk $(SLICE_CONFIG))
 SLICE_HOOKS := $(addprefix flow/scripts/, floorplan_setup.tcl slice_pins.tcl scan_swap.tcl slice_grid.tcl \
   place_repair.tcl scan_stitch.tcl clock_tree_setup.tcl post_cts_repair.tcl route_repair.tcl)
-SLICE_BUILD := build/iq_slice
+SLICE_BUILD ?= build/iq_slice$(G)
 SLICE_SYNTH := $(SLICE_BUILD)/synth
 SLICE_WORK := $(SLICE_BUILD)/flow
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/iq_slice/base
@@ -29,6 +32,12 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYOUT_EXE) \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(SLICE_SYNTH)/iq_slice.v \
   -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+# The flow reads a copy of the grade's constraints in its results folder, so
+# a file that they source beside them is written in line.
+inline_sdc = awk '/^source \[file join \[file dirname \[info script\]\] / { \
+  name = $$NF; sub(/\]$$/, "", name); file = "$(dir $(1))" name; \
+  while ((getline line < file) > 0) print line; close(file); next } { print }' $(1) > $(2)
+
 SLICE_LAYOUT = OPENROAD_EXE=$(LAYOUT_EXE) $(LAYOUT_EXE) -exit -no_init -threads $(FLOW_THREADS)
 
 .PHONY: slice-synth slice-floorplan slice-place-check slice-equivalence slice-early
@@ -37,20 +46,29 @@ SLICE_LAYOUT = OPENROAD_EXE=$(LAYOUT_EXE) $(LAYOUT_EXE) -exit -no_init -threads 
 # Synthesis
 slice-synth: $(SLICE_SYNTH)/iq_slice.v
 
+# SLICE_NETLIST_FROM names another build's netlist to take through this
+# grade's layout in place of synthesis, such as release 1.2's 850 MHz netlist
+# through the 900 MHz constraints.
+ifeq ($(SLICE_NETLIST_FROM),)
 $(SLICE_SYNTH)/iq_slice.v: $(call content_stamp,slice-synth,$(SLICE_RTL) $(SLICE_SDC) tools/synth_slice.tcl)
 	@echo "slice: synthesis"
 	mkdir -p $(SLICE_SYNTH)
 	rm -rf $(SLICE_SYNTH)/stages
-	gatesyn tools/synth_slice.tcl $(SLICE_SYNTH) $(SLICE_ENTRIES) 2>&1 | tee $(SLICE_SYNTH)/synth.log
+	SLICE_SYNTH_SDC=$(SLICE_GRADE_SDC) gatesyn tools/synth_slice.tcl $(SLICE_SYNTH) $(SLICE_ENTRIES) 2>&1 | tee $(SLICE_SYNTH)/synth.log
 	grep -h 'FLOW-040' $(SLICE_SYNTH)/synth.log
+else
+$(SLICE_SYNTH)/iq_slice.v: $(SLICE_NETLIST_FROM)
+	mkdir -p $(SLICE_SYNTH)
+	cp $< $@
+endif
 
 # Hand the netlist to the flow and drop every later stage
 # A change of the layout settings or hooks starts the flow again here too.
-$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_SYNTH)/iq_slice.v $(call content_stamp,slice-layout,$(SLICE_CONFIG) $(SLICE_HOOKS))
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_SYNTH)/iq_slice.v $(call content_stamp,slice-layout,$(SLICE_CONFIGS) $(SLICE_GRADE_SDC) $(SLICE_HOOKS))
 	mkdir -p $(SLICE_RESULTS)
 	rm -f $(SLICE_RESULTS)/[1-6]_*
 	cp $(SLICE_SYNTH)/iq_slice.v $(SLICE_RESULTS)/1_2_yosys.v
-	cp constraints/iq_slice.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(call inline_sdc,$(SLICE_GRADE_SDC),$(SLICE_RESULTS)/1_2_yosys.sdc)
 
 # Floorplan, pins, grid and scan swap
 slice-floorplan: $(SLICE_RESULTS)/1_2_yosys.v
@@ -110,7 +128,7 @@ slice-equivalence: $(SLICE_RESULTS)/3_3_place_gp.odb
 
 # Sign-off of the constraints and taps on the placed design
 slice-early: $(SLICE_BUILD)/iq_slice_placed.def
-	signoff run signoff/iq_slice.toml --early $(SLICE_BUILD)/iq_slice_placed.def --out $(SLICE_BUILD)/signoff-early
+	signoff run signoff/iq_slice$(G).toml --early $(SLICE_BUILD)/iq_slice_placed.def --out $(SLICE_BUILD)/signoff-early
 
 # Later stages
 slice-place: $(SLICE_RESULTS)/1_2_yosys.v
@@ -132,7 +150,7 @@ slice-final: $(SLICE_RESULTS)/6_final.def
 $(SLICE_VIEWS)/iq_slice.lef: $(SLICE_RESULTS)/6_final.def flow/scripts/write_views.tcl $(SLICE_SDC)
 	for corner in slow typical fast; do \
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEW_NAME=iq_slice VIEW_DIR=$(CURDIR)/$(SLICE_VIEWS) VIEW_SDC=$(CURDIR)/constraints/iq_slice.sdc || exit 1; \
+	    CORNERS=$$corner VIEW_NAME=iq_slice VIEW_DIR=$(CURDIR)/$(SLICE_VIEWS) VIEW_SDC=$(CURDIR)/$(SLICE_GRADE_SDC) || exit 1; \
 	done
 
 slice-views: $(SLICE_VIEWS)/iq_slice.lef
@@ -151,7 +169,7 @@ slice-timing:
 
 # Whole sign-off of the routed slice
 slice-signoff: $(SLICE_RESULTS)/6_final.def
-	signoff run signoff/iq_slice.toml --out build/signoff-slice-full
+	signoff run signoff/iq_slice$(G).toml --out build/signoff-slice-full$(G)
 
 # Any result of the flow by its file name, such as slice-step-3_3_place_gp.odb
 slice-step-%: $(SLICE_RESULTS)/1_2_yosys.v

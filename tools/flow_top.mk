@@ -1,16 +1,18 @@
 # Top flow: synthesis with gatesyn, layout with laypnr through the ORFS make
 # flow, checks. Included by the project Makefile, run from the repository root.
 
-TOP_BUILD ?= build/iq_top
+TOP_BUILD ?= build/iq_top$(G)
+TOP_GRADE_SDC := constraints/iq_top$(G).sdc
+TOP_CONFIGS := $(sort flow/iq_top/config.mk flow/iq_top/config$(G).mk)
 TOP_RTL ?= rtl
 TOP_THREADS ?= 8
 TOP_NETLIST = $(TOP_BUILD)/synth/iq_top.v
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/iq_top/base
-TOP_SLICE_VIEWS ?= build/iq_slice/views
+TOP_SLICE_VIEWS ?= build/iq_slice$(G)/views
 TOP_SLICE_SLOW_LIB = $(wildcard $(TOP_SLICE_VIEWS)/iq_slice_slow.lib)
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/iq_top/config.mk \
+	DESIGN_CONFIG=flow/iq_top/config$(G).mk \
 	WORK_HOME=$(TOP_BUILD) \
 	SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
 	OPENROAD_EXE=$(shell command -v laypnr) \
@@ -24,17 +26,25 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(call content_stamp,top-synth-$(notdir $(TOP_BUILD)),tools/synth_top.tcl constraints/iq_top.sdc \
+# TOP_NETLIST_FROM names another build's netlist to take through this
+# grade's layout in place of synthesis.
+ifeq ($(TOP_NETLIST_FROM),)
+$(TOP_NETLIST): $(call content_stamp,top-synth-$(notdir $(TOP_BUILD)),tools/synth_top.tcl $(sort constraints/iq_top.sdc $(TOP_GRADE_SDC)) \
 		$(wildcard $(TOP_RTL)/*.v) $(TOP_SLICE_SLOW_LIB))
 	mkdir -p $(TOP_BUILD)/synth
-	TOP_THREADS=$(TOP_THREADS) gatesyn --run-record $(TOP_BUILD)/synth/record.json \
+	TOP_SYNTH_SDC=$(TOP_GRADE_SDC) TOP_THREADS=$(TOP_THREADS) gatesyn --run-record $(TOP_BUILD)/synth/record.json \
 		tools/synth_top.tcl $(TOP_BUILD)/synth "$(TOP_SLICE_SLOW_LIB)" $(TOP_RTL) \
 		> $(TOP_BUILD)/synth.log 2>&1 || (tail -20 $(TOP_BUILD)/synth.log; false)
 	grep -h "FLOW-040" $(TOP_BUILD)/synth.log || true
+else
+$(TOP_NETLIST): $(TOP_NETLIST_FROM)
+	mkdir -p $(TOP_BUILD)/synth
+	cp $< $@
+endif
 
 # Hand the netlist and the flow's constraints to the layout flow, and drop
 # every later stage when the netlist or the content of the settings changes
-TOP_LAYOUT_INPUTS := flow/iq_top/config.mk constraints/iq_top.sdc $(wildcard flow/scripts/top_*.tcl) \
+TOP_LAYOUT_INPUTS := $(TOP_CONFIGS) $(sort constraints/iq_top.sdc $(TOP_GRADE_SDC)) $(wildcard flow/scripts/top_*.tcl) \
 	flow/scripts/floorplan_setup.tcl
 
 top-netlist: $(TOP_RESULTS)/1_2_yosys.v
@@ -43,11 +53,11 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(call content_stamp,top-layout,$(TOP
 	mkdir -p $(TOP_RESULTS)
 	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/[2-6]_*
 	cp -p $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
-	cp -p constraints/iq_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call inline_sdc,$(TOP_GRADE_SDC),$(TOP_RESULTS)/1_2_yosys.sdc)
 	touch $(TOP_RESULTS)/1_2_yosys.v
 
 top-early: $(TOP_NETLIST)
-	signoff run signoff/iq_top.toml --early $(TOP_NETLIST)
+	signoff run signoff/iq_top$(G).toml --early $(TOP_NETLIST)
 
 top-floorplan: top-netlist
 	$(TOP_ORFS) floorplan
@@ -59,13 +69,17 @@ top-place: top-netlist
 		TOP_STAGE=3_place TOP_DEF=$(abspath $(TOP_BUILD))/iq_top_placed.def
 
 top-place-early:
-	signoff run signoff/iq_top.toml --early $(TOP_BUILD)/iq_top_placed.def
+	signoff run signoff/iq_top$(G).toml --early $(TOP_BUILD)/iq_top_placed.def
 
 top-cts: top-netlist
 	$(TOP_ORFS) cts
 
 top-route: top-netlist
 	$(TOP_ORFS) route
+
+# Any result of the flow by its file name, such as top-step-5_1_grt.odb
+top-step-%: top-netlist
+	$(TOP_ORFS) $(TOP_RESULTS)/$*
 
 top-final: top-netlist
 	$(TOP_ORFS) finish
@@ -83,15 +97,15 @@ top-check: $(TOP_BUILD)/iq_top_final.def $(SLICE_BUILD)/iq_slice_placed.def
 
 # Whole sign-off of the top, after the slice's own whole run, then the
 # project's checks on the routed top with flat timing over both levels
-TOP_SIGNOFF ?= build/signoff/iq_top
-SLICE_SIGNOFF ?= build/signoff/iq_slice
+TOP_SIGNOFF ?= build/signoff/iq_top$(G)
+SLICE_SIGNOFF ?= build/signoff/iq_slice$(G)
 
 top-signoff:
-	signoff run signoff/iq_top.toml -j $(TOP_THREADS) --out $(TOP_SIGNOFF)
+	signoff run signoff/iq_top$(G).toml -j $(TOP_THREADS) --out $(TOP_SIGNOFF)
 
 top-check-final:
 	python3 scripts/check_top.py $(TOP_BUILD)/iq_top_final.def \
-		--slice-def build/iq_slice/flow/results/asap7/iq_slice/base/6_final.def \
+		--slice-def $(SLICE_RESULTS)/6_final.def \
 		--flat $(TOP_SIGNOFF) $(SLICE_SIGNOFF)
 
 # Release 1.0's RTL through the same scripts, in a build folder of its own

@@ -53,7 +53,12 @@ read_rtl -top iq_slice {*}$rtl_options {
   rtl/iq_clock_gate.v
 }
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
-read_sdc -read_dir /opt/signoff constraints/iq_slice.sdc
+# The grade's constraints: SLICE_SYNTH_SDC, or the 850 MHz grade's
+set sdc_file constraints/iq_slice.sdc
+if {[info exists ::env(SLICE_SYNTH_SDC)]} {
+  set sdc_file $::env(SLICE_SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -effort high -stages $out_dir/stages
 

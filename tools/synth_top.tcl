@@ -53,7 +53,12 @@ set_design_rules -same_polarity
 # Read the RTL with the slice as a black box
 read_rtl -top iq_top -blackbox iq_slice [lsort [glob $rtl_dir/*.v]]
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
-read_sdc -read_dir /opt/signoff constraints/iq_top.sdc
+# The grade's constraints: TOP_SYNTH_SDC, or the 850 MHz grade's
+set sdc_file constraints/iq_top.sdc
+if {[info exists ::env(TOP_SYNTH_SDC)]} {
+  set sdc_file $::env(TOP_SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -effort high -stages $out_dir/stages
 
