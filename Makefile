@@ -8,10 +8,24 @@ export FLOW_HOME ?= /opt/orfs/flow
 comma := ,
 space := $(subst ,, )
 
+# Speed grade
+# GRADE chooses the functional clock: 850 (1.176 ns, the default) or 900
+# (1.111 ns). Each grade has its own constraints, layout settings, sign-off
+# configurations and build folders, whose names end in G; the 850 MHz grade
+# keeps the names it had.
+GRADE ?= 850
+ifeq ($(GRADE),850)
+G :=
+else ifeq ($(GRADE),900)
+G := _900
+else
+$(error GRADE is 850 or 900, not $(GRADE))
+endif
+
 # Content stamps
 # A stamp is rewritten only when the content of its inputs changes, so a
 # stage is redone for a changed input and never for a newer date alone.
-STAMPS := build/stamps
+STAMPS := build/stamps$(G)
 content_stamp = $(shell mkdir -p $(STAMPS) && sha256sum $(2) > $(STAMPS)/$(1).new && \
   { cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1) && rm $(STAMPS)/$(1).new || mv $(STAMPS)/$(1).new $(STAMPS)/$(1); } && \
   echo $(STAMPS)/$(1))
@@ -37,9 +51,9 @@ SIGNOFF_FLAGS ?=
 # Function checks of both levels
 ci-function:
 	@echo "ci: lock, design, bench, coverage and mutants of the slice"
-	signoff run signoff/iq_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/slice-function
+	signoff run signoff/iq_slice$(G).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/slice-function$(G)
 	@echo "ci: lock, design, bench, coverage and mutants of the top"
-	signoff run signoff/iq_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/top-function
+	signoff run signoff/iq_top$(G).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/top-function$(G)
 
 # Slice through global placement, and its equivalence with the RTL
 ci-flow: slice-place-check slice-equivalence
@@ -47,9 +61,9 @@ ci-flow: slice-place-check slice-equivalence
 # Constraints of both levels before routing
 ci-early: slice-place-check top-synth
 	@echo "ci: early checks of the slice"
-	signoff run signoff/iq_slice.toml --early $(SLICE_BUILD)/iq_slice_placed.def -j $(SIGNOFF_JOBS) --out build/ci/slice-early
+	signoff run signoff/iq_slice$(G).toml --early $(SLICE_BUILD)/iq_slice_placed.def -j $(SIGNOFF_JOBS) --out build/ci/slice-early$(G)
 	@echo "ci: early checks of the top"
-	signoff run signoff/iq_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_JOBS) --out build/ci/top-early
+	signoff run signoff/iq_top$(G).toml --early $(TOP_NETLIST) -j $(SIGNOFF_JOBS) --out build/ci/top-early$(G)
 
 ci: ci-function ci-flow ci-early
 	@echo "ci: every check passed"
@@ -57,11 +71,11 @@ ci: ci-function ci-flow ci-early
 # Whole sign-off runs, one at a time, from a clean checkout to GDS
 signoff-slice: slice-views
 	@echo "signoff: slice"
-	signoff run signoff/iq_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/iq_slice
+	signoff run signoff/iq_slice$(G).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/iq_slice$(G)
 
 signoff-top: signoff-slice top-final
 	@echo "signoff: top"
-	signoff run signoff/iq_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/iq_top
+	signoff run signoff/iq_top$(G).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/iq_top$(G)
 
 # Virus power and drop at the fast corner, the highest supply of the three
 # The sign-off runs take the typical corner. These runs repeat power and drop

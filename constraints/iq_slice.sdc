@@ -1,10 +1,16 @@
 # Slice timing constraints
 
-# Keep the functional period unless a mode file has set one. The layout flow
-# reads this file alone, so scan_en stays free there and the shift paths get
-# hold repair. Times are in ps and loads in fF, as in the ASAP7 libraries.
+# The speed grade's file sets the functional period (grade_period: 1,176 ps
+# at 850 MHz, the default, or 1,111 ps at 900 MHz) before it sources this
+# file, and every port budget follows from it. A mode file may set the clock's
+# own period (slice_period), as scan shift does. The layout flow reads the
+# grade's file alone, so scan_en stays free there and the shift paths get hold
+# repair. Times are in ps and loads in fF, as in the ASAP7 libraries.
+if {![info exists grade_period]} {
+  set grade_period 1176
+}
 if {![info exists slice_period]} {
-  set slice_period 1176
+  set slice_period $grade_period
 }
 
 # Core clock
@@ -40,22 +46,25 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Dispatch, masks and reset are launched late by the top and registered at the edge, so the top keeps
-# 1176 - 35 - 150 = 991 ps and the slice 150 ps; no top register launches in under 20 ps at FF.
-set_input_delay {*}$outside -max 991 $edge_inputs
+# the period less 35 ps of uncertainty and 150 ps (1176 - 35 - 150 = 991 ps at 850 MHz, 926 ps at
+# 900 MHz) and the slice 150 ps; no top register launches in under 20 ps at FF.
+set edge_budget [expr {$grade_period - 35 - 150}]
+set_input_delay {*}$outside -max $edge_budget $edge_inputs
 set_input_delay {*}$outside -min 20 $edge_inputs
 
 # Remote wakeup buses leave another slice's register within 150 ps (20 ps at FF at the least) and
-# cross 450 um of repeated M7 in 300 ps, so they arrive at 450 ps and leave 1176 - 35 - 450 = 691 ps.
+# cross 450 um of repeated M7 in 300 ps, so they arrive at 450 ps at either grade and leave
+# 1176 - 35 - 450 = 691 ps at 850 MHz and 1111 - 35 - 450 = 626 ps at 900 MHz.
 set_input_delay {*}$outside -max 450 $remote_wakeup
 set_input_delay {*}$outside -min 20 $remote_wakeup
 
 # Outputs are registered and reach their pins within 150 ps of the clock, which leaves the top,
-# or another slice's spine and compare, 1176 - 35 - 150 = 991 ps.
-set_output_delay {*}$outside -max 991 $edge_outputs
+# or another slice's spine and compare, the same budget as the edge inputs.
+set_output_delay {*}$outside -max $edge_budget $edge_outputs
 set_output_delay {*}$outside -min 0 $edge_outputs
 
 # Scan ports carry data in shift mode only and cross the top like a wakeup bus, 450 ps each
-# way, which also keeps the chain ends near the pins when the flow times them at 1.176 ns.
+# way, which also keeps the chain ends near the pins when the flow times them at the functional period.
 set_input_delay {*}$outside -max 450 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 450 $scan_outputs

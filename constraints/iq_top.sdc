@@ -4,8 +4,19 @@
 # files set the periods before they source this file. The implementation flow
 # reads this file alone, so scan_en is left free and shift paths get hold repair.
 
+# The speed grade's file sets the functional core period (grade_period: 1,176 ps
+# at 850 MHz, the default, or 1,111 ps at 900 MHz) and the core-side port
+# budgets that the specification gives the grade, before it sources this file.
+if {![info exists grade_period]} {
+  set grade_period 1176
+}
+if {![info exists core_budgets]} {
+  # Lane input, credit output, load-report input and issue output, in ps
+  set core_budgets {530 590 640 590}
+}
+lassign $core_budgets lane_budget credit_budget report_budget issue_budget
 if {![info exists core_period]} {
-  set core_period 1176
+  set core_period $grade_period
 }
 if {![info exists fabric_period]} {
   set fabric_period 2000
@@ -62,17 +73,17 @@ set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
 # Rename lanes and credits
-set_input_delay {*}$core -max 530 $lane_inputs
+set_input_delay {*}$core -max $lane_budget $lane_inputs
 set_input_delay {*}$core -min 20 $lane_inputs
-set_output_delay {*}$core -max 590 $credit_outputs
+set_output_delay {*}$core -max $credit_budget $credit_outputs
 set_output_delay {*}$core -min 0 $credit_outputs
 
 # Load-pipe reports
-set_input_delay {*}$core -max 640 $report_inputs
+set_input_delay {*}$core -max $report_budget $report_inputs
 set_input_delay {*}$core -min 20 $report_inputs
 
 # Issue ports
-set_output_delay {*}$core -max 590 $issue_outputs
+set_output_delay {*}$core -max $issue_budget $issue_outputs
 set_output_delay {*}$core -min 0 $issue_outputs
 
 # AHB-Lite slave on the fabric clock
@@ -99,17 +110,17 @@ set_input_delay {*}$core -min 20 $scan_enable
 
 # Resets
 # rst_n and hresetn are asynchronous and enter two-flop synchronizers in both
-# domains. Their paths are bounded to one core period, and hold is dropped
+# domains. Their paths are bounded to one core period of the grade, and hold is dropped
 # because such an input may change at any time.
-set_max_delay 1176 -from $reset_inputs
+set_max_delay $grade_period -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Crossings between clk and hclk
 # The clocks are asynchronous. Every path between them ends in a two-flop
 # synchronizer, or in a register that a synchronized handshake enables while
-# the counter value is held stable. Setup is bounded to one core period from
+# the counter value is held stable. Setup is bounded to one core period of the grade from
 # register to register without the trees, and hold does not apply.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
