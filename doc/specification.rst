@@ -383,7 +383,8 @@ Timing budgets of the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every budget counts from the mean clock arrival at the slice's registers,
-with the 1,176 ps period and 35 ps of setup uncertainty.
+with the 1,176 ps period and 35 ps of setup uncertainty. Speed grades gives
+the budgets of the 900 MHz grade beside these.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +419,8 @@ The loop from the wakeup register through the compare, request, age-matrix
 select and grant mux back to the issue and wakeup registers has the whole
 cycle less uncertainty, 1,141 ps. The design review estimated 1,130 ps in RVT
 and about 900 ps in LVT, so the slice is built from LVT with SLVT where the
-loop needs it; the SLVT share is reported for every run in runs/.
+loop needs it; the SLVT share is reported for every run in runs/. Speed
+grades derives the 1,076 ps that the loop has at 900 MHz.
 
 Floorplan
 ---------
@@ -473,7 +475,9 @@ flip-flop of both levels within 100 ps of every other, the port registers
 within 5% of the period (58.8 ps) of their own mean, and at most 595 ps from
 ``clk`` to any flip-flop. The common latency is the median of the top's own
 registers, about 350 ps at SS and 205 ps at FF, where the tree builder
-places it. Each register group has the same window around it.
+places it. Each register group has the same window around it. The 900 MHz
+grade keeps these windows, with the port register and insertion limits
+scaled to its period (Speed grades).
 
 .. list-table::
    :header-rows: 1
@@ -576,7 +580,8 @@ as 0.75% inside a slice (from its M6 pins) and 2.25% in the top (from the
 bumps to the slice pins and the top's own cells). Static drop scales with
 current, so the limits at the virus power itself are 0.6% at the slice and
 1.8% at the top, and the sum at each slice instance must stay at or below
-2.4%.
+2.4%. Speed grades gives the virus power expected at 900 MHz, where the same
+drop limits apply.
 
 The limits hold at every corner that the design is timed at. The sign-off
 runs take power and drop at the typical corner (TT libraries, 0.7 V, 25 C),
@@ -687,3 +692,294 @@ stitched by location after global placement. Chains are per clock domain,
 at most 1,000 flip-flops long, and none ends on a synchronizer's first stage.
 Each slice has four chains; the top has eight core chains and one fabric
 chain (Perch-IQ interface, Scan chains).
+
+Speed grades
+------------
+
+A speed grade is the block built and signed off for one period of ``clk``.
+The block comes in two grades, 850 MHz (1.176 ns), whose budgets the sections
+above derive, and 900 MHz (1.111 ns). Both grades share the RTL and with it
+the cycle behaviour, as well as the outlines, the floorplan, the drop budget,
+the cell ceilings (52,000 cells for the slice and 32,000 for the top's own
+logic) and the bench goals (7.95 issues a cycle in the workload run, and at
+most three cycles from a kill report to the first cycle in which no
+dependent can be granted). Each grade has its own constraints and limits and
+is laid out and signed off on its own. Only the budgets that follow from the
+period differ, and the tables below derive those of the 900 MHz grade from
+1.111 ns in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - 850 MHz grade
+     - 900 MHz grade
+   * - ``clk``, functional
+     - 1.176 ns
+     - 1.111 ns
+   * - ``hclk``, functional
+     - 2.0 ns (500 MHz)
+     - 2.0 ns (500 MHz)
+   * - Both clocks, scan shift
+     - 10 ns
+     - 10 ns
+   * - Uncertainty, setup and hold
+     - 35 ps and 10 ps
+     - 35 ps and 10 ps
+
+Slice budgets
+~~~~~~~~~~~~~
+
+As in Timing budgets of the slice, every budget counts from the mean clock
+arrival at the slice's registers, with 35 ps of setup uncertainty. The
+20 ps minimum arrival depends on the fast corner alone and is the same at
+both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - 850 MHz
+     - 900 MHz
+     - Derivation
+   * - ``disp_*``, ``kill_mask``, ``clear_mask``, ``rst_n``
+     - input at 991 ps, at least 20 ps
+     - input at 926 ps, at least 20 ps
+     - The slice keeps 150 ps from pin to register and the top the rest,
+       1,176 - 35 - 150 = 991 ps and 1,111 - 35 - 150 = 926 ps
+   * - ``wk_in_*``
+     - input at 450 ps, at least 20 ps
+     - input at 450 ps, at least 20 ps
+     - 150 ps in the sending slice and 300 ps across up to 450 um of
+       repeated M7 in the spine, neither of which scales with the period
+   * - every output
+     - output at 991 ps
+     - output at 926 ps
+     - Registered, 150 ps from register to pin, which leaves the top the
+       same budget as the edge inputs
+   * - ``scan_*``
+     - 450 ps each way
+     - 450 ps each way
+     - Like a wakeup bus, which keeps the chain ends near the pins
+
+The own-slice loop and the cross-slice wakeup path share the period as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 850 MHz
+     - 900 MHz
+     - Derivation
+   * - Own-slice loop, from the wakeup register through compare, request,
+       select and grant mux to the issue and wakeup registers
+     - 1,141 ps
+     - 1,076 ps
+     - The whole cycle less uncertainty, 1,176 - 35 and 1,111 - 35
+   * - Cross-slice wakeup, sending register to its pin
+     - 150 ps
+     - 150 ps
+     - The sending slice's output share
+   * - Cross-slice wakeup, across the spine
+     - 300 ps
+     - 300 ps
+     - Up to 450 um of repeated M7
+   * - Cross-slice wakeup, receiving pin through compare and merge to the
+       register
+     - 691 ps
+     - 626 ps
+     - 1,176 - 35 - 450 = 691 ps and 1,111 - 35 - 450 = 626 ps
+
+The receiving slice's compare and merge therefore carries the whole 65 ps by
+which the period shrinks, and the own-slice loop loses the same 65 ps. The
+design review estimated the loop at about 900 ps in LVT and 1,130 ps in RVT.
+The slice of the 900 MHz grade is also built from LVT, with SLVT where the
+loop needs it, within the SLVT share of Timing targets below.
+
+Top budgets
+~~~~~~~~~~~
+
+The top's core-side port budgets keep the 850 MHz grade's share of the
+period. Each is the 850 MHz budget times 1.111/1.176, rounded to the
+picosecond, so that rename and execution keep the same share of their own
+cycle at either grade. The budgets count from the mean clock arrival at the
+top's port registers (Integration notes, Ports and budgets). The
+fabric clock and scan shift do not change, and neither do their budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - 850 MHz
+     - 900 MHz
+     - Derivation
+   * - ``rn0`` to ``rn7``, valid and data
+     - input at 530 ps, at least 20 ps
+     - input at 501 ps, at least 20 ps
+     - 530 x 1.111/1.176 = 500.7 ps
+   * - ``rn0_credit`` to ``rn7_credit``
+     - output 590 ps, at least 0 ps
+     - output 557 ps, at least 0 ps
+     - 590 x 1.111/1.176 = 557.4 ps
+   * - ``ld0`` to ``ld2``
+     - input at 640 ps, at least 20 ps
+     - input at 605 ps, at least 20 ps
+     - 640 x 1.111/1.176 = 604.6 ps
+   * - ``iss0`` to ``iss7``
+     - output 590 ps, at least 0 ps
+     - output 557 ps, at least 0 ps
+     - 590 x 1.111/1.176 = 557.4 ps
+   * - ``ahb_*`` inputs
+     - input at 800 ps, at least 40 ps
+     - input at 800 ps, at least 40 ps
+     - On ``hclk``, whose 2.0 ns period is the same at both grades
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - output 800 ps, at least 0 ps
+     - output 800 ps, at least 0 ps
+     - On ``hclk``, as above
+   * - ``rst_n``, ``hresetn``
+     - at most 1,176 ps to the synchronizers, no hold check
+     - at most 1,111 ps to the synchronizers, no hold check
+     - One core period
+   * - Paths between ``clk`` and ``hclk``
+     - at most 1,176 ps from register to register, no hold check
+     - at most 1,111 ps from register to register, no hold check
+     - One core period, without the clock trees
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 5 ns each way in shift (10 ns), 100 ps in functional mode
+     - 5 ns each way in shift (10 ns), 100 ps in functional mode
+     - The shift clock is the same at both grades
+
+Four ``clk`` cycles of ``rst_n`` last 4 x 1.111 = 4.44 ns at 900 MHz, still
+longer than the 4.0 ns that two ``hclk`` edges need at 500 MHz. The minimum
+reset pulse of Reset therefore holds at both grades.
+
+Clock limits
+~~~~~~~~~~~~
+
+The latency schedule (Clocking, Latency schedule) is the same at both
+grades. Its group windows follow from the skew limit, which is 100 ps at
+both, so the slices keep median -10 to +10 ps and every other core group
+median -25 to +60 ps. That span of 85 ps leaves 15 ps of the limit to the
+difference between the flow's extraction and sign-off's. The limits that are
+a share of the period scale with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - 850 MHz
+     - 900 MHz
+     - Derivation
+   * - Skew over every flip-flop of both levels, SS and FF
+     - 100 ps
+     - 100 ps
+     - The specification's limit at both grades
+   * - Window of the slices
+     - median -10 to +10 ps
+     - median -10 to +10 ps
+     - Inside the 85 ps span
+   * - Window of every other core group
+     - median -25 to +60 ps
+     - median -25 to +60 ps
+     - A span of 85 ps, 15 ps under the skew limit
+   * - Port registers from their own mean
+     - 58.8 ps
+     - 55.6 ps
+     - 5% of the period, 0.05 x 1,176 and 0.05 x 1,111
+   * - Insertion, ``clk`` to any flip-flop
+     - 595 ps
+     - 562 ps
+     - 595 x 1.111/1.176 = 562.1 ps
+   * - Clock slew at the clock pins, TT
+     - 60 ps
+     - 60 ps
+     - Protects the flip-flops' characterized timing
+
+As at 850 MHz, the windows do not bound the port registers to their limit.
+The sign-off run measures it on each layout (clocks check, port skew), and
+at 900 MHz it leaves 3.2 ps less room.
+
+The block's requirements give 595 ps from ``clk`` to any flip-flop, so that
+the block balances with its rename and execution neighbours. The 900 MHz
+grade keeps the same share of its period, 562 ps, so that the neighbours'
+balance holds at the faster clock. Each layout measures the insertion in the
+flat check over both levels.
+
+The slew limit is not a share of the period. It keeps the clock at the
+flip-flops within the slews at which their timing is characterized, so it is
+60 ps at the typical corner at both grades.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Switching and internal power scale with the clock frequency, and leakage
+does not. Release 1.2's sign-off run measured the whole block at 58.1 mW at
+TT with the virus workload at 850 MHz (Integration notes, Power). At
+900 MHz the block is therefore expected to draw about
+58.1 x 1,176/1,111 = 61.5 mW. Leakage, about 0.5 mW of the whole block at TT,
+does not scale, which lowers that estimate by less than 0.1 mW. The grade's
+target is 63.9 mW at TT, 1.10 times release 1.2's 58.1 mW, which leaves about
+2.4 mW above the estimate for SLVT leakage and repair cells.
+
+The static drop limits are the 850 MHz grade's, taken at the grade's own
+virus power and at the corners that Power gives. Static drop scales with
+current, so about 6% more drop than at 850 MHz is expected
+(1,176/1,111 = 1.059). Each layout measures it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz
+     - 900 MHz
+     - Derivation
+   * - Virus power of the block, TT
+     - 58.1 mW, measured in release 1.2
+     - target 63.9 mW, about 61.5 mW expected
+     - 1.10 x 58.1 = 63.9 mW, and 58.1 x 1,176/1,111 = 61.5 mW
+   * - Static drop at the virus power, inside a slice
+     - 0.6%
+     - 0.6%
+     - 0.75% at 1.25 times the virus power, divided by 1.25
+   * - Static drop at the virus power, top
+     - 1.8%
+     - 1.8%
+     - 2.25% at 1.25 times the virus power, divided by 1.25
+   * - Static drop at the virus power, sum at each slice instance
+     - at most 2.4%
+     - at most 2.4%
+     - 3% divided by 1.25
+   * - Static drop at 1.25 times the virus power, each rail
+     - at most 3%
+     - at most 3%
+     - The specification's budget
+
+Timing targets
+~~~~~~~~~~~~~~
+
+The timing targets are the same at both grades, each taken at the grade's
+own period. Each layout of the grade measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - 850 MHz
+     - 900 MHz
+   * - Setup at SS, 5% OCV, 35 ps uncertainty, func and shift
+     - above 0 at the slice, at least +20 ps at the top
+     - above 0 at the slice, at least +20 ps at the top
+   * - Hold at FF and SS, 10 ps uncertainty
+     - above 0 at the slice, at least +5 ps at the top
+     - above 0 at the slice, at least +5 ps at the top
+   * - Flat timing over both levels
+     - setup and hold met
+     - setup and hold met
+   * - Flat skew over every flip-flop of both levels
+     - at most 100 ps at SS and FF
+     - at most 100 ps at SS and FF
+   * - SLVT share of the placed cells
+     - at most 32% at each level
+     - at most 32% at each level
