@@ -167,6 +167,19 @@ slice-timing:
 	  head -5 $(SLICE_BUILD)/reports/$(SLICE_STAGE)_$$mode.rpt; \
 	done
 
+# Endpoints of a stage under CLASS_LIMIT ps in both modes, sorted by path class
+CLASS_LIMIT ?= 0
+
+slice-classes:
+	mkdir -p $(SLICE_BUILD)/reports
+	for mode in func shift; do \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_classes.tcl RUN_LOG_NAME_STEM=classes_$(SLICE_STAGE)_$$mode \
+	    CLASS_STAGE=$(SLICE_STAGE) CLASS_SDC=$(CURDIR)/constraints/iq_slice$(G)_$$mode.sdc CLASS_LIMIT=$(CLASS_LIMIT) \
+	    CLASS_FILE=$(CURDIR)/$(SLICE_BUILD)/reports/classes_$(SLICE_STAGE)_$$mode.tsv > /dev/null || exit 1; \
+	done
+	python3 -B scripts/path_classes.py slice $(SLICE_BUILD)/reports/classes_$(SLICE_STAGE)_func.tsv \
+	  $(SLICE_BUILD)/reports/classes_$(SLICE_STAGE)_shift.tsv | tee $(SLICE_BUILD)/reports/classes_$(SLICE_STAGE).txt
+
 # Whole sign-off of the routed slice
 slice-signoff: $(SLICE_RESULTS)/6_final.def
 	signoff run signoff/iq_slice$(G).toml --out build/signoff-slice-full$(G)
