@@ -1,14 +1,15 @@
 # Counter carry reads against mutated counters
 #
-# Run from the repository root, for example: make -f tools/bench_carry.mk bench-carry-mutant
+# Included from the Makefile after tools/sim.mk, whose grade's period it
+# takes. Run from the repository root, for example: make bench-carry-mutant
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 FLOW_HOME ?= /opt/orfs/flow
-CARRY_BUILD ?= build/bench-carry
+CARRY_BUILD ?= build/bench-carry$(G)
 CARRY_THREADS ?= 3
-CARRY_PERIOD_NS ?= 1.176
+CARRY_PERIOD_NS ?= $(BENCH_PERIOD_NS)
 CARRY_PATCH = patch -s -F 0 -r - --no-backup-if-mismatch
 
 # The kit's clock-gate cell, as the bench reads it
@@ -17,7 +18,9 @@ CARRY_BENCH := model/iq_model.sv tb/iq_tb.sv
 CARRY_RTL := $(sort $(wildcard rtl/*.v))
 
 # A sign-off run's mutants folder and the mutant to run from its mutated RTL
-CARRY_MUTANTS ?= build/signoff/iq_top/mutants
+# The folder is named here, not from TOP_SIGNOFF, because it is a
+# prerequisite and this file is read before tools/flow_top.mk.
+CARRY_MUTANTS ?= build/signoff/iq_top$(G)/mutants
 CARRY_MUTANT ?= 3
 
 .PHONY: bench-carry-mutant bench-carry-signoff-mutant

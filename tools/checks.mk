@@ -1,18 +1,19 @@
 # Project checks: four-state reset, scan shift and activity
 #
-# Run from the repository root, for example: make -f tools/checks.mk check-xprop
+# Included from the Makefile, whose grade and flow folders they read. Run
+# from the repository root, for example: make check-xprop
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 FLOW_HOME ?= /opt/orfs/flow
-CHECKS_BUILD ?= build/checks
+CHECKS_BUILD ?= build/checks$(G)
 CHECKS_THREADS ?= 2
 CHECKS_SEED ?= 1
 
-CHECKS_SLICE_RESULTS ?= build/iq_slice/flow/results/asap7/iq_slice/base
-CHECKS_SLICE_SYNTH ?= build/iq_slice/synth/iq_slice.v
-CHECKS_TOP_RESULTS ?= build/iq_top/results/asap7/iq_top/base
+CHECKS_SLICE_RESULTS ?= $(SLICE_RESULTS)
+CHECKS_SLICE_SYNTH ?= $(SLICE_SYNTH)/iq_slice.v
+CHECKS_TOP_RESULTS ?= $(TOP_RESULTS)
 
 # The kit's cell models, read where they are installed. They exist in RVT
 # only, so netlist copies name every cell in RVT; the function is the same.
@@ -150,10 +151,14 @@ check-scan-top-fault: $(SCAN_BENCH) $(SCAN_TOP_BUILD)/chains.svh tests/cases/sca
 	$(call checks_run_fault,check-scan-top-fault,$(SCAN_TOP_BUILD)/fault/files.f,iq_scan_tb,$(SCAN_TOP_BUILD)/fault/scan.log,SCAN PASS,-nospecify -DSCAN_TOP_LEVEL -I $(SCAN_TOP_BUILD)/fault)
 
 # Activity of the virus and workload runs for power
-ACTIVITY_DIR ?= build/handoff/activity
+ACTIVITY_DIR ?= build/handoff$(G)/activity
 ACTIVITY_BUILD := $(CHECKS_BUILD)/activity
 ACTIVITY_RUNS := virus workload
 ACTIVITY_FILES := tests/activity/iq_activity_tb.sv model/iq_model.sv tb/iq_tb.sv $(sort $(wildcard rtl/*.v))
+
+# Give the grade's period only where it is not the bench's own 1.176 ns, so
+# that the 850 MHz grade's runs keep the command they had
+ACTIVITY_PERIOD = $(if $(G), +period_ns=$(BENCH_PERIOD_NS))
 
 activity: $(foreach run,$(ACTIVITY_RUNS),$(ACTIVITY_DIR)/$(run).vcd)
 
@@ -166,7 +171,7 @@ $(ACTIVITY_BUILD)/files.f: $(ACTIVITY_FILES)
 $(ACTIVITY_DIR)/%.vcd: $(ACTIVITY_BUILD)/files.f
 	@mkdir -p $(ACTIVITY_DIR)
 	@echo "activity: run $* with the dump of dut into $@"
-	$(CHECKS_SIM) -f $(ACTIVITY_BUILD)/files.f --top iq_activity_tb +test=$* +vcd=$(abspath $@.tmp) \
+	$(CHECKS_SIM) -f $(ACTIVITY_BUILD)/files.f --top iq_activity_tb +test=$*$(ACTIVITY_PERIOD) +vcd=$(abspath $@.tmp) \
 	  > $(ACTIVITY_BUILD)/$*.log 2>&1 || { rm -f $@.tmp; tail -20 $(ACTIVITY_BUILD)/$*.log; echo "activity: FAIL, run $* ended badly"; exit 1; }
 	@grep '^FIGURE' $(ACTIVITY_BUILD)/$*.log || true
 	@grep -qx 'BENCH PASS' $(ACTIVITY_BUILD)/$*.log || { rm -f $@.tmp; tail -20 $(ACTIVITY_BUILD)/$*.log; echo "activity: FAIL, run $* did not pass"; exit 1; }

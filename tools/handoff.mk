@@ -3,12 +3,12 @@
 # Run from the repository root, for example: make top-views. The top flow's
 # variables come from flow_top.mk, and the hand-off's list from the Makefile.
 
-TOP_VIEWS ?= build/iq_top/views
+TOP_VIEWS ?= $(TOP_BUILD)/views
 TOP_VIEW_CORNERS := slow typical fast
 VIEWS_CHECK = python3 -B scripts/check_views.py
-VIEWS_FAULT ?= build/checks/views-fault
+VIEWS_FAULT ?= build/checks$(G)/views-fault
 HANDOFF_SCRIPT = python3 -B scripts/handoff.py
-HANDOFF_FAULT ?= build/checks/handoff-fault
+HANDOFF_FAULT ?= build/checks$(G)/handoff-fault
 HANDOFF_FAULT_FILE ?= iq_top/iq_top_fast.lib
 HANDOFF_FAULT_SDC ?= iq_top/iq_top_func_SS.sdc
 HANDOFF_FAULT_SDC_FROM ?= iq_top/iq_top_func_TT.sdc
@@ -25,7 +25,7 @@ TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_S
   $(TOP_SLICE_VIEWS)/iq_slice_typical.lib
 
 # Write the abstract and one timing view a corner, each in a session of its own
-$(TOP_VIEWS)/iq_top.lef: flow/scripts/write_views.tcl constraints/iq_top.sdc $(wildcard $(TOP_VIEW_INPUTS))
+$(TOP_VIEWS)/iq_top.lef: flow/scripts/write_views.tcl $(TOP_GRADE_SDC) $(wildcard $(TOP_VIEW_INPUTS))
 	@for file in $(TOP_VIEW_INPUTS); do \
 	  test -s $$file || { echo "top-views: FAIL, $$file is missing; build the top and the slice's views first"; exit 1; }; \
 	done
@@ -33,7 +33,7 @@ $(TOP_VIEWS)/iq_top.lef: flow/scripts/write_views.tcl constraints/iq_top.sdc $(w
 	@for corner in $(TOP_VIEW_CORNERS); do \
 	  echo "top-views: $$corner corner, log in $(TOP_VIEWS)/logs/views_$$corner.log"; \
 	  $(TOP_ORFS) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    LOG_DIR=$(TOP_VIEWS)/logs CORNERS=$$corner VIEW_NAME=iq_top VIEW_DIR=$(abspath $(TOP_VIEWS)) VIEW_SDC=$(abspath constraints/iq_top.sdc) 'TYPICAL_LIB_FILES=$(TOP_TYPICAL_LIBS)' > /dev/null \
+	    LOG_DIR=$(TOP_VIEWS)/logs CORNERS=$$corner VIEW_NAME=iq_top VIEW_DIR=$(abspath $(TOP_VIEWS)) VIEW_SDC=$(abspath $(TOP_GRADE_SDC)) 'TYPICAL_LIB_FILES=$(TOP_TYPICAL_LIBS)' > /dev/null \
 	    || { grep -E 'ERROR|Error' $(TOP_VIEWS)/logs/views_$$corner.log | tail -5; echo "top-views: FAIL, the $$corner session stopped"; exit 1; }; \
 	  grep '^write_views:' $(TOP_VIEWS)/logs/views_$$corner.log; \
 	done
@@ -99,7 +99,7 @@ handoff-fault:
 # Run from the repository root. make handoff-sdc writes them, and
 # make check-handoff-sdc compares them with the project's constraints. The
 # layouts, parasitics and flat timing come from levels.mk.
-HANDOFF_SDC ?= build/handoff-sdc
+HANDOFF_SDC ?= build/handoff-sdc$(G)
 HANDOFF_SDC_LEVELS := iq_slice iq_top
 HANDOFF_SDC_MODES := func shift
 HANDOFF_SDC_CORNERS := SS TT FF
@@ -176,7 +176,7 @@ HANDOFF_SDC_INPUTS := $(wildcard $(foreach level,$(HANDOFF_SDC_LEVELS),$(call ha
 
 $(HANDOFF_SDC_FILES): $(HANDOFF_SDC)/%.sdc: scripts/level_timing.tcl scripts/resolve_sdc.tcl $(wildcard constraints/*.sdc) \
     $(HANDOFF_SDC_INPUTS) $(HANDOFF_SDC_MENDED)
-	$(call handoff_sdc_timing,handoff-sdc,$(call handoff_sdc_level,$*),$(call handoff_sdc_mode,$*),$(call handoff_sdc_corner,$*),constraints/$(call handoff_sdc_case,$*).sdc,$(HANDOFF_SDC)/project/$*,$@,)
+	$(call handoff_sdc_timing,handoff-sdc,$(call handoff_sdc_level,$*),$(call handoff_sdc_mode,$*),$(call handoff_sdc_corner,$*),$(call levels_sdc,$(call handoff_sdc_level,$*),$(call handoff_sdc_mode,$*)),$(HANDOFF_SDC)/project/$*,$@,)
 
 handoff-sdc: $(HANDOFF_SDC_FILES)
 
@@ -193,14 +193,14 @@ $(call handoff_sdc_timing,$(1),$(call handoff_sdc_level,$(2)),$(call handoff_sdc
 endef
 
 define handoff_sdc_flat_runs
-$(call levels_flat,check-handoff-sdc,$(1),$(2),constraints/iq_top_$(1).sdc,$(HANDOFF_SDC_FLAT)/project/$(1)/$(2))
+$(call levels_flat,check-handoff-sdc,$(1),$(2),$(call levels_sdc,iq_top,$(1)),$(HANDOFF_SDC_FLAT)/project/$(1)/$(2))
 $(call levels_flat,check-handoff-sdc,$(1),$(2),$(HANDOFF_SDC)/iq_top_$(1)_$(2).sdc,$(HANDOFF_SDC_FLAT)/resolved/$(1)/$(2))
 
 endef
 
 check-handoff-sdc: handoff-sdc
 	@echo "check-handoff-sdc: the project's constraints where only $(HANDOFF_SDC) may be sourced, which must stop"
-	@LEVEL_NAME=iq_slice LEVEL_MODE=func LEVEL_CORNERS=SS LEVEL_OUT=$(abspath $(HANDOFF_SDC))/guard LEVEL_SDC=constraints/iq_slice_func.sdc \
+	@LEVEL_NAME=iq_slice LEVEL_MODE=func LEVEL_CORNERS=SS LEVEL_OUT=$(abspath $(HANDOFF_SDC))/guard LEVEL_SDC=$(call levels_sdc,iq_slice,func) \
 	LEVEL_LEFS="$(LEVELS_LEFS)" LEVEL_DEF=$(LEVELS_SLICE_SIGNOFF)/layout/final.def LEVEL_LIBS_SS="$(call handoff_sdc_libs,iq_slice,SS)" \
 	LEVEL_SPEF_SS=$(LEVELS_SLICE_SIGNOFF)/parasitics/SS.spef LEVEL_SOURCE_ONLY=$(abspath constraints) \
 	  $(HANDOFF_SDC_TIMER) scripts/level_timing.tcl > $(HANDOFF_SDC)/guard.log 2>&1 \

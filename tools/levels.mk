@@ -1,17 +1,18 @@
 # Checks across the levels: flat timing, clock insertion, IR-drop sum and maps
 #
-# Run from the repository root, for example: make -f tools/levels.mk check-flat
+# Included from the Makefile, whose grade and sign-off folders they read. Run
+# from the repository root, for example: make check-flat
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 FLOW_HOME ?= /opt/orfs/flow
-LEVELS_BUILD ?= build/checks
+LEVELS_BUILD ?= build/checks$(G)
 LEVELS_THREADS ?= 4
 
 # Sign-off output of each level
-LEVELS_SLICE_SIGNOFF ?= build/signoff/iq_slice
-LEVELS_TOP_SIGNOFF ?= build/signoff/iq_top
+LEVELS_SLICE_SIGNOFF ?= $(SLICE_SIGNOFF)
+LEVELS_TOP_SIGNOFF ?= $(TOP_SIGNOFF)
 LEVELS_SLICE_NETLIST ?= $(LEVELS_SLICE_SIGNOFF)/layout/final.v
 LEVELS_TOP_NETLIST ?= $(LEVELS_TOP_SIGNOFF)/layout/final.v
 LEVELS_SLICE_SPEF ?= $(LEVELS_SLICE_SIGNOFF)/parasitics/CORNER.spef
@@ -60,11 +61,14 @@ endef
 # Flat timing of both modes at both corners, one session each
 FLAT_DIR := $(LEVELS_BUILD)/flat
 
+# The grade's constraints of a level and mode
+levels_sdc = constraints/$(1)$(G)_$(2).sdc
+
 flat-timing:
-	$(call levels_flat,check-flat,func,SS,constraints/iq_top_func.sdc,$(FLAT_DIR)/func/SS)
-	$(call levels_flat,check-flat,func,FF,constraints/iq_top_func.sdc,$(FLAT_DIR)/func/FF)
-	$(call levels_flat,check-flat,shift,SS,constraints/iq_top_shift.sdc,$(FLAT_DIR)/shift/SS)
-	$(call levels_flat,check-flat,shift,FF,constraints/iq_top_shift.sdc,$(FLAT_DIR)/shift/FF)
+	$(call levels_flat,check-flat,func,SS,$(call levels_sdc,iq_top,func),$(FLAT_DIR)/func/SS)
+	$(call levels_flat,check-flat,func,FF,$(call levels_sdc,iq_top,func),$(FLAT_DIR)/func/FF)
+	$(call levels_flat,check-flat,shift,SS,$(call levels_sdc,iq_top,shift),$(FLAT_DIR)/shift/SS)
+	$(call levels_flat,check-flat,shift,FF,$(call levels_sdc,iq_top,shift),$(FLAT_DIR)/shift/FF)
 
 check-flat: flat-timing
 	$(LEVELS_CHECK) slack $(FLAT_DIR) --runs func/SS func/FF shift/SS shift/FF --instances $(LEVELS_SLICES)
@@ -90,12 +94,17 @@ check-flat-fault: tests/cases/flat_short_period.sdc tests/cases/flat_levels_refe
 	@echo "check-flat-fault: PASS, the check failed on the short clock and on the budgets counted over both levels as it must"
 
 # Insertion delay and skew of clk over every flop, from the functional runs
+# The insertion limit is the grade's, and the skew limit holds for both.
+CLOCK_MAX_INSERTION_PS_850 := 595
+CLOCK_MAX_INSERTION_PS_900 := 562
+CLOCK_MAX_INSERTION_PS ?= $(CLOCK_MAX_INSERTION_PS_$(GRADE))
+
 check-clock:
 	@for corner in SS FF; do \
 	  test -f $(FLAT_DIR)/func/$$corner/clock_arrival.tsv || { \
 	    echo "check-clock: FAIL, $(FLAT_DIR)/func/$$corner/clock_arrival.tsv is missing; run check-flat first"; exit 1; }; \
 	done
-	$(LEVELS_CHECK) clock $(FLAT_DIR) --latency-corner SS --skew-corners SS FF --max-latency 595 --max-skew 100 \
+	$(LEVELS_CHECK) clock $(FLAT_DIR) --latency-corner SS --skew-corners SS FF --max-latency $(CLOCK_MAX_INSERTION_PS) --max-skew 100 \
 	  --levels top $(LEVELS_SLICES)
 
 # The same arrivals with one slice's branch 250 ps late
@@ -107,16 +116,16 @@ check-clock-fault: tests/cases/flat_late_branch.py
 	  python3 -B tests/cases/flat_late_branch.py $(FLAT_DIR)/func/$$corner/clock_arrival.tsv \
 	    $(LEVELS_BUILD)/clock-fault/func/$$corner/clock_arrival.tsv --level u_slice5 --delay 250; \
 	done
-	@if $(LEVELS_CHECK) clock $(LEVELS_BUILD)/clock-fault --latency-corner SS --skew-corners SS FF --max-latency 595 --max-skew 100 \
+	@if $(LEVELS_CHECK) clock $(LEVELS_BUILD)/clock-fault --latency-corner SS --skew-corners SS FF --max-latency $(CLOCK_MAX_INSERTION_PS) --max-skew 100 \
 	  --levels top $(LEVELS_SLICES) | tee $(LEVELS_BUILD)/clock-fault/check.log; then \
 	  echo "check-clock-fault: FAIL, the check passed a branch 250 ps late"; exit 1; fi
-	@grep -q 'SS: insertion delay .* over 595 ps' $(LEVELS_BUILD)/clock-fault/check.log || { \
+	@grep -q 'SS: insertion delay .* over $(CLOCK_MAX_INSERTION_PS) ps' $(LEVELS_BUILD)/clock-fault/check.log || { \
 	  echo "check-clock-fault: FAIL, the check did not find the insertion delay over its cap"; exit 1; }
 	@echo "check-clock-fault: PASS, the check failed on the late branch as it must"
 
 # IR-drop sum at each slice instance, and the maps of both levels
 IR_DIR := $(LEVELS_BUILD)/ir
-IR_MAPS ?= build/handoff/ir
+IR_MAPS ?= build/handoff$(G)/ir
 # The supply of the power run's corner: 0.7 V at TT, 0.77 V at FF
 IR_SUPPLY ?= 0.7
 IR_SUM_OPTIONS = --supply $(IR_SUPPLY) --limit 2.4 --scale 1.25 --scaled-limit 3.0 --block iq_slice

@@ -2,10 +2,14 @@
 
 BENCH_TOP := iq_tb
 BENCH_RUNS := workload virus kill columns transit credit core_reset fabric_reset bus reset_write stress
-BENCH_PERIOD_NS ?= 1.176
 BENCH_SEED ?= 1
 BENCH_THREADS ?= 3
-BENCH_BUILD ?= build/bench
+
+# Clock period of each grade
+BENCH_PERIOD_NS_850 := 1.176
+BENCH_PERIOD_NS_900 := 1.111
+BENCH_PERIOD_NS ?= $(BENCH_PERIOD_NS_$(GRADE))
+BENCH_BUILD ?= build/bench$(G)
 
 # The kit's clock-gate cell, which the RTL instantiates; it is read where it is installed
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
