@@ -82,36 +82,50 @@ signoff-top: signoff-slice top-final
 # at FF (0.77 V) on the layouts that the sign-off runs leave, and build
 # nothing. The top's configuration is written here, with each slice at the
 # power of the slice's FF run.
-SIGNOFF_FAST := build/signoff-power-fast
+SIGNOFF_FAST := build/signoff-power-fast$(G)
 SLICE_POWER_MW = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
   assert report["checks"]["power"]["status"] == "pass", "the power check did not pass"; \
   print(report["figures"]["power_mw"])'
 
 signoff-power-fast:
 	@echo "signoff: virus power and drop of the slice at FF"
-	signoff run signoff/iq_slice_power_fast.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_FAST)/iq_slice
+	signoff run signoff/iq_slice$(G)_power_fast.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_FAST)/iq_slice
 	@power=$$($(SLICE_POWER_MW) $(SIGNOFF_FAST)/iq_slice/report.json) || { \
 	  echo "signoff-power-fast: FAIL, no slice power in $(SIGNOFF_FAST)/iq_slice/report.json"; exit 1; }; \
 	printf '%s\n' "# Written by make signoff-power-fast from the slice's FF run" \
-	  'include = "signoff/iq_top_power_fast.toml"' '' '[power]' "macro_mw.iq_slice = $$power" \
-	  > $(SIGNOFF_FAST)/iq_top_power_fast.toml; \
+	  'include = "signoff/iq_top$(G)_power_fast.toml"' '' '[power]' "macro_mw.iq_slice = $$power" \
+	  > $(SIGNOFF_FAST)/iq_top$(G)_power_fast.toml; \
 	echo "signoff-power-fast: each slice counts with $$power mW"
 	@echo "signoff: virus power and drop of the top at FF"
-	signoff run $(SIGNOFF_FAST)/iq_top_power_fast.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_FAST)/iq_top
+	signoff run $(SIGNOFF_FAST)/iq_top$(G)_power_fast.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_FAST)/iq_top
 	$(MAKE) --no-print-directory check-ir-sum LEVELS_SLICE_SIGNOFF=$(SIGNOFF_FAST)/iq_slice \
-	  LEVELS_TOP_SIGNOFF=$(SIGNOFF_FAST)/iq_top IR_DIR=build/checks/ir-fast IR_SUPPLY=0.77
+	  LEVELS_TOP_SIGNOFF=$(SIGNOFF_FAST)/iq_top IR_DIR=$(LEVELS_BUILD)/ir-fast IR_SUPPLY=0.77
 
 # The project's own checks of what sign-off does not measure
+# The checks of the RTL alone (the bench's faulted copies, the carry mutants
+# and the formal checks) do not depend on the grade's layout, so they run in
+# the 850 MHz grade's list and the 900 MHz grade's leaves them out.
 signoff-checks: signoff-top
 	@echo "signoff: own checks"
+ifeq ($(GRADE),850)
 	$(MAKE) --no-print-directory -k bench-four-state check-bench-fault bench-carry-mutant bench-carry-lag-fault check-xprop \
 	  check-scan-slice check-scan-top top-check check-flat check-clock check-ir-sum ir-maps activity \
 	  check-handoff-sdc check-handoff-sdc-fault check-formal check-formal-fault signoff-power-fast
+else
+	$(MAKE) --no-print-directory -k bench-four-state check-xprop \
+	  check-scan-slice check-scan-top top-check check-flat check-clock check-ir-sum ir-maps activity \
+	  check-handoff-sdc check-handoff-sdc-fault signoff-power-fast
+endif
 
 # Both levels' sign-off runs, then the project's own checks; make goes on
 # past a failed check so that every one is reported
 signoff:
 	$(MAKE) --no-print-directory -k signoff-checks
+
+# Grade of the top's checks
+# scripts/check_top.py takes its files and insertion limit from GRADE in the
+# environment, since top-check and top-check-final name none of them.
+export GRADE
 
 # Diagnosis of a top layout
 # Tables of the cells that each stage inserted, by kind and net class, the
@@ -153,10 +167,10 @@ PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: pictures
 pictures:
-	$(PICTURE_PYTHON) scripts/layout_picture.py --gds $(TOP_RESULTS)/6_final.gds --png doc/images/iq_top.png \
+	$(PICTURE_PYTHON) scripts/layout_picture.py --gds $(TOP_RESULTS)/6_final.gds --png doc/images/iq_top$(G).png \
 	  --show "40 60 70 90"
-	cp $(TOP_DIAGNOSIS)/congestion.png doc/images/congestion_top_first.png
-	cp $(TOP_DIAGNOSIS)/congestion_final.png doc/images/congestion_top_final.png
+	cp $(TOP_DIAGNOSIS)/congestion.png doc/images/congestion_top$(G)_first.png
+	cp $(TOP_DIAGNOSIS)/congestion_final.png doc/images/congestion_top$(G)_final.png
 
 # Release 1.0's RTL through the same layout scripts, judged at the flow's
 # extraction: flat setup and hold of both modes, and the flat clock at SS and
@@ -165,7 +179,7 @@ RTL10_RESULTS = $(TOP_RTL10_BUILD)/results/asap7/iq_top/base
 
 .PHONY: check-rtl10
 check-rtl10: top-rtl10
-	$(MAKE) --no-print-directory check-flat check-clock LEVELS_BUILD=$(TOP_RTL10_BUILD)/checks \
+	$(MAKE) --no-print-directory check-flat check-clock LEVELS_BUILD=$(TOP_RTL10_BUILD)/checks$(G) \
 	  LEVELS_TOP_NETLIST=$(RTL10_RESULTS)/6_final.v LEVELS_TOP_SPEF=$(RTL10_RESULTS)/6_final.spef \
 	  LEVELS_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v LEVELS_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef
 
@@ -173,9 +187,7 @@ check-rtl10: top-rtl10
 # The target takes the layouts and sign-off runs that make signoff leaves and
 # does not run them again. It stops on any file that is missing or empty, and
 # lists each file with its size, hash and the commit checked out.
-HANDOFF := build/handoff
-SLICE_SIGNOFF_OUT := build/signoff/iq_slice
-TOP_SIGNOFF_OUT := build/signoff/iq_top
+HANDOFF := build/handoff$(G)
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_PARASITICS := SS TT FF
 HANDOFF_LEVELS := iq_slice iq_top
@@ -193,8 +205,8 @@ handoff_level = $(1)/$(1).gds=$(2)/6_final.gds $(1)/$(1).lef=$(3)/$(1).lef \
   $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS), \
     $(1)/$(1)_$(mode)_$(corner).sdc=$(HANDOFF_SDC)/$(1)_$(mode)_$(corner).sdc))
 
-HANDOFF_FILES = $(call handoff_level,iq_slice,$(SLICE_RESULTS),$(SLICE_VIEWS),$(SLICE_SIGNOFF_OUT)) \
-  $(call handoff_level,iq_top,$(TOP_RESULTS),$(TOP_VIEWS),$(TOP_SIGNOFF_OUT)) \
+HANDOFF_FILES = $(call handoff_level,iq_slice,$(SLICE_RESULTS),$(SLICE_VIEWS),$(SLICE_SIGNOFF)) \
+  $(call handoff_level,iq_top,$(TOP_RESULTS),$(TOP_VIEWS),$(TOP_SIGNOFF)) \
   $(foreach level,$(HANDOFF_LEVELS),$(foreach rail,VDD VSS,ir/$(level)_$(rail).png=$(IR_MAPS)/$(level)_$(rail).png)) \
   $(foreach run,$(ACTIVITY_RUNS),activity/$(run).vcd=$(ACTIVITY_DIR)/$(run).vcd)
 HANDOFF_NAMES = $(foreach file,$(HANDOFF_FILES),$(firstword $(subst =, ,$(file))))

@@ -7,6 +7,9 @@ scan chains, routing layers and the SLVT share of each level and of the whole
 block. With --flat it also times both levels as one netlist from their
 sign-off outputs, for the clock insertion and skew over both levels. Each
 check prints one PASS or FAIL line, and the run ends with the count of both.
+The speed grade, from --grade or else the GRADE variable that make passes to
+its recipes, chooses the slice views, the layout settings, the functional
+constraints and the insertion limit that the options do not name.
 """
 
 import argparse
@@ -18,13 +21,15 @@ import tempfile
 from collections import defaultdict
 
 MAX_CHANNEL_UM = 10.0
-MAX_INSERTION_PS = 595.0
 MAX_SKEW_PS = 100.0
 MAX_SLVT_SHARE = 0.32
 MAX_CHAIN_LENGTH = 1000
 TOP_CHAINS = range(32, 41)
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SLVT = re.compile(r"_ASAP7_75t_SL$")
+
+# Name suffix and clock insertion limit of each speed grade
+GRADES = {"850": ("", 595.0), "900": ("_900", 562.0)}
 
 
 class Def:
@@ -306,7 +311,7 @@ foreach instance [get_cells u_slice*] {{
   read_spef -path [get_name $instance] {slice}/parasitics/{corner}.spef
 }}
 set ::clock_tree_built 1
-read_sdc constraints/iq_top_func.sdc
+read_sdc {sdc}
 set_propagated_clock [all_clocks]
 report_clock_latency -clock clk
 report_worst_slack -max -digits 2
@@ -314,12 +319,12 @@ report_worst_slack -min -digits 2
 """
 
 
-def check_flat(report, top_dir, slice_dir):
+def check_flat(report, top_dir, slice_dir, sdc, max_insertion):
     # Time both levels as one netlist, each slice with its own parasitics
     for corner in ("SS", "FF"):
-        print(f"flat timing at {corner}: sta on {top_dir} and {slice_dir}", flush=True)
+        print(f"flat timing at {corner}: sta on {top_dir} and {slice_dir} with {sdc}", flush=True)
         with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
-            script.write(FLAT_TIMING.format(corner=corner, top=top_dir, slice=slice_dir))
+            script.write(FLAT_TIMING.format(corner=corner, top=top_dir, slice=slice_dir, sdc=sdc))
         result = subprocess.run(["sta", "-threads", "4", "-exit", script.name],
                                 capture_output=True, text=True, timeout=3600)
         os.unlink(script.name)
@@ -332,8 +337,8 @@ def check_flat(report, top_dir, slice_dir):
             continue
         low, high = float(latency.group(1)), float(latency.group(2))
         if corner == "SS":
-            report.check("clock insertion over both levels", high <= MAX_INSERTION_PS,
-                         f"{low:.1f} to {high:.1f} ps at SS, at most {MAX_INSERTION_PS:.0f} ps")
+            report.check("clock insertion over both levels", high <= max_insertion,
+                         f"{low:.1f} to {high:.1f} ps at SS, at most {max_insertion:.0f} ps")
             report.check("clock skew over both levels", high - low <= MAX_SKEW_PS,
                          f"{high - low:.1f} ps at SS, at most {MAX_SKEW_PS:.0f} ps")
             report.check("flat setup at SS", float(setup.group(1)) >= 0.0, f"worst slack {setup.group(1)} ps")
@@ -341,9 +346,22 @@ def check_flat(report, top_dir, slice_dir):
             report.check("flat hold at FF", float(hold.group(1)) >= 0.0, f"worst slack {hold.group(1)} ps")
 
 
+def read_settings(config):
+    """Exported settings of a layout settings file and of the files it includes, the later ones winning."""
+    settings = {}
+    for line in open(config).read().splitlines():
+        included = re.match(r"^-?include\s+([^$\s]+)\s*$", line)
+        if included:
+            settings.update(read_settings(included.group(1)))
+            continue
+        setting = re.match(r"^export (\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if setting:
+            settings[setting.group(1)] = setting.group(2)
+    return settings
+
+
 def check_settings(report, config):
-    text = open(config).read()
-    settings = dict(re.findall(r"^export (\w+)\s*[:?]?=\s*(.*?)\s*$", text, re.M))
+    settings = read_settings(config)
     report.check("routing layers", settings.get("MIN_ROUTING_LAYER") == "M2"
                  and settings.get("MAX_ROUTING_LAYER") == "M7",
                  f"{settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')}")
@@ -354,12 +372,34 @@ def check_settings(report, config):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("top_def", help="placed or routed DEF of iq_top")
-    parser.add_argument("--slice-lef", default="build/iq_slice/views/iq_slice.lef")
+    parser.add_argument("--grade", choices=sorted(GRADES), default=os.environ.get("GRADE") or "850",
+                        help="speed grade whose files and limit the options below default to "
+                             "(default: $GRADE, else 850)")
+    parser.add_argument("--slice-lef", help="the slice's abstract (default: the grade's, such as "
+                                            "build/iq_slice_900/views/iq_slice.lef)")
     parser.add_argument("--slice-def", help="placed or routed DEF of iq_slice, for its SLVT share")
-    parser.add_argument("--config", default="flow/iq_top/config.mk")
+    parser.add_argument("--config", help="the top's layout settings (default: the grade's, such as "
+                                         "flow/iq_top/config_900.mk)")
     parser.add_argument("--flat", nargs=2, metavar=("TOP_OUT", "SLICE_OUT"),
                         help="sign-off output folders of both levels, for flat timing")
+    parser.add_argument("--sdc", help="functional constraints of the flat timing (default: the grade's, "
+                                      "such as constraints/iq_top_900_func.sdc)")
+    parser.add_argument("--max-insertion", type=float, metavar="PS",
+                        help="clock insertion limit over both levels at SS "
+                             "(default: 595 ps, 562 ps for grade 900)")
     args = parser.parse_args()
+    if args.grade not in GRADES:
+        parser.error(f"grade {args.grade} is none of {', '.join(sorted(GRADES))}")
+
+    # Fill in the grade's files and limit
+    suffix, max_insertion = GRADES[args.grade]
+    args.slice_lef = args.slice_lef or f"build/iq_slice{suffix}/views/iq_slice.lef"
+    args.config = args.config or f"flow/iq_top/config{suffix}.mk"
+    args.sdc = args.sdc or f"constraints/iq_top{suffix}_func.sdc"
+    if args.max_insertion is None:
+        args.max_insertion = max_insertion
+    print(f"grade {args.grade}: {args.slice_lef}, {args.config}, {args.sdc}, "
+          f"insertion at most {args.max_insertion:g} ps", flush=True)
 
     print(f"reading {args.top_def}", flush=True)
     top = Def(args.top_def)
@@ -376,7 +416,7 @@ def main():
     check_slvt(report, top, slice_def)
     check_settings(report, args.config)
     if args.flat:
-        check_flat(report, *args.flat)
+        check_flat(report, *args.flat, args.sdc, args.max_insertion)
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 
