@@ -125,7 +125,7 @@ top-classes:
 # Release 1.0's slave and counters differ from the committed ones by a patch
 # each. The netlist comes from another synthesis, so the variant shows
 # whether the layout closes on more than one netlist.
-TOP_RTL10_BUILD := build/iq_top_rtl10
+TOP_RTL10_BUILD := build/iq_top_rtl10$(G)
 TOP_RTL10_STAMP := $(TOP_RTL10_BUILD)/rtl/.patched
 
 .PHONY: top-rtl10

@@ -106,7 +106,7 @@ HANDOFF_SDC_CORNERS := SS TT FF
 HANDOFF_SDC_CASES := $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),$(level)_$(mode)))
 HANDOFF_SDC_NAMES := $(foreach case,$(HANDOFF_SDC_CASES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(case)_$(corner)))
 HANDOFF_SDC_FILES := $(foreach name,$(HANDOFF_SDC_NAMES),$(HANDOFF_SDC)/$(name).sdc)
-HANDOFF_SDC_CHECK = python3 -B scripts/check_handoff_sdc.py
+HANDOFF_SDC_CHECK = python3 -B scripts/check_handoff_sdc.py $(if $(G),--grade-suffix $(G))
 SIGNOFF_HOME ?= /opt/signoff
 
 # Time each level in OpenROAD, as sign-off does. In laypnr the port budget

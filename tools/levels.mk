@@ -75,10 +75,10 @@ check-flat: flat-timing
 
 # The functional constraints with the core clock at 1,000 ps, and the
 # functional SS run with its budgets counted over both levels' registers
-check-flat-fault: tests/cases/flat_short_period.sdc tests/cases/flat_levels_reference.py
-	$(call levels_flat,check-flat-fault,func,SS,tests/cases/flat_short_period.sdc,$(LEVELS_BUILD)/flat-fault/func/SS)
+check-flat-fault: tests/cases/flat_short_period$(G).sdc tests/cases/flat_levels_reference.py
+	$(call levels_flat,check-flat-fault,func,SS,tests/cases/flat_short_period$(G).sdc,$(LEVELS_BUILD)/flat-fault/func/SS)
 	@if $(LEVELS_CHECK) slack $(LEVELS_BUILD)/flat-fault --runs func/SS --instances $(LEVELS_SLICES) | tee $(LEVELS_BUILD)/flat-fault/check.log; then \
-	  echo "check-flat-fault: FAIL, the check passed a clock 176 ps short"; exit 1; fi
+	  echo "check-flat-fault: FAIL, the check passed a core clock of 1,000 ps"; exit 1; fi
 	@grep -q 'func/SS setup slack -' $(LEVELS_BUILD)/flat-fault/check.log || { \
 	  echo "check-flat-fault: FAIL, the check failed, but not on setup slack"; exit 1; }
 	@test -f $(FLAT_DIR)/func/SS/references.tsv || { \
