@@ -263,13 +263,15 @@ def endpoint_slacks(path):
 
 def check_level(case, corner, folders, signoff):
     """Compare one level, mode and corner, read from its resolved file, with the project's constraints."""
-    sdc_folder, project_folder, resolved_folder, constraints_folder = folders
+    sdc_folder, project_folder, resolved_folder, constraints_folder, grade = folders
     level, mode = case.rsplit("_", 1)
     name = f"{case}_{corner}"
     sdc = sdc_folder / f"{name}.sdc"
     project = project_folder / name
     resolved = resolved_folder / name
-    sources = [constraints_folder / f"{case}.sdc", constraints_folder / f"{level}.sdc"]
+    sources = [constraints_folder / f"{level}{grade}_{mode}.sdc", constraints_folder / f"{level}.sdc"]
+    if grade:
+        sources.append(constraints_folder / f"{level}{grade}.sdc")
     failures, used, budgets = check_file(sdc, sources, corner)
 
     # The register of each clock: the file's, the resolving session's and sign-off's
@@ -507,6 +509,7 @@ def main():
     parser.add_argument("--cases", nargs="+", required=True, help="level_mode names, such as iq_slice_func")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--constraints", type=Path, default=Path("constraints"))
+    parser.add_argument("--grade-suffix", default="", help="the speed grade's file suffix, such as _900")
     parser.add_argument("--sdc-folder", type=Path, help="folder of the resolved files; default the folder")
     parser.add_argument("--project-folder", type=Path, help="default FOLDER/project")
     parser.add_argument("--resolved-folder", type=Path, help="default FOLDER/resolved")
@@ -517,7 +520,7 @@ def main():
     args = parser.parse_args()
 
     folders = (args.sdc_folder or args.folder, args.project_folder or args.folder / "project",
-               args.resolved_folder or args.folder / "resolved", args.constraints)
+               args.resolved_folder or args.folder / "resolved", args.constraints, args.grade_suffix)
     failures = []
     try:
         signoff = {}
