@@ -168,17 +168,20 @@ slice-timing:
 	done
 
 # Endpoints of a stage under CLASS_LIMIT ps in both modes, sorted by path class
+# CLASS_SPEF reads another extraction, CLASS_CORNERS loads fewer corners and
+# CLASS_TAG names the variant's reports.
 CLASS_LIMIT ?= 0
 
 slice-classes:
 	mkdir -p $(SLICE_BUILD)/reports
 	for mode in func shift; do \
-	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_classes.tcl RUN_LOG_NAME_STEM=classes_$(SLICE_STAGE)_$$mode \
-	    CLASS_STAGE=$(SLICE_STAGE) CLASS_SDC=$(CURDIR)/constraints/iq_slice$(G)_$$mode.sdc CLASS_LIMIT=$(CLASS_LIMIT) \
-	    CLASS_FILE=$(CURDIR)/$(SLICE_BUILD)/reports/classes_$(SLICE_STAGE)_$$mode.tsv > /dev/null || exit 1; \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_classes.tcl RUN_LOG_NAME_STEM=classes_$(SLICE_STAGE)$(CLASS_TAG)_$$mode \
+	    CLASS_STAGE=$(SLICE_STAGE) CLASS_SDC=$(CURDIR)/constraints/iq_slice$(G)_$$mode.sdc CLASS_LIMIT=$(CLASS_LIMIT) CLASS_SPEF=$(CLASS_SPEF) \
+	    $(if $(CLASS_CORNERS),CORNERS="$(CLASS_CORNERS)") \
+	    CLASS_FILE=$(CURDIR)/$(SLICE_BUILD)/reports/classes_$(SLICE_STAGE)$(CLASS_TAG)_$$mode.tsv > /dev/null || exit 1; \
 	done
-	python3 -B scripts/path_classes.py slice $(SLICE_BUILD)/reports/classes_$(SLICE_STAGE)_func.tsv \
-	  $(SLICE_BUILD)/reports/classes_$(SLICE_STAGE)_shift.tsv | tee $(SLICE_BUILD)/reports/classes_$(SLICE_STAGE).txt
+	python3 -B scripts/path_classes.py slice $(SLICE_BUILD)/reports/classes_$(SLICE_STAGE)$(CLASS_TAG)_func.tsv \
+	  $(SLICE_BUILD)/reports/classes_$(SLICE_STAGE)$(CLASS_TAG)_shift.tsv | tee $(SLICE_BUILD)/reports/classes_$(SLICE_STAGE)$(CLASS_TAG).txt
 
 # Whole sign-off of the routed slice
 slice-signoff: $(SLICE_RESULTS)/6_final.def

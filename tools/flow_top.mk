@@ -114,12 +114,13 @@ TOP_STAGE ?= 6_final
 top-classes:
 	mkdir -p $(TOP_BUILD)/reports
 	for mode in func shift; do \
-	  $(TOP_ORFS) run RUN_SCRIPT=flow/scripts/report_classes.tcl RUN_LOG_NAME_STEM=classes_$(TOP_STAGE)_$$mode \
-	    CLASS_STAGE=$(TOP_STAGE) CLASS_SDC=$(abspath constraints/iq_top$(G)_$$mode.sdc) CLASS_LIMIT=$(CLASS_LIMIT) \
-	    CLASS_FILE=$(abspath $(TOP_BUILD))/reports/classes_$(TOP_STAGE)_$$mode.tsv > /dev/null || exit 1; \
+	  $(TOP_ORFS) run RUN_SCRIPT=flow/scripts/report_classes.tcl RUN_LOG_NAME_STEM=classes_$(TOP_STAGE)$(CLASS_TAG)_$$mode \
+	    CLASS_STAGE=$(TOP_STAGE) CLASS_SDC=$(abspath constraints/iq_top$(G)_$$mode.sdc) CLASS_LIMIT=$(CLASS_LIMIT) CLASS_SPEF=$(CLASS_SPEF) \
+	    $(if $(CLASS_CORNERS),CORNERS="$(CLASS_CORNERS)") \
+	    CLASS_FILE=$(abspath $(TOP_BUILD))/reports/classes_$(TOP_STAGE)$(CLASS_TAG)_$$mode.tsv > /dev/null || exit 1; \
 	done
-	python3 -B scripts/path_classes.py top $(TOP_BUILD)/reports/classes_$(TOP_STAGE)_func.tsv \
-	  $(TOP_BUILD)/reports/classes_$(TOP_STAGE)_shift.tsv | tee $(TOP_BUILD)/reports/classes_$(TOP_STAGE).txt
+	python3 -B scripts/path_classes.py top $(TOP_BUILD)/reports/classes_$(TOP_STAGE)$(CLASS_TAG)_func.tsv \
+	  $(TOP_BUILD)/reports/classes_$(TOP_STAGE)$(CLASS_TAG)_shift.tsv | tee $(TOP_BUILD)/reports/classes_$(TOP_STAGE)$(CLASS_TAG).txt
 
 # Release 1.0's RTL through the same scripts, in a build folder of its own
 # Release 1.0's slave and counters differ from the committed ones by a patch
