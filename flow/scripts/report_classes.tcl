@@ -4,8 +4,8 @@
 # (a mode's constraints), CLASS_LIMIT (ps) and CLASS_FILE set. Each endpoint
 # whose worst setup slack at the slow corner lies under the limit gets one line:
 # slack, startpoint and endpoint. From the clock tree on, the clock is
-# propagated. Wires come from the stage's extraction, else from global route,
-# else from placement.
+# propagated. Wires come from CLASS_SPEF, else the stage's extraction, else
+# from global route, else from placement.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(CLASS_STAGE)
@@ -24,9 +24,15 @@ if {$::clock_tree_built} {
 }
 
 # Read or estimate the wires
+# CLASS_SPEF reads another extraction of the same layout, such as sign-off's.
 set spef $::env(RESULTS_DIR)/$stage.spef
 set wires placement
-if {[file exists $spef]} {
+if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(CLASS_SPEF)
+  }
+  set wires [file tail $::env(CLASS_SPEF)]
+} elseif {[file exists $spef]} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
