@@ -69,3 +69,6 @@ set_input_delay {*}$outside -max 450 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 450 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
+
+# Drop the grade's and mode's settings, so that a later file in the same session sets its own
+unset -nocomplain grade_period slice_period

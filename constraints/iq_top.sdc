@@ -124,3 +124,6 @@ set_max_delay $grade_period -ignore_clock_latency -from [get_clocks clk] -to [ge
 set_max_delay $grade_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# Drop the grade's and mode's settings, so that a later file in the same session sets its own
+unset -nocomplain grade_period core_budgets core_period fabric_period scan_delay

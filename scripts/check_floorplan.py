@@ -22,9 +22,15 @@ UTILIZATION_RANGE = (48.0, 60.0)
 
 
 def read_config(path):
+    """Settings of a layout settings file and of the files it includes, the later ones winning."""
     settings = {}
     text = open(path).read().replace("\\\n", " ")
     for line in text.splitlines():
+        included = re.match(r"^-?include\s+(.+?)\s*$", line)
+        if included:
+            name = included.group(1).replace("$(dir $(lastword $(MAKEFILE_LIST)))", os.path.dirname(path) + "/")
+            settings.update(read_config(name))
+            continue
         match = re.match(r"\s*(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*)$", line)
         if match:
             settings[match.group(1)] = match.group(2).split("#")[0].strip()

@@ -1,6 +1,7 @@
 # Perch-IQ top: the sign-off settings that both speed grades share
 # signoff/iq_top.toml (850 MHz) and signoff/iq_top_900.toml (900 MHz) include
-# this file beside their own locked limits.
+# this file beside their own locked limits. It names no kind or limits, so it
+# is validated only through those two files.
 
 # Port budgets outside the specification's modes. Scan ports carry no data in
 # functional mode, and functional ports none in shift; the constraints give

@@ -12,3 +12,8 @@ include flow/iq_top/config.mk
 
 export SDC_FILE = constraints/iq_top_900.sdc
 export TOP_SDC = constraints/iq_top_900.sdc
+
+# The clock-gate move keeps its 15 um reach. It was set when one gate cost the
+# 850 MHz grade's port registers 61.2 ps against 58.8 ps; the gates left in
+# place stand under 15 um, and the 900 MHz grade's sign-off judges the same
+# registers against 55.55 ps.

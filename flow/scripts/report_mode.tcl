@@ -1,8 +1,9 @@
 # Timing report of one mode
 
-# Run in the flow's environment with REPORT_STAGE (such as 3_place), REPORT_MODE
-# and REPORT_FILE set. A stage from the clock tree on is timed with a propagated
-# clock, and a finished one with the flow's extraction at each corner.
+# Run in the flow's environment with REPORT_STAGE (such as 3_place), REPORT_MODE,
+# REPORT_SDC (the grade's constraints of that mode) and REPORT_FILE set. A
+# stage from the clock tree on is timed with a propagated clock, and a
+# finished one with the flow's extraction at each corner.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(REPORT_STAGE)
@@ -11,7 +12,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Read the mode's constraints alone
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
-read_sdc [file dirname $::env(SLICE_SDC_FILE)]/iq_slice_$::env(REPORT_MODE).sdc
+read_sdc $::env(REPORT_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
