@@ -64,7 +64,7 @@ endif
 
 # Hand the netlist to the flow and drop every later stage
 # A change of the layout settings or hooks starts the flow again here too.
-$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_SYNTH)/iq_slice.v $(call content_stamp,slice-layout,$(SLICE_CONFIGS) $(SLICE_GRADE_SDC) $(SLICE_HOOKS))
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_SYNTH)/iq_slice.v $(call content_stamp,slice-layout,$(SLICE_CONFIGS) $(sort constraints/iq_slice.sdc $(SLICE_GRADE_SDC)) $(SLICE_HOOKS))
 	mkdir -p $(SLICE_RESULTS)
 	rm -f $(SLICE_RESULTS)/[1-6]_*
 	cp $(SLICE_SYNTH)/iq_slice.v $(SLICE_RESULTS)/1_2_yosys.v
@@ -162,7 +162,7 @@ slice-timing:
 	mkdir -p $(SLICE_BUILD)/reports
 	for mode in func shift; do \
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_mode.tcl RUN_LOG_NAME_STEM=timing_$$mode \
-	    REPORT_STAGE=$(SLICE_STAGE) REPORT_MODE=$$mode \
+	    REPORT_STAGE=$(SLICE_STAGE) REPORT_MODE=$$mode REPORT_SDC=$(CURDIR)/constraints/iq_slice$(G)_$$mode.sdc \
 	    REPORT_FILE=$(CURDIR)/$(SLICE_BUILD)/reports/$(SLICE_STAGE)_$$mode.rpt > /dev/null || exit 1; \
 	  head -5 $(SLICE_BUILD)/reports/$(SLICE_STAGE)_$$mode.rpt; \
 	done
