@@ -71,12 +71,12 @@ handoff-fault:
 	rm $(HANDOFF_FAULT)/corner/$(HANDOFF_FAULT_SDC)
 	cp $(HANDOFF)/$(HANDOFF_FAULT_SDC_FROM) $(HANDOFF_FAULT)/corner/$(HANDOFF_FAULT_SDC)
 	@echo "handoff-fault: the whole copy, which must pass"
-	@$(HANDOFF_SCRIPT) manifest $(HANDOFF_FAULT)/whole $(HANDOFF_NAMES) > $(HANDOFF_FAULT)/whole.log \
+	@$(HANDOFF_SCRIPT) manifest --grade $(HANDOFF_GRADE) $(HANDOFF_FAULT)/whole $(HANDOFF_NAMES) > $(HANDOFF_FAULT)/whole.log \
 	  || { tail -5 $(HANDOFF_FAULT)/whole.log; echo "handoff-fault: FAIL, the manifest step failed on the whole copy"; exit 1; }
 	@tail -1 $(HANDOFF_FAULT)/whole.log
 	@for case in empty missing; do \
 	  echo "handoff-fault: $(HANDOFF_FAULT_FILE) $$case, which must fail"; \
-	  if $(HANDOFF_SCRIPT) manifest $(HANDOFF_FAULT)/$$case $(HANDOFF_NAMES) > $(HANDOFF_FAULT)/$$case.log; then \
+	  if $(HANDOFF_SCRIPT) manifest --grade $(HANDOFF_GRADE) $(HANDOFF_FAULT)/$$case $(HANDOFF_NAMES) > $(HANDOFF_FAULT)/$$case.log; then \
 	    echo "handoff-fault: FAIL, the manifest step passed with $(HANDOFF_FAULT_FILE) $$case"; exit 1; fi; \
 	  grep -E '^handoff: FAIL|^  ' $(HANDOFF_FAULT)/$$case.log; \
 	  grep -q "$(HANDOFF_FAULT_FILE) is $$case" $(HANDOFF_FAULT)/$$case.log || { \
@@ -85,7 +85,7 @@ handoff-fault:
 	    echo "handoff-fault: FAIL, the failed step left a manifest in $(HANDOFF_FAULT)/$$case"; exit 1; }; \
 	done
 	@echo "handoff-fault: $(HANDOFF_FAULT_SDC_FROM) as $(HANDOFF_FAULT_SDC), which must fail"
-	@if $(HANDOFF_SCRIPT) manifest $(HANDOFF_FAULT)/corner $(HANDOFF_NAMES) > $(HANDOFF_FAULT)/corner.log; then \
+	@if $(HANDOFF_SCRIPT) manifest --grade $(HANDOFF_GRADE) $(HANDOFF_FAULT)/corner $(HANDOFF_NAMES) > $(HANDOFF_FAULT)/corner.log; then \
 	  echo "handoff-fault: FAIL, the manifest step passed the TT constraints under the SS name"; exit 1; fi
 	@grep -E '^handoff: FAIL|^  ' $(HANDOFF_FAULT)/corner.log
 	@grep -q "$(HANDOFF_FAULT_SDC) lists .* at corner TT, not SS" $(HANDOFF_FAULT)/corner.log || { \
