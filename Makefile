@@ -46,7 +46,7 @@ SIGNOFF_JOBS ?= 8
 # moves the main figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-function ci-flow ci-early signoff signoff-slice signoff-top signoff-checks signoff-power-fast handoff model lock
+.PHONY: ci ci-function ci-grade ci-flow ci-early signoff signoff-slice signoff-top signoff-checks signoff-power-fast handoff model lock
 
 # Function checks of both levels
 ci-function:
@@ -65,7 +65,14 @@ ci-early: slice-place-check top-synth
 	@echo "ci: early checks of the top"
 	signoff run signoff/iq_top$(G).toml --early $(TOP_NETLIST) -j $(SIGNOFF_JOBS) --out build/ci/top-early$(G)
 
-ci: ci-function ci-flow ci-early
+# The 900 MHz grade's configurations: lock, design and the bench at 1.111 ns
+ci-grade:
+	@echo "ci: lock, design and bench of the 900 MHz grade's slice"
+	signoff run signoff/iq_slice_900.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/slice-function_900
+	@echo "ci: lock, design and bench of the 900 MHz grade's top"
+	signoff run signoff/iq_top_900.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/top-function_900
+
+ci: ci-function ci-grade ci-flow ci-early
 	@echo "ci: every check passed"
 
 # Whole sign-off runs, one at a time, from a clean checkout to GDS
@@ -102,20 +109,16 @@ signoff-power-fast:
 	  LEVELS_TOP_SIGNOFF=$(SIGNOFF_FAST)/iq_top IR_DIR=$(LEVELS_BUILD)/ir-fast IR_SUPPLY=0.77
 
 # The project's own checks of what sign-off does not measure
-# The checks of the RTL alone (the bench's faulted copies, the carry mutants
-# and the formal checks) do not depend on the grade's layout, so they run in
-# the 850 MHz grade's list and the 900 MHz grade's leaves them out.
+# The bench and its faulted copies run at the grade's period. The formal
+# proofs count clock edges, not time, so they run in the 850 MHz grade's list
+# alone.
+SIGNOFF_FORMAL := $(if $(G),,check-formal check-formal-fault)
+
 signoff-checks: signoff-top
 	@echo "signoff: own checks"
-ifeq ($(GRADE),850)
 	$(MAKE) --no-print-directory -k bench-four-state check-bench-fault bench-carry-mutant bench-carry-lag-fault check-xprop \
 	  check-scan-slice check-scan-top top-check check-flat check-clock check-ir-sum ir-maps activity \
-	  check-handoff-sdc check-handoff-sdc-fault check-formal check-formal-fault signoff-power-fast
-else
-	$(MAKE) --no-print-directory -k bench-four-state check-xprop \
-	  check-scan-slice check-scan-top top-check check-flat check-clock check-ir-sum ir-maps activity \
-	  check-handoff-sdc check-handoff-sdc-fault signoff-power-fast
-endif
+	  check-handoff-sdc check-handoff-sdc-fault $(SIGNOFF_FORMAL) signoff-power-fast
 
 # Both levels' sign-off runs, then the project's own checks; make goes on
 # past a failed check so that every one is reported
@@ -191,6 +194,7 @@ HANDOFF := build/handoff$(G)
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_PARASITICS := SS TT FF
 HANDOFF_LEVELS := iq_slice iq_top
+HANDOFF_GRADE = '$(GRADE) MHz, clk $(BENCH_PERIOD_NS) ns'
 
 # Name in the hand-off and source of each file of a level
 # Arguments: level, layout results, views, sign-off output
@@ -213,7 +217,7 @@ HANDOFF_NAMES = $(foreach file,$(HANDOFF_FILES),$(firstword $(subst =, ,$(file))
 
 handoff: top-views activity ir-maps handoff-sdc
 	@echo "handoff: collecting $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
-	python3 -B scripts/handoff.py collect $(HANDOFF) $(HANDOFF_FILES)
+	python3 -B scripts/handoff.py collect $(HANDOFF) --grade $(HANDOFF_GRADE) $(HANDOFF_FILES)
 
 # Replay models, outside CI
 model:

@@ -562,8 +562,9 @@ How the top builds to the schedule
    takes over 20 ps gets a driver one size larger and double width and
    spacing on M4 to M7, in up to three rounds.
 #. Each leaf more than 20 ps before the median gets delay buffers in front
-   of its driver, and each leaf more than 20 ps after it a driver one size
-   larger.
+   of its driver. A leaf more than 20 ps after it is reported and left as
+   it is, since a larger leaf driver slows its parent net and every leaf on
+   it (review row 38).
 #. Setup and hold are repaired on the moved clocks, and each change is
    routed incrementally.
 
@@ -886,7 +887,7 @@ a share of the period scale with it.
      - A span of 85 ps, 15 ps under the skew limit
    * - Port registers from their own mean
      - 58.8 ps
-     - 55.6 ps
+     - 55.55 ps
      - 5% of the period, 0.05 x 1,176 and 0.05 x 1,111
    * - Insertion, ``clk`` to any flip-flop
      - 595 ps
@@ -899,12 +900,13 @@ a share of the period scale with it.
 
 As at 850 MHz, the windows do not bound the port registers to their limit.
 The sign-off run measures it on each layout (clocks check, port skew), and
-at 900 MHz it leaves 3.2 ps less room.
+at 900 MHz it leaves 3.25 ps less room.
 
 The block's requirements give 595 ps from ``clk`` to any flip-flop, so that
-the block balances with its rename and execution neighbours. The 900 MHz
-grade keeps the same share of its period, 562 ps, so that the neighbours'
-balance holds at the faster clock. Each layout measures the insertion in the
+the block balances with its rename and execution neighbours, and that limit
+holds at both grades. For the 900 MHz grade the project sets a tighter limit
+of its own, the same share of the period, 562 ps, so that the neighbours'
+balance keeps its margin at the faster clock. Each layout measures the insertion in the
 flat check over both levels.
 
 The slew limit is not a share of the period. It keeps the clock at the

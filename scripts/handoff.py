@@ -87,7 +87,7 @@ def constraint_corners(folder, names):
     return rows
 
 
-def write_manifest(folder, names):
+def write_manifest(folder, names, grade):
     """Check every named file in the folder, then list it with its size and hash."""
     found = problems(folder / name for name in names)
     if found:
@@ -96,6 +96,7 @@ def write_manifest(folder, names):
     commit, stamp, note = source_state()
     print(f"handoff: commit {commit}, {note}")
     lines = ["# Perch-IQ hand-off",
+             f"# speed grade {grade}",
              f"# commit {commit}, {note}",
              "# The commit is the one checked out when the files were collected.",
              "# path\tbytes\tsha256\tcommit"]
@@ -143,9 +144,11 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     gather = commands.add_parser("collect", help="copy each SOURCE to NAME in the folder, then write the manifest")
     gather.add_argument("folder", type=Path)
+    gather.add_argument("--grade", required=True, help="the speed grade of the files, such as '900 MHz, clk 1.111 ns'")
     gather.add_argument("files", nargs="+", metavar="NAME=SOURCE")
     listing = commands.add_parser("manifest", help="check the named files in the folder and write the manifest")
     listing.add_argument("folder", type=Path)
+    listing.add_argument("--grade", required=True, help="the speed grade of the files")
     listing.add_argument("names", nargs="+", metavar="NAME")
     args = parser.parse_args()
 
@@ -167,7 +170,7 @@ def main():
             names = [name for name, _ in pairs]
         else:
             names = args.names
-        write_manifest(args.folder, names)
+        write_manifest(args.folder, names, args.grade)
     except HandoffError as error:
         print(f"handoff: FAIL, {error.args[0]}")
         for line in error.args[1] if len(error.args) > 1 else []:

@@ -50,3 +50,14 @@ lef = "$slice_views/iq_slice.lef"
 gds = "$slice_gds"
 lib = { slow = "$slice_views/iq_slice_slow.lib", typical = "$slice_views/iq_slice_typical.lib", fast = "$slice_views/iq_slice_fast.lib" }
 report = "$slice_run/report.json"
+
+# Targets of the 900 MHz grade that the sign-off run can judge
+# The block's virus power at TT, 1.10 times release 1.2's 58.1 mW at 850 MHz
+[[goal]]
+figure = "power_mw"
+max = 63.9
+
+# Placed cells of the top, as release 1.1's target
+[[goal]]
+figure = "placed_cells"
+max = 53500
