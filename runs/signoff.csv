@@ -24,6 +24,25 @@ iq_slice,setup_slack_ns,0.026815
 iq_slice,synth_cells,21086
 iq_slice,timed_endpoints,12942
 iq_slice,wire_length_um,219734
+iq_slice_900,bench_issues_per_cycle,7.981
+iq_slice_900,bench_kill_cycles,2
+iq_slice_900,bench_virus_entries_mean,158.2
+iq_slice_900,bench_virus_full_grant_share,0.994
+iq_slice_900,bench_virus_full_share,0.989
+iq_slice_900,bench_virus_full_wakeup_share,0.993
+iq_slice_900,bench_virus_kill_share,0.404
+iq_slice_900,cell_area_um2,3574.16
+iq_slice_900,core_area_um2,6127.24
+iq_slice_900,die_area_um2,6368.69
+iq_slice_900,excepted_endpoints,0
+iq_slice_900,exceptions,2
+iq_slice_900,hold_slack_ns,0.009662
+iq_slice_900,period_ns,1.111
+iq_slice_900,power_mw,5.8652
+iq_slice_900,setup_slack_ns,0.024497
+iq_slice_900,synth_cells,21225
+iq_slice_900,timed_endpoints,12942
+iq_slice_900,wire_length_um,213394
 iq_top,bench_carry_reads_aimed_byte1,1731
 iq_top,bench_carry_reads_aimed_byte2,32
 iq_top,bench_carry_reads_pending_byte1,873
