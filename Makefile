@@ -46,7 +46,7 @@ SIGNOFF_JOBS ?= 8
 # moves the main figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-function ci-grade ci-flow ci-early signoff signoff-slice signoff-top signoff-checks signoff-power-fast handoff model lock
+.PHONY: ci ci-function ci-grade ci-flow ci-early signoff signoff-slice signoff-top signoff-checks signoff-power-fast signoff-power-typical handoff model lock
 
 # Function checks of both levels
 ci-function:
@@ -108,17 +108,36 @@ signoff-power-fast:
 	$(MAKE) --no-print-directory check-ir-sum LEVELS_SLICE_SIGNOFF=$(SIGNOFF_FAST)/iq_slice \
 	  LEVELS_TOP_SIGNOFF=$(SIGNOFF_FAST)/iq_top IR_DIR=$(LEVELS_BUILD)/ir-fast IR_SUPPLY=0.77
 
+# Virus power and drop of the top at TT with each slice at its own run's power
+# The top's whole run counts a slice's power only from a slice run that
+# passed. The 900 MHz slice's run fails the locked bench's bus run, so its
+# top's run counts the slices at 0 mW; this run repeats the top's power and
+# drop with the slice's own figure and builds nothing.
+SIGNOFF_TYPICAL := build/signoff-power-typical$(G)
+
+signoff-power-typical:
+	@mkdir -p $(SIGNOFF_TYPICAL)
+	@power=$$($(SLICE_POWER_MW) build/signoff/iq_slice$(G)/report.json) || { \
+	  echo "signoff-power-typical: FAIL, no slice power in build/signoff/iq_slice$(G)/report.json"; exit 1; }; \
+	printf '%s\n' "# Written by make signoff-power-typical from the slice's whole run" \
+	  'include = "signoff/iq_top$(G).toml"' 'name = "iq_top$(G)_power_typical"' '' '[power]' \
+	  "macro_mw.iq_slice = $$power" > $(SIGNOFF_TYPICAL)/iq_top$(G)_power_typical.toml; \
+	echo "signoff-power-typical: each slice counts with $$power mW"
+	signoff run $(SIGNOFF_TYPICAL)/iq_top$(G)_power_typical.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_TYPICAL)/iq_top
+	$(MAKE) --no-print-directory check-ir-sum LEVELS_TOP_SIGNOFF=$(SIGNOFF_TYPICAL)/iq_top IR_DIR=$(LEVELS_BUILD)/ir-typical
+
 # The project's own checks of what sign-off does not measure
 # The bench and its faulted copies run at the grade's period. The formal
 # proofs count clock edges, not time, so they run in the 850 MHz grade's list
-# alone.
+# alone. The 900 MHz grade adds the top's typical power with the slice's own.
 SIGNOFF_FORMAL := $(if $(G),,check-formal check-formal-fault)
+SIGNOFF_TYPICAL_RUN := $(if $(G),signoff-power-typical)
 
 signoff-checks: signoff-top
 	@echo "signoff: own checks"
 	$(MAKE) --no-print-directory -k bench-four-state check-bench-fault bench-carry-mutant bench-carry-lag-fault check-xprop \
 	  check-scan-slice check-scan-top top-check check-flat check-clock check-ir-sum ir-maps activity \
-	  check-handoff-sdc check-handoff-sdc-fault $(SIGNOFF_FORMAL) signoff-power-fast
+	  check-handoff-sdc check-handoff-sdc-fault $(SIGNOFF_FORMAL) signoff-power-fast $(SIGNOFF_TYPICAL_RUN)
 
 # Both levels' sign-off runs, then the project's own checks; make goes on
 # past a failed check so that every one is reported

@@ -69,3 +69,23 @@ iq_top,setup_slack_ns,0.037728
 iq_top,synth_cells,35207
 iq_top,timed_endpoints,25206
 iq_top,wire_length_um,838374
+iq_top_900,bench_issues_per_cycle,7.981
+iq_top_900,bench_kill_cycles,2
+iq_top_900,bench_virus_entries_mean,158.2
+iq_top_900,bench_virus_full_grant_share,0.994
+iq_top_900,bench_virus_full_share,0.989
+iq_top_900,bench_virus_full_wakeup_share,0.993
+iq_top_900,bench_virus_kill_share,0.404
+iq_top_900,cell_area_um2,6490.48
+iq_top_900,core_area_um2,25916.8
+iq_top_900,die_area_um2,83202
+iq_top_900,excepted_endpoints,3740
+iq_top_900,exceptions,8
+iq_top_900,hold_slack_ns,0.013289
+iq_top_900,max_delays_ns,1.111
+iq_top_900,period_ns,1.111
+iq_top_900,power_mw,14.6119
+iq_top_900,setup_slack_ns,0.043143
+iq_top_900,synth_cells,34925
+iq_top_900,timed_endpoints,25262
+iq_top_900,wire_length_um,836479
