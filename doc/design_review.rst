@@ -14,7 +14,11 @@ found, and rows 36 and 37 come from the review of its repair. Row 38 comes
 from the review of the two clock changes that the repaired top's layout
 needed, held after its layout run. Rows 39 to 46 come from a review of
 release 1.2's testbench by a reader who had the specification and the bench
-only. Each row gives the
+only. Rows 47 to 62 come from the review of the 900 MHz grade's plan (the
+specification's Speed grades section, the grade's constraints, layout
+settings and sign-off configurations, and the build's grade switch) by a
+reader new to the project, held while the grade's first layouts ran. Each
+row gives the
 failing case, its severity, the fix that the specification now carries (or
 why it is still open) and the testbench run, replay model or flow run that
 covers it. Runs are named by their ``+test`` plusarg; the replay models are
@@ -504,3 +508,109 @@ described in Replay models.
        stays, since gate-level runs take no delays.
      - ``bus``; ``bench-carry-lag-fault``, ``bench-carry-mutant``; the
        drive offset is open
+   * - 47
+     - The slice's stage report read the 850 MHz mode constraints for the 900 MHz
+       slice, so it timed the grade at 1,176 ps.
+     - serious
+     - The report reads the grade's mode constraints, which make passes to it.
+     - ``make GRADE=900 slice-timing``; the class reports of runs, 900 MHz grade
+   * - 48
+     - The floorplan check read the 900 MHz slice's settings without the file that
+       they include, so it found no die or core and stopped.
+     - serious
+     - The check follows an include into the including file's folder.
+     - ``make GRADE=900 slice-place-check`` on slice 900-1
+   * - 49
+     - No setting of the 900 MHz grade recovers the 65 ps that the period loses;
+       release 1.2's slack would go negative at both levels.
+     - serious (risk)
+     - The grade synthesizes at 1,111 ps, which gives the slice its SLVT where the
+       loop needs it (13.9% of its placed cells), and the paths were measured at
+       placement and global route before any fix (runs, 900 MHz grade). The
+       top needed no SLVT.
+     - sign-off of slice 900-1 and top 900-1; class reports at placement and global
+       route
+   * - 50
+     - The 900 MHz list of own checks left out the bench's faulted copies and the
+       carry mutants, which run at the grade's period.
+     - moderate
+     - They run in both grades' lists; only the formal proofs, which count edges,
+       stay in the 850 MHz list.
+     - ``make GRADE=900 check-bench-fault bench-carry-mutant bench-carry-lag-fault``
+   * - 51
+     - CI read no file of the 900 MHz grade.
+     - moderate
+     - ``make ci`` runs lock, design and the bench of both 900 MHz configurations
+       (``ci-grade``).
+     - ``make ci``
+   * - 52
+     - The grade switch rewrote the shared constraints, so release 1.2's layouts
+       might not be rebuilt as they were.
+     - moderate
+     - Both 850 MHz levels were laid out again from the new files: the final DEFs
+       and the slice's views equal release 1.2's byte for byte.
+     - runs, 900 MHz grade (850 MHz rebuild)
+   * - 53
+     - The 63.9 mW power target had no stated basis and no run judged it; the
+       README's other targets were not given for the grade.
+     - moderate
+     - The specification gives the basis (1.10 times release 1.2's 58.1 mW), and the
+       grade's top configuration judges the block's power and placed cells as
+       goals. The README lists every target of both grades.
+     - sign-off of top 900-1, whose whole run counted the slices at 0 mW;
+       ``make GRADE=900 signoff-power-typical`` gives 61.53 mW
+   * - 54
+     - A user of the 900 MHz grade had no integration notes, and its hand-off could
+       not be told from the 850 MHz one.
+     - moderate
+     - The integration notes have a table of what differs between the grades, and
+       the manifest names its grade and period.
+     - ``make GRADE=900 handoff``
+   * - 55
+     - The 15 um clock-gate reach was chosen at 850 MHz and was not shown to suit a
+       55.55 ps port-register limit.
+     - low
+     - A layout of the grade without the move measures what it is worth (runs, 900
+       MHz grade); the reach stays.
+     - top 900-1 against its variant without the move
+   * - 56
+     - The port-register limit of the grade was rounded up to 55.6 ps, above sign-
+       off's 55.55 ps.
+     - low
+     - The specification gives 55.55 ps.
+     - sign-off clocks check
+   * - 57
+     - The specification said late clock leaves get a larger driver, which the clock
+       ECO no longer does.
+     - low
+     - The specification says a late leaf is reported and left as it is (row 38).
+     - the clock ECO's log
+   * - 58
+     - The 562 ps insertion limit was written as the requirements', which give 595
+       ps.
+     - low
+     - The specification calls 562 ps the project's own tighter limit for the grade;
+       595 ps holds at both.
+     - ``make GRADE=900 check-clock``
+   * - 59
+     - The sign-off record had no rows of the 900 MHz configurations.
+     - low
+     - The grade's first whole runs of each level used ``--record``.
+     - ``record`` check of later runs
+   * - 60
+     - The 900 MHz slice layout did not restart when the shared slice constraints
+       changed.
+     - low
+     - The layout stamp hashes the shared file too.
+     - ``make -n GRADE=900`` after an edit
+   * - 61
+     - The constraints kept the grade's period and budgets in global variables, so a
+       later file read in the same session could inherit them.
+     - low
+     - Each base constraints file unsets them at its end.
+     - both grades' layouts and sign-off runs read them
+   * - 62
+     - The top's shared sign-off file fails validation on its own.
+     - low
+     - Its header says that it is validated through the two grades' configurations.
+     - ``signoff validate`` of both

@@ -10,7 +10,9 @@ to do that. The ports and protocols are in Perch-IQ interface, and the
 behaviour behind them in Perch-IQ specification.
 
 Each figure below names its source. The layout is that of runs top 33 and
-slice 11 (runs, run table), which release 1.2 signs off and hands off.
+slice 11 (runs, run table), which release 1.2 signs off and hands off and
+release 1.3 builds again unchanged as the 850 MHz grade. Speed grades below
+gives what differs for the 900 MHz grade.
 Figures marked "flow" come from the layout flow's own extraction of it, and
 those marked "sign-off" from the sign-off run or the project's flat check of
 the same layout.
@@ -264,6 +266,76 @@ netlists and extraction in place of their views, the worst endpoint gives
 44.5 ps in the router's timer, on a rename lane's input (``rn6_data[69]``).
 Which endpoint sign-off's 37.7 ps comes from, and why the two differ, was
 not traced for this release.
+
+Speed grades
+------------
+
+The block comes in two speed grades of the same RTL, outline, pins,
+floorplan and views: 850 MHz (``clk`` at 1.176 ns) and 900 MHz (1.111 ns).
+The rest of this page gives the 850 MHz grade's figures; the table below
+gives what differs for the 900 MHz grade (specification, Speed grades).
+``make handoff`` collects the 850 MHz grade's files in build/handoff and
+``make GRADE=900 handoff`` the 900 MHz grade's in build/handoff_900, with
+the same file names. The first lines of each manifest name its grade and
+period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 850 MHz grade
+     - 900 MHz grade
+   * - Layouts
+     - top 33, slice 11
+     - top 900-1, slice 900-1
+   * - ``clk``, functional
+     - 1.176 ns
+     - 1.111 ns
+   * - ``rn*`` inputs, credit outputs
+     - at 530 ps, 590 ps
+     - at 501 ps, 557 ps
+   * - ``ld*`` inputs, ``iss*`` outputs
+     - at 640 ps, 590 ps
+     - at 605 ps, 557 ps
+   * - Issue word valid after the mean clock arrival
+     - 1,176 - 35 - 590 = 551 ps
+     - 1,111 - 35 - 557 = 519 ps
+   * - ``rst_n``, ``hresetn`` and the clock crossings
+     - at most 1,176 ps
+     - at most 1,111 ps
+   * - Shortest ``rst_n`` pulse, four ``clk`` cycles
+     - 4.70 ns
+     - 4.44 ns
+   * - Mean clock arrival at the ``clk`` port registers, SS and FF
+     - 319.4 ps, 185.7 ps
+     - 320.7 ps, 186.7 ps
+   * - Port registers from their mean, limit
+     - 31.4 ps, 58.8 ps
+     - 21.1 ps, 55.55 ps
+   * - Flat insertion, limit
+     - 375.1 ps, 595 ps
+     - 367.5 ps, 562 ps
+   * - Flat skew at SS and FF
+     - 54.3 ps, 36.5 ps
+     - 54.0 ps, 30.9 ps
+   * - SLVT share, slice and top
+     - 8.1%, 0%
+     - 13.9%, 0%
+   * - Virus power, TT
+     - 58.09 mW
+     - 61.53 mW
+   * - Static drop at the virus power, TT, worst sum at a slice
+     - 0.982%
+     - 1.058%
+   * - Sign-off
+     - SIGNOFF PASS with ``--release``
+     - SIGNOFF OPEN: the bench's bus run fails at 1.111 ns, and coverage and
+       mutants are not run
+
+``hclk``, the ``ahb_*`` budgets, scan and the power bumps are the same at
+both grades. Every path of the 900 MHz grade meets a period 65 ps shorter
+with the same or tighter budgets, so by arithmetic it also meets the
+850 MHz grade's budgets at 1.176 ns; no run times it there.
 
 Clocks
 ------

@@ -371,3 +371,48 @@ of each decision is in the file named in the last column.
      - 0
      - late leaves left as they are; port skew 31.4 ps, 13.54 mW; 35,207 synthesized, 47,060 placed
      - top_slave_relayout.rst, signoff_iq_top.txt
+   * - slice 900-0
+     - release 1.2's netlist at 1.111 ns, GDS, flow extraction
+     - +19.8
+     - 0
+     - -
+     - -
+     - -
+     - no class failing at placement (+50.4) or global route (+16.8)
+     - grade900.rst
+   * - top 900-0
+     - release 1.2's netlist and slice views at 1.111 ns, global route
+     - +15.0
+     - 0
+     - -
+     - -
+     - -
+     - no class failing at placement (+87.0) or global route
+     - grade900.rst
+   * - slice 900-1
+     - GDS, sign-off (900 MHz grade)
+     - +24.5
+     - 0
+     - +9.7
+     - -
+     - 0
+     - synthesized at 1.111 ns, 13.9% SLVT; 21,225 synthesized, 25,227 placed; fails only the bus run
+     - grade900.rst
+   * - top 900-1
+     - GDS, sign-off (900 MHz grade)
+     - +43.1, +43.1 flat
+     - 0
+     - +13.3, +9.7 flat
+     - 6
+     - 0
+     - LVT only; 34,925 synthesized, 47,574 placed; fails only the bus run
+     - grade900.rst
+   * - top 900-2
+     - GDS, clocks and slack only
+     - +33.4
+     - 0
+     - +13.9
+     - -
+     - -
+     - top 900-1's netlist without the clock-gate move: port skew 39.7 ps
+     - grade900.rst

@@ -1,7 +1,8 @@
 # Perch-IQ
 
 Perch-IQ is the load-speculative issue scheduler of a wide server core, with
-selective replay, implemented in ASAP7 at 850 MHz. It takes up to eight
+selective replay, implemented in ASAP7 in two speed grades of the same RTL
+and outline, 850 MHz and 900 MHz. It takes up to eight
 renamed ops a cycle from eight credit-based rename lanes, holds them in eight
 hardened slices of 24 entries, and grants up to eight a cycle to execution,
 the oldest ready op first in each slice. Every source carries a 16-bit
@@ -14,235 +15,152 @@ replay counters.
 
 ## Status
 
-Release 1.2 is commit b04726e. `make signoff SIGNOFF_FLAGS=--release` of
-that commit gave **SIGNOFF PASS** at the slice and **SIGNOFF PASS** at the
-top, with nothing pending, and every project check passed. The commits
-after it change only documents and run records (this README, the
-integration notes, runs/ and the pictures in doc/images).
-Release 1.2 brings the testbench, the reference model and the hand-off
-constraints to the specification. One new check of the bench found a fault
-in the RTL, which is repaired, and the top is laid out again with it.
+Release 1.3 is commit cff1049. It adds the 900 MHz speed grade (`clk` at
+1.111 ns) beside the 850 MHz grade (1.176 ns), with the same RTL, cycle
+behaviour, outlines, floorplan and drop budget. One set of scripts builds
+both: `make` builds the 850 MHz grade as before, and `make GRADE=900` the
+900 MHz grade, with its own constraints, sign-off configurations
+(`iq_slice_900`, `iq_top_900`) and build folders (specification, Speed
+grades).
 
-What changed from release 1.1:
-- The testbench holds every core reset for four `clk` cycles or more, the
-  four-cycle minimum in mid-traffic and seen at exactly two `hclk` edges,
-  and every fabric reset for two `hclk` cycles, the shortest that the
-  specification now states. It checks each pulse at the pins, and a lane
-  word and a bus access in the first cycle after each reset
-  ([runs/bench_resets.rst](runs/bench_resets.rst)).
-- The scoreboard accounts for every op that a core reset flushes: it never
-  issues after the reset, holds no column, and its late load reports are
-  dropped.
-- The bus run reads all 24 counters around their carries out of the first
-  and second bytes ([runs/bench_counters.rst](runs/bench_counters.rst)),
-  which catches top mutant 3. The counters and their byte carries are
-  proved at full width by induction
-  ([runs/counter_carry_proof.rst](runs/counter_carry_proof.rst)).
-- Every survivor of the draw at both levels is proved unobservable, the five
-  that rested on bench assertions included
-  ([runs/survivor_proofs.rst](runs/survivor_proofs.rst),
-  [runs/mutants.rst](runs/mutants.rst)).
-- The reference model counts a slice's kills two cycles after they happen,
-  as the specification states, not one.
-- A review of the changed bench with the specification and the bench only
-  found eleven gaps (review rows 39 to 46). Unknown values, the ERROR
-  window, stale responses after a reset, slave outputs during a fabric
-  reset, wait limits and the master's address phases are now checked
-  ([runs/bench_review.rst](runs/bench_review.rst)). Each check of the bench
-  fails on a faulted copy (`make check-bench-fault`).
-- RTL: the fabric reset's first read ended OKAY with data 0 on release
-  1.1's slave, which is still in reset behind its synchronizer for two
-  edges after `hresetn` rises (review row 35). The slave now holds such a
-  transfer and serves it once its reset has passed. The interface states
-  the slave's reset lag and the AHB-Lite rules that the hold relies on
-  (rows 36 and 37).
-- The repaired top's first layout (top 30) missed the port skew limit: a
-  clock gate stood 24 um from its buffer, and the clock ECO's sizing of late
-  leaves made the latest register later. A gate over 15 um from its buffer
-  is now moved beside it after the tree, and the ECO leaves late leaves
-  alone (row 38, [runs/top_slave_relayout.rst](runs/top_slave_relayout.rst)).
-  Release 1.1's RTL through these scripts gives top 29's final DEF
-  unchanged.
-- The hand-off constraints are resolved for each corner from that corner's
-  own reference register, as sign-off picks it, in OpenROAD sessions of one
-  corner each. `make check-handoff-sdc` compares every corner at each level
-  and flat, and the flat check counts port budgets from the top's own
-  registers and reports both figures
-  ([runs/handoff_corners.rst](runs/handoff_corners.rst)).
-- The integration notes say what no run analyses (crosstalk delay and
-  noise, electromigration, glitch power) and what margin the figures carry
-  instead.
-- The first release run (commit 69950fe) failed the slice's `record`
-  check: the bench's six new figures were not in runs/signoff.csv, and a
-  release run may not write them. Runs of their own with `--record` wrote
-  them, with top 33's layout figures. A first release run of b04726e
-  passed sign-off at both levels and was cut off by a machine stop during
-  the project's own checks. The release run of record then rebuilt
-  everything from an empty build folder on a new machine, with the same
-  final top DEF (SHA-256 b9a9b764...), and passed at both levels and in
-  every project check. `make handoff`, `make handoff-fault`, `make
-  top-diagnose`, `make pictures` and `make check-rtl10` ran on its
-  layouts, beside or after it.
+- **850 MHz grade: SIGNOFF PASS** with `--release` at `iq_slice` and
+  `iq_top` (sign-off runs of commit cff1049 with `--release`). Its layouts were built again from the new scripts and
+  their final DEFs equal release 1.2's byte for byte (slice b48fa810...,
+  top b9a9b764...), so every figure of release 1.2 stands for it.
+- **900 MHz grade: not signed off.** Every check of both levels passes but
+  the locked testbench's bus run, which fails at 1.111 ns on the RTL and on
+  every netlist, and coverage and mutants, which a failing run stops. These
+  items stand in tb/pending, so with them the grade's runs end SIGNOFF
+  OPEN at best. The whole runs of slice 900-1 and top 900-1 were made
+  before the rows stood there and end SIGNOFF FAIL on these items alone,
+  and on the top's `levels` check, which needs a slice run that passed or
+  is open. The bus run aims counter reads at pending carries out of a
+  counter's second byte from a read lag that it learns for each phase of
+  `hclk` against `clk`. At 1,111 ps against 2,000 ps the clocks have 1,111
+  phases (147 at 1,176 ps), the bench learns about 100, and for counters
+  3, 17 and 23 no aimed read meets the carry. No seed tried passes, nor a
+  run twice as long. The RTL gives the model's value on every read, and the
+  carries are proved at full width; the bench is locked, so the run stays
+  as it is ([runs/grade900.rst](runs/grade900.rst), section "The bus run at
+  1,111 ps").
 
-Figures come from the release run of commit b04726e unless the last column
-says otherwise. "Flow" figures come from the layout flow's own logs of the
-same layout (`make top-diagnose`).
+Release 1.2's netlists already close at 1.111 ns at placement and global
+route, with no failing path in any class. The grade's own synthesis at
+1.111 ns puts SLVT on the slice's loop (13.9% of its placed cells), and the top
+needs none. No RTL, floorplan or clock change was needed.
 
-| Target | Limit | Slice | Top | Met | Run |
-|---|---|---|---|---|---|
-| Global routing of the top ends with no overflow | 0 tracks | | 5 tracks (release 1.1: 2) | no | flow |
-| Top repair buffers (port, signal and hold), clock buffers apart | 17,000 | | 10,840 (1,439 port, 6,066 signal, 3,335 hold); 525 clock buffers | yes | flow |
-| Placed top cells | 53,500 | | 47,060 | yes | sign-off; top-check |
-| Top's own virus power, TT (FF beside) | 13.4 mW | | 13.54 mW (17.70 mW at FF) | no, 0.14 mW over | sign-off; signoff-power-fast |
-| Release 1.0's RTL closes through the same scripts, flow extraction | setup and hold met, flat skew 100 ps at SS and FF | | setup +47.5 ps; hold +21.5 ps at SS, +8.4 ps at FF; skew 42.2 ps at SS, 25.6 ps at FF | yes | check-rtl10 |
-| Setup at SS, 5% OCV, 35 ps uncertainty, func and shift | > 0; at the top +20 ps, as release 1.0 | +26.8 ps | +37.7 ps, +44.5 ps flat over both levels | yes | sign-off; check-flat |
-| Hold at FF and SS, 10 ps uncertainty | > 0; at the top +5 ps, as release 1.0 | +9.0 ps | +12.9 ps, +9.0 ps flat over both levels | yes | sign-off; check-flat |
-| Clock insertion, `clk` to any flip-flop | 595 ps | | 375.1 ps flat | yes | check-clock |
-| Clock skew over all flip-flops of both levels | 100 ps | | 54.3 ps at SS, 36.5 ps at FF, flat | yes | check-clock |
-| Port registers from their mean clock arrival | 58.8 ps | 5.4 ps | 31.4 ps | yes | sign-off |
-| Clock slew at the register pins, TT | 60 ps | 26.0 ps | 26.6 ps | yes | sign-off |
-| Sustained issue rate, workload run | 7.95 a cycle | 7.981 | 7.981 | yes | sign-off |
-| Kill to no dependent granted | 3 cycles | 2 | 2 | yes | sign-off |
-| Outline | slice 6,300 to 6,400 um2, top 84,000 um2 | 6,368.7 um2 (112.86 x 56.43 um) | 83,202 um2 (470.44 x 176.86 um), unchanged | yes | sign-off |
-| SLVT share of placed cells | 32% | 8.1% | 0% (6.5% over the block) | yes | top-check |
-| Static IR drop at the virus power, TT (0.7 V) | slice 0.6%, top 1.8%, sum 2.4% | 0.131% VDD, 0.137% VSS | 0.886% VDD, 1.030% VSS; worst sum 0.982% at u_slice4 on VDD | yes | sign-off; check-ir-sum |
-| Static IR drop at the virus power, FF (0.77 V) | the same | 0.144% VDD, 0.149% VSS | 0.962% VDD, 1.114% VSS; worst sum 1.065% at u_slice4 on VDD | yes | signoff-power-fast |
-| Bench runs passing | all 11 | 11 | 11 | yes | sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 27, 20; every survivor proved | 27, 19; every survivor proved | yes | sign-off; check-formal |
-| Line and branch coverage | 90%, and release 1.1's | 100%, 100% | 99.4%, 99.2% | yes | sign-off |
-| Sign-off verdict, `--release` | SIGNOFF PASS | **PASS** | **PASS** | yes | sign-off |
+### Figures of both grades
 
-Against the earlier releases: release 1.0's figures come from its sign-off
-runs (commit 628b027 and the base run of 4ee4da9, both on top 11), and its
-cells by stage from `make top-diagnose`'s scripts run on top 11's
-databases. Releases 1.1 and 1.2 take theirs from their release runs and from
-`make top-diagnose` of top 29 and top 33. Release 1.2's netlist differs from
-release 1.1's by the slave's repair, and synthesis of the flat top moved
-cells throughout it, so placement and every figure after it moved too
-([runs/top_slave_relayout.rst](runs/top_slave_relayout.rst)).
+The 850 MHz figures come from the release run of release 1.2 (commit
+b04726e, slice 11 and top 33), whose layouts release 1.3 rebuilds
+unchanged, and its sign-off verdicts from the release runs of commit
+cff1049. The 900 MHz figures come
+from slice 900-1 and top 900-1: the sign-off runs named in the last column
+(runs/signoff.csv) and the project's checks of the same layouts (`make
+GRADE=900 ...`). "Flow" figures come from the layout flow's own logs (`make
+top-diagnose`).
 
-| Figure | Release 1.0 (top 11) | Release 1.1 (top 29) | Release 1.2 (top 33) |
-|---|---|---|---|
-| Top cells from synthesis | 34,843 | 34,903 | 35,207 |
-| Inserted at global placement (port, signal buffers) | 775, 17,551 | 1,407, 6,050 | 1,407, 6,055 |
-| Inserted at the clock tree (hold, clock buffers) | 3,923, 490 | 1,924, 450 | 1,836, 525 |
-| Inserted at global route (signal, hold buffers) | 12,330, 2,275 | 99, 1,204 | 103, 1,404 |
-| Inserted at detailed route and the clock ECO (hold, clock buffers) | 561, 14 | 249, 2, and one port buffer | 95, 0 |
-| Repair buffers kept (port, signal, hold) | 33,987 (710, 26,518, 6,759) | 10,880 (1,436, 6,067, 3,377) | 10,840 (1,439, 6,066, 3,335) |
-| Placed top cells | 70,547 | 46,947 | 47,060 |
-| Global-route overflow before detailed routing | 5,576 tracks | 2 tracks | 5 tracks |
-| Top's own virus power, TT and FF | 15.81 mW, 20.48 mW | 13.46 mW, 17.58 mW | 13.54 mW, 17.70 mW |
-| Setup, sign-off and flat | +31.0 ps, +36.6 ps | +49.4 ps, +49.8 ps | +37.7 ps, +44.5 ps |
-| Hold, sign-off and flat | +9.6 ps, +9.0 ps | +14.2 ps, +9.0 ps | +12.9 ps, +9.0 ps |
-| Port registers from their mean | | 19.6 ps | 31.4 ps |
-| Flat clock skew, SS and FF | 74.9 ps, 68.9 ps | 45.8 ps, 33.8 ps | 54.3 ps, 36.5 ps |
-| Flat insertion | 407.1 ps | 358.3 ps | 375.1 ps |
+| Target | Limit, 850 / 900 MHz | 850 MHz slice | 850 MHz top | 900 MHz slice | 900 MHz top | Met, 850 / 900 | Run |
+|---|---|---|---|---|---|---|---|
+| Sign-off verdict, `--release` | SIGNOFF PASS | **PASS** | **PASS** | OPEN (bus run) | OPEN (bus run) | yes / no | sign-off |
+| Setup at SS, 5% OCV, 35 ps uncertainty, func and shift | > 0; +20 ps at the top | +26.8 ps | +37.7 ps, +44.5 ps flat | +24.5 ps | +43.1 ps, +43.1 ps flat | yes / yes | sign-off; check-flat |
+| Hold at FF and SS, 10 ps uncertainty | > 0; +5 ps at the top | +9.0 ps | +12.9 ps, +9.0 ps flat | +9.7 ps | +13.3 ps, +9.7 ps flat | yes / yes | sign-off; check-flat |
+| Clock insertion, `clk` to any flip-flop | 595 / 562 ps | | 375.1 ps flat | | 367.5 ps flat | yes / yes | check-clock |
+| Clock skew over all flip-flops of both levels | 100 ps | | 54.3 ps SS, 36.5 ps FF | | 54.0 ps SS, 30.9 ps FF | yes / yes | check-clock |
+| Port registers from their mean clock arrival | 58.8 / 55.55 ps | 5.4 ps | 31.4 ps | 12.0 ps | 21.1 ps | yes / yes | sign-off |
+| Clock slew at the register pins, TT | 60 ps | 26.0 ps | 26.6 ps | 30.9 ps | 29.6 ps | yes / yes | sign-off |
+| SLVT share | 32% | 8.1% | 0% | 13.9% | 0% | yes / yes | top-check |
+| Block virus power, TT | 63.9 mW at 900 MHz | 5.57 mW | 58.09 mW | 5.87 mW | 61.53 mW | - / 61.53MET | sign-off |
+| Top's own virus power, TT | 13.4 mW at 850 MHz | | 13.54 mW | | 14.61 mW | no / - | sign-off |
+| Static drop at the virus power, TT (0.7 V) | slice 0.6%, top 1.8%, sum 2.4% | 0.131% VDD | 0.886% VDD, 1.030% VSS; sum 0.982% | 0.162% VDD, 0.153% VSS | 1.011% VDD, 1.016% VSS; sum 1.058% | yes / yes | sign-off; check-ir-sum |
+| Static drop at the virus power, FF (0.77 V) | the same | 0.144% VDD | 0.962% VDD, 1.114% VSS; sum 1.065% | 0.177% VDD, 0.167% VSS | 1.096% VDD, 1.097% VSS; sum 1.144% | yes / yes | signoff-power-fast |
+| Sum at 1.25 times the virus power | 3% | | 1.227% TT, 1.332% FF | | 1.322% TT, 1.430% FF | yes / yes | check-ir-sum |
+| Top repair buffers, clock buffers apart | 17,000 | | 10,840 | | 11,171 | yes / yes | flow |
+| Placed top cells | 53,500 | | 47,060 | | 47,574 | yes / yes | sign-off |
+| Global-route overflow of the top | 0 tracks | | 5 tracks | | 6 tracks | no / no | flow |
+| Bench runs passing at the grade's period | all 11 | 11 | 11 | 10 (bus fails) | 10 (bus fails) | yes / no | sign-off |
+| Sustained issue rate, workload run | 7.95 a cycle | 7.981 | 7.981 | 7.981 | 7.981 | yes / yes | sign-off |
+| Kill to no dependent granted | 3 cycles | 2 | 2 | 2 | 2 | yes / yes | sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 27, 20 | 27, 19 | not run | not run | yes / no | sign-off |
+| Line and branch coverage | 90% | 100%, 100% | 99.4%, 99.2% | not run | not run | yes / no | sign-off |
+| Outline | slice 6,300 to 6,400 um2, top 84,000 um2 | 6,368.7 um2 | 83,202 um2 | 6,368.7 um2 | 83,202 um2 | yes / yes | sign-off |
 
-The flat figures of release 1.2 count the port budgets from the top's own
-registers, where release 1.1's counted from the mean over both levels
-([runs/handoff_corners.rst](runs/handoff_corners.rst)).
+Each 900 MHz run is named in [runs/grade900.rst](runs/grade900.rst). The
+850 MHz grade's mutant and coverage figures and its survivors' proofs
+concern the same RTL and bench, run at 1.176 ns.
 
-Release 1.0's RTL through the same committed scripts (`make check-rtl10`,
-its own build folder, run beside the release run of b04726e) closes too, at
-the flow's extraction: flat setup +47.5 ps and hold +21.5 ps at SS, +8.4 ps
-of hold at FF, insertion 370.6 ps, and flat skew 42.2 ps at SS and 25.6 ps
-at FF. The clock figures equal release 1.1's. Setup and hold at SS moved
-from release 1.1's +58.8 ps and +13.1 ps because the flat check now counts
-the port budgets from the top's own registers, whose mean arrival at SS is
-330.9 ps against 319.9 ps over both levels. Release 1.1's status gave the
-same two skews the other way round (25.6 ps at SS); its own run record
-([Top area, overflow and power at their causes](runs/top_area_power.rst),
-section "Release 1.0's RTL through the same scripts") and this run give
-42.2 ps at SS and 25.6 ps at FF.
+### What changed from release 1.2
 
-Excerpts of the release's sign-off reports are in
-[runs/signoff_iq_slice.txt](runs/signoff_iq_slice.txt),
-[runs/signoff_iq_top.txt](runs/signoff_iq_top.txt), and those of the
-project's own checks in [runs/checks_own.txt](runs/checks_own.txt).
+- The grade switch: `GRADE` chooses the constraints, the layout settings
+  (`config_900.mk` extends each level's settings), the sign-off
+  configurations and the build folders. The constraints derive every
+  budget from the grade's period, the hand-off manifest names its grade,
+  and the project's own checks run on either grade (the formal proofs,
+  which count edges, in the 850 MHz list only). `make ci` reads the
+  900 MHz configurations too.
+- The specification's Speed grades section derives every budget of the
+  900 MHz grade from 1.111 ns. A reader new to the project reviewed the
+  grade's plan while its first layouts ran; its 16 findings are review rows
+  47 to 62, each with its fix and the run that covers it.
+- Release 1.2's netlists were measured at the grade's constraints before
+  any fix, at placement, global route and (slice) the end of the flow, by
+  path class (`make slice-classes`, `make top-classes`).
+- The gap between the router's timer and sign-off is traced. On slice
+  900-1 the flow's two-corner session is 12.8 ps pessimistic on the port
+  paths that bind (the fast corner's latency enters the mean arrival), the
+  extraction differs by 0.7 ps, and the register that sign-off counts the
+  port budgets from adds 3.1 ps; a one-corner session on sign-off's
+  extraction agrees with sign-off within 3.1 ps at the slice and 2.2 ps at
+  the top. Release 1.2's top read 44.5 ps flat against 37.7 ps at sign-off
+  because sign-off's worst path was a cross-slice wakeup path timed through
+  the slices' timing views (`u_slice1` to `u_slice7`), which the flat run
+  times at 44.9 ps through the netlists.
+- The clock-gate move was tried off on the 900 MHz top (top 900-2): without
+  it the port registers lie within 39.7 ps of their mean and setup is
+  +33.4 ps, against 21.1 ps and +43.1 ps with it. It stays; placing the
+  gates by their delay before the tree was not tried.
 
-What is closed in release 1.2:
-- Every core reset of the bench keeps to the specification's four cycles,
-  the minimum in mid-traffic at two `hclk` edges, and every fabric reset
-  is two `hclk` cycles, the shortest that the specification now states.
-  Assertions at the pins show the two-edge reasoning at the bench's clock
-  ratio.
-- Every op that a core reset flushes is accounted for, and the load-port
-  check sees flushed loads.
-- All 24 counters are read around carries out of the first and second
-  bytes, and the counters with all their carries are proved at full width.
-- Every survivor at both levels is caught or proved unobservable, each
-  proof failing on a bad input (`make check-formal`, `make
-  check-formal-fault`).
-- The hand-off constraints count each corner's port delays from that
-  corner's own reference register, with `make check-handoff-sdc` comparing
-  every corner at each level and flat, and the flat check counts from the
-  top's own port registers and reports both figures.
-- The integration notes name crosstalk, electromigration and glitch power
-  as unanalysed, with the margins that the figures carry.
-- The fault that the new bench found in the slave is repaired, reviewed
-  (rows 35 to 37) and closed through the layout again (rows 38).
-- A review of the changed bench and checks with the specification and the
-  bench only (rows 39 to 46), and every check of the bench seen to fail on
-  a faulted copy (`make check-bench-fault`).
+### What is open
 
-Still closed from the earlier releases: the specification, interface and
-replay models; the RTL of both levels at full size; the self-checking
-testbench with its reference model; the constraints by mode; both levels
-from synthesis to GDS with the top's scripted clock ECO; the abstracts and
-timing views; the project's own checks (scan shift through all 41 chains,
-four-state reset, flat timing, insertion and skew, IR sum, channels, SLVT
-share, floorplan and scan targets), each seen to fail on a bad input; the
-top's diagnosis and its fixes of release 1.1; the counter select's proof
-against release 1.0's; the hand-off with its manifest; and the integration
-notes.
+- The 900 MHz grade is not signed off: the locked testbench's bus run
+  fails at 1.111 ns (above), which also stops coverage and mutants, and
+  its own runs at that period fail in the four-state simulator as well.
+  Two of the 33 faulted copies of the bench (`check-bench-stale-clear-fault`,
+  `check-bench-reset-edges-fault`) pass at 1.111 ns, so at that clock ratio
+  the bench no longer catches a slave that keeps a stale clear after an
+  ERROR, nor a core reset seen at three `hclk` edges instead of two. The
+  same RTL is caught by them at 1.176 ns.
+- `make signoff SIGNOFF_FLAGS=--release` from an empty build folder was not
+  run for release 1.3. Release 1.2's run of record (b04726e) built
+  everything from empty; release 1.3 rebuilt both 850 MHz levels from the
+  new scripts in the existing build folder with identical DEFs, and ran
+  each grade's sign-off and own checks on its layouts.
+- The top's global-route overflow is 5 tracks at 850 MHz and 6 at 900 MHz
+  against a target of none. Detailed routing is clean at both.
+- The top's own virus power is 13.54 mW at 850 MHz against its 13.4 mW
+  target (release 1.2).
+- Top 900-1's whole run failed the `levels` check and counted the slices at
+  0 mW, because slice 900-1's whole run ended FAIL before the bus run's
+  rows stood in tb/pending. `make GRADE=900 signoff-power-typical` gives
+  the top's power and drop with the slice's own 5.87 mW (the figures
+  above). No whole run of the 900 MHz slice and top was made with the rows
+  in place.
+- The four-state reset check (`check-xprop`) runs at 1.176 ns at both
+  grades; it is a zero-delay run, so the period changes nothing it checks.
+- Carried from release 1.2: no run analyses crosstalk, electromigration or
+  glitch power (integration notes); the Murphi models run at reduced sizes;
+  the survivor proofs are joined by written arguments; the block's own
+  dropping of a late report after a core reset does not show at the ports
+  (row 43); the bench's drive offset does not suit a back-annotated
+  gate-level run (row 46); the flat check's reference register at TT and FF
+  is not sign-off's (port paths within 5.0 ps); the clock ECO reads its
+  slack with both corners loaded and repairs with a 30 ps margin for it;
+  repair varies chaotically between layouts that differ only in placement;
+  the clock-gate move is chosen by distance, not by the gate's delay (row
+  38).
 
-What is open:
-- Global routing of the top ends with 5 tracks of overflow, not none
-  (release 1.1: 2, after three attempts). Detailed routing finishes with no
-  violation. The new netlist's placement moved it, and it was not worked on
-  in this release.
-- The top's own virus power at TT is 13.54 mW, 0.14 mW over its 13.4 mW
-  target (release 1.1: 13.46 mW). Layouts with the same causes removed
-  spread from 13.36 to 13.82 mW by placement alone.
-- Neither missed target is in signoff/pending: both are the project's own
-  targets, which the sign-off command does not judge, and the release run
-  has nothing pending.
-- The clock-gate move is chosen by distance, not by the gate's delay, and
-  acts after the tree is built; 30 late leaves of whole gated subtrees,
-  late from the tree above their gates, get no action, and a moved
-  counter gate could leave its placement region (review row 38).
-- Electromigration is judged by no run: the kit's LEF carries no current
-  limits and the specification sets none (review row 32). Crosstalk delay
-  and noise and glitch power are analysed by no run either (integration
-  notes).
-- The Murphi models check 2 columns, 3 entries and up to 2 misses, not the
-  full sizes (doc/replay_models.rst).
-- The survivor proofs are joined by written arguments, not by one proof of
-  the slice or the top, and rest on the specification's rule that one tag
-  is on one bus at most in a cycle, which the bench checks by assertion.
-- The block's own dropping of a late load report after a core reset does
-  not show at the ports; the report filter's proof stands in for it
-  (review row 43).
-- Top coverage is 99.4% of lines and 99.2% of branches: the counter
-  select's branch for indices 24 to 31, which read as 0, is never taken,
-  since the slave reads counters 0 to 23 alone.
-- The bench drives the `clk`-domain inputs 0.1 of a period after the edge,
-  too early for a gate-level run with back-annotated delays, which no run
-  makes (review row 46).
-- The flat check counts port budgets from the top's own register nearest
-  their mean as the router's timer finds it, which at TT and FF is not
-  sign-off's register; port paths then differ from the resolved
-  constraints' by up to 5.0 ps in scan shift.
-- The router's timer, flat, and sign-off differ on the top's worst scan
-  shift path at SS, which has no port: 116.3 ps against 116.9 ps (release
-  1.1's layout: 7.1 ps apart). The top's functional setup reads 44.5 ps
-  flat against sign-off's 37.7 ps. Neither difference was traced.
-- The clock ECO reads its own slack in a session with both corners loaded,
-  so the flow repairs with a 30 ps setup margin; only the sign-off runs and
-  the flat check judge the result.
-- The tools' repair behaviour is chaotic at this size: layouts that differ
-  only in placement moved flow setup by up to 50 ps (top 21 against top 23)
-  and own power by 0.5 mW.
+Release 1.2's own status, with the comparison of releases 1.0 to 1.2, is in
+[runs/releases.rst](runs/releases.rst).
 
 ## Documents
 
@@ -254,6 +172,8 @@ What is open:
 | [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan, their fixes and the runs that cover them |
 | [doc/replay_models.rst](doc/replay_models.rst) | The two Murphi models of the replay rules |
 | [runs/runs.rst](runs/runs.rst) | Table of layout runs, with a record of each decision |
+| [runs/grade900.rst](runs/grade900.rst) | The 900 MHz grade: release 1.2's netlists at 1.111 ns by path class, the grade's layouts and sign-off, the router's timer against sign-off, the clock-gate move, and the bus run that stays open |
+| [runs/releases.md](runs/releases.md) | Release 1.2's status and the comparison of releases 1.0 to 1.2 |
 | [runs/top_area_power.rst](runs/top_area_power.rst) | Release 1.1's diagnosis of the top, the causes and the runs that fixed them |
 | [runs/top_slave_relayout.rst](runs/top_slave_relayout.rst) | Release 1.2's top with the repaired slave: the port skew miss, its causes and fixes |
 | [runs/mutants.rst](runs/mutants.rst) | Mutant scores of every bench, and each survivor's reading and proof |
@@ -277,18 +197,27 @@ count.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks (lock, design, bench, coverage, mutants) of both levels, the slice from synthesis through global placement with its checks and equivalence proof, and the early constraint checks of both levels |
+| `make ci` | The test command: function checks (lock, design, bench, coverage, mutants) of both levels, lock, design and bench of the 900 MHz grade's configurations, the slice from synthesis through global placement with its checks and equivalence proof, and the early constraint checks of both levels |
+| `make GRADE=900 ...` | Any target below for the 900 MHz grade, with its constraints, settings, sign-off configurations and build folders (`*_900`) |
 | `make bench`, `make bench-four-state` | The eleven testbench runs in two-state and four-state simulation |
 | `make check-bench-fault` | The testbench's reset, flush and port checks, each failing on a faulted copy of the bench, model or RTL |
 | `make bench-carry-mutant` | The bus run on a copy of the RTL with top mutant 3 of release 1.1's draw, which must fail |
 | `make check-formal`, `make check-formal-fault` | The proofs in tests/formal (the survivors, the counter handshake, the counter select against release 1.0's, the counters' carries), and each proof failing on a faulted copy |
 | `make model` | The Murphi replay models (needs the Debian package `rumur`) |
 | `make signoff` | Rebuilds both levels from RTL to GDS, runs the sign-off command at each level and the project's own checks, with the fast-corner power and drop (`signoff-power-fast`) and the resolved constraints' check; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make slice-classes`, `make top-classes` | The endpoints of a stage (`SLICE_STAGE`, `TOP_STAGE`) under `CLASS_LIMIT` ps by path class, on the flow's or another extraction (`CLASS_SPEF`, `CLASS_CORNERS`) |
+| `make signoff-power-typical` | The top's virus power and drop at TT with each slice at its own run's power, for a slice run that does not pass (the 900 MHz grade) |
 | `make top-diagnose` | Tables of a top layout: inserted cells by stage, kind and net class, the longest nets' estimates, hold buffers by register group and the congestion by region with pictures, in build/iq_top/diagnosis |
 | `make check-rtl10` | Release 1.0's RTL through the same layout scripts, in build/iq_top_rtl10, with flat timing and the clock at the flow's extraction |
 | `make pictures` | After `make signoff` and `make top-diagnose`: the layout and congestion pictures in doc/images |
 | `make handoff` | After `make signoff`: the hand-off views of both levels, their resolved constraints, the drop maps and the activity files, with a manifest, in build/handoff |
 | `make check-handoff-sdc` | Reads each corner's resolved constraints without the sign-off command and compares their registers and slack with the project's constraints and with sign-off, at each level and flat |
+
+To build and judge both grades, run `make signoff SIGNOFF_FLAGS=--release`
+and then `make GRADE=900 signoff`. The 900 MHz grade's runs end SIGNOFF OPEN
+while the locked bench's bus run fails at 1.111 ns, and `--release` refuses
+any open item, so that grade runs without it. Each grade can be built
+beside the other: their build folders and content stamps are separate.
 
 The tests' own inputs, such as the bad inputs that each project check must
 fail on, are in tests/cases. No test input is taken from elsewhere, so there
