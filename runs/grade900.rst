@@ -123,13 +123,13 @@ gave the same netlists and final DEFs byte for byte (slice
      - 5.57 mW
      - 5.87 mW
    * - Static drop, TT
-     - 0.131% VDD
-     - 0.162%
+     - 0.131% VDD, 0.137% VSS
+     - 0.162% VDD, 0.153% VSS
 
 Over the whole block, with eight slices and the LVT top, SLVT is 11.1% of
-the placed cells (6.5% at 850 MHz). The slice
-passes every sign-off check but those of the bus run below (run record
-``iq_slice_900`` in runs/signoff.csv).
+the placed cells (6.5% at 850 MHz). The slice passes every sign-off check
+but those of the bus run below (run record ``iq_slice_900`` in
+runs/signoff.csv).
 
 The router's timer against sign-off
 -----------------------------------
@@ -233,8 +233,10 @@ replace the run, all fail the same check:
 The testbench is locked, so the run stays as it is and fails. Its items
 stand in tb/pending under the locked list's wildcard: the bus run, the same
 run on the netlists (gatesim), and coverage and mutants, which a failing run
-stops. The grade's sign-off runs therefore end SIGNOFF OPEN, not PASS, and
-cannot pass with ``--release`` until the bench can aim at this clock ratio.
+stops. With these rows the grade's sign-off runs end SIGNOFF OPEN at best,
+not PASS, and cannot pass with ``--release`` until the bench can aim at
+this clock ratio. The first whole runs of both levels came before the rows
+and end FAIL on the same items.
 The counters and their byte carries are proved at full width by induction,
 independent of the clocks (Counter carry proof), and the 850 MHz grade's bus
 run passes on the same RTL.
