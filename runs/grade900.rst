@@ -282,6 +282,11 @@ figures:
      - 0.886%, 1.030%; 0.982%
      - 1.011%, 1.016%; 1.058%
 
+``make GRADE=900 pictures`` writes the layout picture
+(doc/images/iq_top_900.png) and the congestion maps at the first and the
+final global route (doc/images/congestion_top_900_first.png and
+congestion_top_900_final.png, 2 and 6 tracks over).
+
 The whole run of top 900-1 counted the slices at 0 mW: it takes a slice's
 power only from a slice run that passed, and slice 900-1's run failed the
 bus run (its tb/pending rows came after it). ``make GRADE=900

@@ -11,7 +11,9 @@ dependents, in every slice, two cycles after the load pipe reports it. A
 32-bit AHB-Lite slave on the fabric clock reads per-slice issue, kill and
 replay counters.
 
-![Top layout: eight slices around the spine, M4, M6, M7 and M9](doc/images/iq_top.png)
+![Top layout of the 850 MHz grade (top 33): eight slices around the spine, M4, M6, M7 and M9](doc/images/iq_top.png)
+
+![Top layout of the 900 MHz grade (top 900-1), the same layers](doc/images/iq_top_900.png)
 
 ## Status
 
