@@ -91,8 +91,14 @@ Each 900 MHz run is named in [runs/grade900.rst](runs/grade900.rst). The
 850 MHz grade's mutant and coverage figures and its survivors' proofs
 concern the same RTL and bench, run at 1.176 ns.
 
-### What changed from release 1.2
+### What is closed in release 1.3
 
+- The 850 MHz grade is laid out again from the new scripts, with the same
+  final DEFs as release 1.2, and signed off with `--release` at both
+  levels; its flat timing and clock checks give release 1.2's figures.
+- The 900 MHz grade is specified, reviewed, measured, laid out and judged
+  at both levels, with its own checks, hand-off (`make GRADE=900 handoff`,
+  36 files with a manifest that names the grade) and integration notes.
 - The grade switch: `GRADE` chooses the constraints, the layout settings
   (`config_900.mk` extends each level's settings), the sign-off
   configurations and the build folders. The constraints derive every
@@ -130,8 +136,9 @@ concern the same RTL and bench, run at 1.176 ns.
   Two of the 33 faulted copies of the bench (`check-bench-stale-clear-fault`,
   `check-bench-reset-edges-fault`) pass at 1.111 ns, so at that clock ratio
   the bench no longer catches a slave that keeps a stale clear after an
-  ERROR, nor a core reset seen at three `hclk` edges instead of two. The
-  same RTL is caught by them at 1.176 ns.
+  ERROR, nor a core reset seen at three `hclk` edges instead of two; both
+  faulted copies fail at 1.176 ns. `bench-carry-mutant` cannot run at
+  1.111 ns, since it takes the mutant draw that the failing run stops.
 - `make signoff SIGNOFF_FLAGS=--release` from an empty build folder was not
   run for release 1.3. Release 1.2's run of record (b04726e) built
   everything from empty; release 1.3 rebuilt both 850 MHz levels from the
@@ -145,7 +152,8 @@ concern the same RTL and bench, run at 1.176 ns.
   0 mW, because slice 900-1's whole run ended FAIL before the bus run's
   rows stood in tb/pending. `make GRADE=900 signoff-power-typical` gives
   the top's power and drop with the slice's own 5.87 mW (the figures
-  above). No whole run of the 900 MHz slice and top was made with the rows
+  above), and `check-ir-sum` on the whole run fails on the 0 mW slices
+  alone. No whole run of the 900 MHz slice and top was made with the rows
   in place.
 - The four-state reset check (`check-xprop`) runs at 1.176 ns at both
   grades; it is a zero-delay run, so the period changes nothing it checks.
