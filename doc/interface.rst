@@ -26,7 +26,7 @@ Ports of the block (``iq_top``)
      - 1
      - in
      - core
-     - Core clock, 850 MHz
+     - Core clock, 850 MHz or 900 MHz by speed grade (Perch-IQ specification, Speed grades)
    * - ``rst_n``
      - 1
      - in
