@@ -329,8 +329,9 @@ period.
      - 1.058%
    * - Sign-off
      - SIGNOFF PASS with ``--release``
-     - SIGNOFF OPEN: the bench's bus run fails at 1.111 ns, and coverage and
-       mutants are not run
+     - Not signed off: the testbench's bus run fails at 1.111 ns, coverage
+       and mutants are not run, and the slice's run ends SIGNOFF OPEN on
+       these items, as does the top's ``levels`` check against it
 
 ``hclk``, the ``ahb_*`` budgets, scan and the power bumps are the same at
 both grades. Every path of the 900 MHz grade meets a period 65 ps shorter

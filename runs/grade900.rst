@@ -235,8 +235,12 @@ stand in tb/pending under the locked list's wildcard: the bus run, the same
 run on the netlists (gatesim), and coverage and mutants, which a failing run
 stops. With these rows the grade's sign-off runs end SIGNOFF OPEN at best,
 not PASS, and cannot pass with ``--release`` until the bench can aim at
-this clock ratio. The first whole runs of both levels came before the rows
-and end FAIL on the same items.
+this clock ratio. The slice's first whole run came before the rows and
+ended FAIL on the same items; its second, with the rows, ends SIGNOFF OPEN
+(24 passed; open: bench, coverage, mutants, gatesim). The top's whole run
+had the rows of its own items, and failed only ``levels``, because the
+slice's run of that time had failed; ``levels`` judged again against the
+slice's OPEN run is OPEN.
 The counters and their byte carries are proved at full width by induction,
 independent of the clocks (Counter carry proof), and the 850 MHz grade's bus
 run passes on the same RTL.
@@ -288,12 +292,14 @@ final global route (doc/images/congestion_top_900_first.png and
 congestion_top_900_final.png, 2 and 6 tracks over).
 
 The whole run of top 900-1 counted the slices at 0 mW: it takes a slice's
-power only from a slice run that passed, and slice 900-1's run failed the
-bus run (its tb/pending rows came after it). ``make GRADE=900
-signoff-power-typical`` repeats the top's power and drop with each slice at
-slice 900-1's 5.87 mW, and the figures above come from that run;
-``check-ir-sum`` on the whole run reads 0 mW at each slice and fails for
-that reason alone.
+power only from a slice run that passed or is open, and slice 900-1's first
+run had failed the bus run (its tb/pending rows came after it).
+``check-ir-sum`` on that run reads 0 mW at each slice and fails for that
+reason alone. ``make GRADE=900 signoff-power-typical`` repeats the top's
+power and drop with each slice at slice 900-1's 5.87 mW, and the figures
+above come from that run. After the slice's second run, which is open, a
+run of the top's ``levels``, ``power`` and ``ir`` checks alone counted each
+slice with its 5.865 mW and gave the same 61.53 mW, with ``levels`` OPEN.
 
 The clock-gate move
 -------------------

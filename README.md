@@ -32,11 +32,12 @@ grades).
 - **900 MHz grade: not signed off.** Every check of both levels passes but
   the locked testbench's bus run, which fails at 1.111 ns on the RTL and on
   every netlist, and coverage and mutants, which a failing run stops. These
-  items stand in tb/pending, so with them the grade's runs end SIGNOFF
-  OPEN at best. The whole runs of slice 900-1 and top 900-1 were made
-  before the rows stood there and end SIGNOFF FAIL on these items alone,
-  and on the top's `levels` check, which needs a slice run that passed or
-  is open. The bus run aims counter reads at pending carries out of a
+  items stand in tb/pending. Slice 900-1's whole run with the rows in
+  place ends SIGNOFF OPEN on exactly these items (24 passed; open: bench,
+  coverage, mutants, gatesim). Top 900-1's whole run came before the rows
+  and failed, besides these items, only `levels`, since the slice's run of
+  that time had failed; `levels`, power and drop judged again against the
+  slice's OPEN run give `levels` OPEN and 61.53 mW. The bus run aims counter reads at pending carries out of a
   counter's second byte from a read lag that it learns for each phase of
   `hclk` against `clk`. At 1,111 ps against 2,000 ps the clocks have 1,111
   phases (147 at 1,176 ps), the bench learns about 100, and for counters
@@ -64,7 +65,7 @@ top-diagnose`).
 
 | Target | Limit, 850 / 900 MHz | 850 MHz slice | 850 MHz top | 900 MHz slice | 900 MHz top | Met, 850 / 900 | Run |
 |---|---|---|---|---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | **PASS** | **PASS** | OPEN (bus run) | OPEN (bus run) | yes / no | sign-off |
+| Sign-off verdict, `--release` | SIGNOFF PASS | **PASS** | **PASS** | OPEN (bus run), without `--release` | FAIL on `levels` alone, open on the bus run's items; `levels` OPEN when judged again | yes / no | sign-off |
 | Setup at SS, 5% OCV, 35 ps uncertainty, func and shift | > 0; +20 ps at the top | +26.8 ps | +37.7 ps, +44.5 ps flat | +24.5 ps | +43.1 ps, +43.1 ps flat | yes / yes | sign-off; check-flat |
 | Hold at FF and SS, 10 ps uncertainty | > 0; +5 ps at the top | +9.0 ps | +12.9 ps, +9.0 ps flat | +9.7 ps | +13.3 ps, +9.7 ps flat | yes / yes | sign-off; check-flat |
 | Clock insertion, `clk` to any flip-flop | 595 / 562 ps | | 375.1 ps flat | | 367.5 ps flat | yes / yes | check-clock |
@@ -149,12 +150,14 @@ concern the same RTL and bench, run at 1.176 ns.
 - The top's own virus power is 13.54 mW at 850 MHz against its 13.4 mW
   target (release 1.2).
 - Top 900-1's whole run failed the `levels` check and counted the slices at
-  0 mW, because slice 900-1's whole run ended FAIL before the bus run's
-  rows stood in tb/pending. `make GRADE=900 signoff-power-typical` gives
-  the top's power and drop with the slice's own 5.87 mW (the figures
-  above), and `check-ir-sum` on the whole run fails on the 0 mW slices
-  alone. No whole run of the 900 MHz slice and top was made with the rows
-  in place.
+  0 mW, because slice 900-1's first whole run ended FAIL before the bus
+  run's rows stood in tb/pending, and `check-ir-sum` on it fails on the
+  0 mW slices alone. A second slice run with the rows ends OPEN; against it
+  the top's `levels`, power and drop were judged again (`--only
+  levels,power,ir`: `levels` OPEN, 61.53 mW, the drop of the table), and
+  `make GRADE=900 signoff-power-typical` gives the same power. No whole run
+  of the 900 MHz top was made after the rows, so its verdict is put
+  together from the two runs.
 - The four-state reset check (`check-xprop`) runs at 1.176 ns at both
   grades; it is a zero-delay run, so the period changes nothing it checks.
 - Carried from release 1.2: no run analyses crosstalk, electromigration or
