@@ -73,7 +73,7 @@ top-diagnose`).
 | Port registers from their mean clock arrival | 58.8 / 55.55 ps | 5.4 ps | 31.4 ps | 12.0 ps | 21.1 ps | yes / yes | sign-off |
 | Clock slew at the register pins, TT | 60 ps | 26.0 ps | 26.6 ps | 30.9 ps | 29.6 ps | yes / yes | sign-off |
 | SLVT share | 32% | 8.1% | 0% | 13.9% | 0% | yes / yes | top-check |
-| Block virus power, TT | 63.9 mW at 900 MHz | 5.57 mW | 58.09 mW | 5.87 mW | 61.53 mW | - / 61.53MET | sign-off |
+| Block virus power, TT | 63.9 mW at 900 MHz | 5.57 mW | 58.09 mW | 5.87 mW | 61.53 mW | - / yes | sign-off |
 | Top's own virus power, TT | 13.4 mW at 850 MHz | | 13.54 mW | | 14.61 mW | no / - | sign-off |
 | Static drop at the virus power, TT (0.7 V) | slice 0.6%, top 1.8%, sum 2.4% | 0.131% VDD | 0.886% VDD, 1.030% VSS; sum 0.982% | 0.162% VDD, 0.153% VSS | 1.011% VDD, 1.016% VSS; sum 1.058% | yes / yes | sign-off; check-ir-sum |
 | Static drop at the virus power, FF (0.77 V) | the same | 0.144% VDD | 0.962% VDD, 1.114% VSS; sum 1.065% | 0.177% VDD, 0.167% VSS | 1.096% VDD, 1.097% VSS; sum 1.144% | yes / yes | signoff-power-fast |
@@ -118,9 +118,9 @@ concern the same RTL and bench, run at 1.176 ns.
   900-1 the flow's two-corner session is 12.8 ps pessimistic on the port
   paths that bind (the fast corner's latency enters the mean arrival), the
   extraction differs by 0.7 ps, and the register that sign-off counts the
-  port budgets from adds 3.1 ps; a one-corner session on sign-off's
-  extraction agrees with sign-off within 3.1 ps at the slice and 2.2 ps at
-  the top. Release 1.2's top read 44.5 ps flat against 37.7 ps at sign-off
+  port budgets from adds 3.1 ps. A one-corner session agrees with sign-off
+  within 3.1 ps at the slice (on sign-off's extraction) and 2.2 ps at the
+  top (on the flow's). Release 1.2's top read 44.5 ps flat against 37.7 ps at sign-off
   because sign-off's worst path was a cross-slice wakeup path timed through
   the slices' timing views (`u_slice1` to `u_slice7`), which the flat run
   times at 44.9 ps through the netlists.
