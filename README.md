@@ -96,7 +96,8 @@ concern the same RTL and bench, run at 1.176 ns.
 
 - The 850 MHz grade is laid out again from the new scripts, with the same
   final DEFs as release 1.2, and signed off with `--release` at both
-  levels; its flat timing and clock checks give release 1.2's figures.
+  levels; its flat timing and clock checks give release 1.2's figures, and
+  its resolved hand-off constraints' check and hand-off pass again.
 - The 900 MHz grade is specified, reviewed, measured, laid out and judged
   at both levels, with its own checks, hand-off (`make GRADE=900 handoff`,
   36 files with a manifest that names the grade) and integration notes.
