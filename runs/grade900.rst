@@ -192,6 +192,17 @@ netlists to ``u_slice7/g_entry[12].u_entry.vector0[14]`` at +44.9 ps. So the
 flat check measures; on top 900-1 the worst class is a port path, which
 both time alike.
 
+In scan shift the top's worst path is a clock crossing inside the top,
+``u_counter_bridge.index_q[2]`` to ``u_counter_bridge.data_q[18]`` under
+the 1,111 ps ``set_max_delay``: +77.2 ps at sign-off and +68.3 ps flat on
+top 900-1 (release 1.2: +116.9 and +116.3 ps). Both sessions read the same
+netlist and sign-off's extraction, and every stage of the path agrees within
+0.1 ps but one: the ``OA332x2`` gate ``_44418_`` behind the 64-load net of
+``rebuffer11368`` takes 132.2 ps in the flat session (laypnr) and 123.5 ps
+in sign-off, with the same load and input slew. So 8.7 of the 8.9 ps are
+the two timers' delay calculation on that stage, and the flat check is the
+pessimistic one.
+
 The bus run at 1,111 ps
 -----------------------
 

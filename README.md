@@ -124,7 +124,10 @@ concern the same RTL and bench, run at 1.176 ns.
   top (on the flow's). Release 1.2's top read 44.5 ps flat against 37.7 ps at sign-off
   because sign-off's worst path was a cross-slice wakeup path timed through
   the slices' timing views (`u_slice1` to `u_slice7`), which the flat run
-  times at 44.9 ps through the netlists.
+  times at 44.9 ps through the netlists. In scan shift, the flat check reads
+  +68.3 ps against sign-off's +77.2 ps on one crossing path of the top,
+  8.7 ps of it in one gate behind a 64-load net, where the two timers'
+  delay calculations differ.
 - The clock-gate move was tried off on the 900 MHz top (top 900-2): without
   it the port registers lie within 39.7 ps of their mean and setup is
   +33.4 ps, against 21.1 ps and +43.1 ps with it. It stays; placing the
