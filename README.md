@@ -177,7 +177,7 @@ concern the same RTL and bench, run at 1.176 ns.
   38).
 
 Release 1.2's own status, with the comparison of releases 1.0 to 1.2, is in
-[runs/releases.rst](runs/releases.rst).
+[runs/releases.md](runs/releases.md).
 
 ## Documents
 
