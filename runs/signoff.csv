@@ -84,7 +84,7 @@ iq_top_900,exceptions,8
 iq_top_900,hold_slack_ns,0.013289
 iq_top_900,max_delays_ns,1.111
 iq_top_900,period_ns,1.111
-iq_top_900,power_mw,14.6119
+iq_top_900,power_mw,61.5335
 iq_top_900,setup_slack_ns,0.043143
 iq_top_900,synth_cells,34925
 iq_top_900,timed_endpoints,25262
