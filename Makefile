@@ -110,9 +110,9 @@ signoff-power-fast:
 
 # Virus power and drop of the top at TT with each slice at its own run's power
 # The top's whole run counts a slice's power only from a slice run that
-# passed. The 900 MHz slice's run fails the locked bench's bus run, so its
-# top's run counts the slices at 0 mW; this run repeats the top's power and
-# drop with the slice's own figure and builds nothing.
+# passed or is open, and counts 0 mW after a failed one. This run repeats the
+# top's power and drop with the figure of the slice's whole run, whatever its
+# verdict, and builds nothing.
 SIGNOFF_TYPICAL := build/signoff-power-typical$(G)
 
 signoff-power-typical:
@@ -129,15 +129,14 @@ signoff-power-typical:
 # The project's own checks of what sign-off does not measure
 # The bench and its faulted copies run at the grade's period. The formal
 # proofs count clock edges, not time, so they run in the 850 MHz grade's list
-# alone. The 900 MHz grade adds the top's typical power with the slice's own.
+# alone.
 SIGNOFF_FORMAL := $(if $(G),,check-formal check-formal-fault)
-SIGNOFF_TYPICAL_RUN := $(if $(G),signoff-power-typical)
 
 signoff-checks: signoff-top
 	@echo "signoff: own checks"
 	$(MAKE) --no-print-directory -k bench-four-state check-bench-fault bench-carry-mutant bench-carry-lag-fault check-xprop \
 	  check-scan-slice check-scan-top top-check check-flat check-clock check-ir-sum ir-maps activity \
-	  check-handoff-sdc check-handoff-sdc-fault $(SIGNOFF_FORMAL) signoff-power-fast $(SIGNOFF_TYPICAL_RUN)
+	  check-handoff-sdc check-handoff-sdc-fault $(SIGNOFF_FORMAL) signoff-power-fast
 
 # Both levels' sign-off runs, then the project's own checks; make goes on
 # past a failed check so that every one is reported
