@@ -2077,8 +2077,7 @@ module iq_tb;
       lanes_in_reset = 1;
       resets_before = resets_done;
       late_before = late_reports_after;
-      if (low_cycles == 4)
-        for (int tries = 0; tries < 16 && !two_edge_phase(low_cycles); tries++) wait_cycles(1);
+      if (low_cycles == 4) aim_core_reset(low_cycles, 2);
       fork
         begin
           core_reset(low_cycles);
@@ -2111,15 +2110,33 @@ module iq_tb;
   endtask
 
   // Whether a core reset started now, whose pin falls 0.1 clk cycles after this clk edge, is seen
-  // at exactly two hclk edges, with no hclk edge within 0.2 ns of either end of the pulse
-  function automatic bit two_edge_phase(int low_cycles);
+  // at exactly the given number of hclk edges, with no hclk edge within 0.2 ns of either end of the
+  // pulse
+  function automatic bit edge_count_phase(int low_cycles, int edges);
     realtime fall;
     realtime rise;
     fall = $realtime + 0.1 * period_ns;
     rise = fall + low_cycles * period_ns;
-    return hclk_edges_between(fall, rise) == 2 && hclk_edges_between(fall - 0.2, fall + 0.2) == 0
+    return hclk_edges_between(fall, rise) == edges && hclk_edges_between(fall - 0.2, fall + 0.2) == 0
            && hclk_edges_between(rise - 0.2, rise + 0.2) == 0;
   endfunction
+
+  // Wait for a clk edge at which a core reset started now is seen at the given number of hclk
+  // edges. Between 1.0 and 1.25 ns a two-edge phase comes within four cycles. A phase that never
+  // comes is a failure, because the run would otherwise go on at whatever phase it had.
+  localparam int AIM_TRIES = 16;
+
+  task automatic aim_core_reset(int low_cycles, int edges);
+    int tries;
+    tries = 0;
+    while (!edge_count_phase(low_cycles, edges) && tries < AIM_TRIES) begin
+      wait_cycles(1);
+      tries++;
+    end
+    if (!edge_count_phase(low_cycles, edges))
+      listed_fail($sformatf("no phase in %0d clk cycles places a %0d-cycle core reset at %0d hclk edges", AIM_TRIES,
+                            low_cycles, edges));
+  endtask
 
   // Fabric resets of two hclk cycles in mid-traffic, each in the data phase of a read. The next
   // read's address phase is sampled at the first hclk edge after hresetn rises, and the first
@@ -2737,6 +2754,8 @@ module iq_tb;
   // synchronizers' phase. Traffic then runs and drains, and an issue counter and a kill or replay
   // counter other than the one in flight must match the model, so a stale read or clear left
   // behind by the reset would show.
+  // Two aimed trials follow the sweep, because the drift brings a CONTROL write to the first ERROR
+  // edge of a two-edge reset only at some clock ratios.
   bit reset_bus_busy = 0;
 
   task automatic run_reset_write();
@@ -2812,6 +2831,8 @@ module iq_tb;
       ahb_read_check(8'(4 * (2 + trial % 6)), 0);
       ahb_read_check(8'(4 * (8 + trial % 16)), 0);
     end
+    aimed_write_trial(6);
+    aimed_write_trial(7);
     read_all_counters();
 
     // Report what the trials met
@@ -2823,6 +2844,63 @@ module iq_tb;
                             write_ok, write_error));
     for (int n = 1; n <= 8; n++)
       if (met[n] < 3) listed_fail($sformatf("only %0d reads sampled at hclk edge %0d after rst_n rose", met[n], n));
+  endtask
+
+  // A CONTROL write sampled at the third hclk edge after rst_n falls, in a core reset seen at two
+  // hclk edges, ends ERROR at an edge where the fabric half of the handshake has already left
+  // reset. A clear started there would be served after the reset, and a read of counter 0 at hclk
+  // edge 6 or 7 after the rise would take its acknowledge with the data of the read before it.
+  task automatic aimed_write_trial(int read_edge);
+    realtime     fall_time;
+    realtime     rise_time;
+    logic [31:0] rdata;
+    bit          response;
+    longint      first_cycle;
+    longint      last_cycle;
+    bit          write_done;
+    traffic(20);
+    drain();
+    ahb_read_check(8'h00, 0);
+    if (model.counter[0] == 0) listed_fail("counter 0 is 0 before an aimed CONTROL write, so a stale read would pass");
+    aim_core_reset(4, 2);
+    write_done = 0;
+    fork
+      core_reset(4);
+      begin
+        int meets;
+        @(negedge rst_n);
+        fall_time = $realtime;
+
+        // step to the edge before the aimed one, because ahb_transfer drives after an edge
+        wait_for_edge(fall_time, 2, meets);
+        if (meets != 2 || ahb_hreadyout !== 1'b1)
+          listed_fail($sformatf("aimed CONTROL write not sampled at hclk edge 3 after rst_n fell, edge %0d, ready %b",
+                                meets + 1, ahb_hreadyout));
+        ahb_transfer(1, 8'h60, 3'd2, 32'h1, rdata, response, first_cycle, last_cycle);
+        if (!response) listed_fail("CONTROL write sampled at hclk edge 3 after rst_n fell ended OKAY, ERROR expected");
+        $display("cycle %0d: aimed CONTROL write sampled at hclk edge 3 after rst_n fell: %0s", cycle,
+                 response ? "ERROR" : "OKAY");
+        write_done = 1;
+      end
+      begin
+        int meets;
+        @(posedge rst_n);
+        rise_time = $realtime;
+        if (hclk_edges_between(fall_time, rise_time) != 2)
+          listed_fail($sformatf("aimed core reset seen at %0d hclk edges, not 2", hclk_edges_between(fall_time, rise_time)));
+        wait (write_done);
+        wait_for_edge(rise_time, read_edge, meets);
+        if (meets != read_edge)
+          listed_fail($sformatf("read after the aimed CONTROL write sampled at hclk edge %0d after rst_n rose, not %0d",
+                                meets, read_edge));
+        first_edge_read(8'h00, rise_time, "rst_n", 0, meets);
+      end
+    join
+    wait_rename();
+    traffic(16);
+    drain();
+    ahb_read_check(8'h08, 0);
+    ahb_read_check(8'h24, 0);
   endtask
 
   task automatic run_bus();
