@@ -150,9 +150,10 @@ check-bench-stale-clear-fault: $(BENCH_FILES) tests/cases/slave_clear_after_erro
 check-bench-model-clear-fault: $(BENCH_FILES) tests/cases/bench_model_keeps_counters.patch
 	$(call bench_fault,$@,tests/cases/bench_model_keeps_counters.patch,reset_write,read of 0x[0-9a-f]+ gave 0. model [1-9][0-9]* to [1-9][0-9]* in cycles)
 
-# A 4-cycle core reset seen at three hclk edges only
+# A 4-cycle core reset aimed at three hclk edges. At clock ratios that give such a phase rarely or
+# never (1.111 and 1.033 ns), the aim fails instead of the edge count.
 check-bench-reset-edges-fault: $(BENCH_FILES) tests/cases/bench_three_edge_reset.patch
-	$(call bench_fault,$@,tests/cases/bench_three_edge_reset.patch,core_reset,the fewest hclk edges that saw a core reset is 3. not 2)
+	$(call bench_fault,$@,tests/cases/bench_three_edge_reset.patch,core_reset,(the fewest hclk edges that saw a core reset is 3. not 2|no phase in [0-9]+ clk cycles places a 4-cycle core reset at 3 hclk edges))
 
 # Slave timing around resets: ready low in a fabric reset, the first read after rst_n held in its
 # address phase, and reads that wait past the limits
