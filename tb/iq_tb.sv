@@ -2211,21 +2211,25 @@ module iq_tb;
   localparam int CARRY_STALL_CYCLES = 1000;
   localparam int CARRY_PROGRESS_CYCLES = 8192;
   localparam int CARRY_NO_OFFSET = 99;
+  localparam int CARRY_FIRST_BYTE_MET = 8;
   localparam longint CARRY_SECOND_BYTE = 65536;
 
   longint   carry_target = 66048;
   longint   carry_first = 0;
   real      last_clk_edge = 0.0;
+  real      last_hclk_edge = 0.0;
   int       clk_ps = 1176;
   int       hclk_ps = 2000;
-  int       carry_lag [int];
-  int       carry_lag_dense [];
+  longint   carry_delay_low = 0;
+  longint   carry_delay_high = 0;
+  int       carry_delay_reads = 0;
   int       carry_lag_max = 0;
   int       carry_lag_conflicts = 0;
   bit [6:0] carry_offsets [3];
   int       carry_reads = 0;
   int       carry_spans = 0;
   int       carry_next_poll = 0;
+  int       carry_next_probe = 0;
   int       carry_gap_least = 0;
 
   // Aimed reads by counter and byte left (1 or 2)
@@ -2237,7 +2241,16 @@ module iq_tb;
   int       carry_lost [24][3];
   int       carry_mode [24];
 
-  always @(posedge clk) last_clk_edge = $realtime;
+  // Measure both periods, since the simulator rounds each half period to 1 ps
+  always @(posedge clk) begin
+    if (last_clk_edge > 0.0) clk_ps = int'(($realtime - last_clk_edge) * 1000.0);
+    last_clk_edge = $realtime;
+  end
+
+  always @(posedge hclk) begin
+    if (last_hclk_edge > 0.0) hclk_ps = int'(($realtime - last_hclk_edge) * 1000.0);
+    last_hclk_edge = $realtime;
+  end
 
   // Read one counter and compare it with the model at every cycle of the read's window
   task automatic poll_counter(int index, output logic [31:0] rdata, output longint first_cycle,
@@ -2268,24 +2281,27 @@ module iq_tb;
     return int'(($realtime - last_clk_edge) * 1000.0) % clk_ps;
   endfunction
 
-  // With the bus idle before it, a read started at an hclk edge takes the counter a fixed number
-  // of cycles later for each phase of that edge against clk. The bench learns this lag from reads
-  // of the issue counters, which move in every cycle, away from carries. A phase not yet seen
-  // takes the lag of its neighbours when both agree, because the lag only grows with the phase.
-  function automatic void spread_lag();
-    int last_key;
-    int last_lag;
-    carry_lag_dense = new[clk_ps];
-    foreach (carry_lag_dense[p]) carry_lag_dense[p] = -1;
-    last_key = -1;
-    last_lag = -1;
-    foreach (carry_lag[key]) begin
-      if (last_key >= 0 && last_lag >= 0 && carry_lag[key] == last_lag)
-        for (int p = last_key + 1; p < key; p++) carry_lag_dense[p] = last_lag;
-      carry_lag_dense[key] = carry_lag[key];
-      last_key = key;
-      last_lag = carry_lag[key];
-    end
+  // With the bus idle before it, a read started at an hclk edge is raised in hclk a fixed time
+  // later and synchronized into clk, so it takes the counter floor((phase + delay) / clk_ps)
+  // cycles after the start, for one delay in ps at every phase. The bench learns the range of
+  // delays that every read so far allows from reads of the issue counters, which move in every
+  // cycle, away from carries. A phase far enough from the ends of that range has a known lag
+  // whether or not a read has started at it.
+  // A start at phase 0 shares its time step with a clk edge, which the bench may count before or
+  // after the start, so such a read neither teaches nor is aimed.
+  function automatic void lag_range(longint phase, output int early, output int late);
+    early = -1;
+    late = -1;
+    if (carry_delay_reads == 0 || phase % clk_ps == 0) return;
+    early = int'((phase + carry_delay_low) / clk_ps);
+    late = int'((phase + carry_delay_high - 1) / clk_ps);
+  endfunction
+
+  function automatic int lag_at(longint phase);
+    int early;
+    int late;
+    lag_range(phase, early, late);
+    return early == late ? early : -1;
   endfunction
 
   // The kill and replay counters may take their value a cycle apart from the issue counters. Each
@@ -2300,9 +2316,12 @@ module iq_tb;
 
   function automatic void learn_timing(int index, bit [31:0] rdata, longint start, int phase);
     longint base;
+    if (phase == 0) return;
     if (index < 8) begin
       longint taken;
       int     lag;
+      longint low;
+      longint high;
       taken = -1;
       for (longint c = start; c <= cycle + 1 && taken < 0; c++)
         if (model.counter_at(c, index) == rdata) taken = c;
@@ -2310,43 +2329,57 @@ module iq_tb;
       if (taken >= 0 && model.counter_at(taken - 1, index) != rdata && model.counter_at(taken + 1, index) != rdata
           && model.counter_at(taken - 3, index) >> 8 == rdata >> 8) begin
         lag = int'(taken - start);
-        if (!carry_lag.exists(phase)) begin
-          carry_lag[phase] = lag;
-          if (lag > carry_lag_max) carry_lag_max = lag;
-          spread_lag();
-        end else if (carry_lag[phase] != lag && carry_lag[phase] >= 0) begin
+        if (lag > carry_lag_max) carry_lag_max = lag;
+        low = longint'(lag) * clk_ps - phase;
+        high = low + clk_ps;
+        if (carry_delay_reads == 0) begin
+          carry_delay_low = low;
+          carry_delay_high = high;
+        end else if (low >= carry_delay_high || high <= carry_delay_low) begin
+          // widen the range over both, so that no lag that a read contradicts is used again
           carry_lag_conflicts++;
-          carry_lag[phase] = -1;
-          spread_lag();
+          if (low < carry_delay_low) carry_delay_low = low;
+          if (high > carry_delay_high) carry_delay_high = high;
+        end else begin
+          if (low > carry_delay_low) carry_delay_low = low;
+          if (high < carry_delay_high) carry_delay_high = high;
         end
+        carry_delay_reads++;
       end
     end
-    if (carry_lag_dense.size() != clk_ps || carry_lag_dense[phase] < 0) return;
-    base = start + carry_lag_dense[phase];
+    if (lag_at(phase) < 0) return;
+    base = start + lag_at(phase);
     if (base + 6 > cycle + 1 || model.counter_at(base - 6, index) >> 8 != model.counter_at(base + 6, index) >> 8) return;
     for (int o = 0; o < 7; o++)
       if (model.counter_at(base + o - 3, index) != rdata) carry_offsets[index / 8][o] = 0;
   endfunction
 
-  // Model cycle taken by a read started `edges` hclk edges from now, -1 if unknown
-  function automatic longint edge_take(int index, int edges);
-    int at;
+  // Earliest and latest model cycle that a read started `edges` hclk edges from now may take,
+  // -1 if unknown
+  function automatic void edge_take(int index, int edges, output longint early, output longint late);
     int offset;
+    int lag_early;
+    int lag_late;
+    early = -1;
+    late = -1;
     offset = kind_offset(index);
-    if (offset == CARRY_NO_OFFSET || carry_lag_dense.size() != clk_ps) return -1;
-    at = clk_phase() + edges * hclk_ps;
-    if (carry_lag_dense[at % clk_ps] < 0) return -1;
-    return cycle + at / clk_ps + carry_lag_dense[at % clk_ps] + offset;
+    if (offset == CARRY_NO_OFFSET) return;
+    lag_range(clk_phase() + edges * hclk_ps, lag_early, lag_late);
+    if (lag_early < 0) return;
+    early = cycle + lag_early + offset;
+    late = cycle + lag_late + offset;
   endfunction
 
-  // Edges to the start that takes the aimed cycle: -1 if stepped over, -2 if beyond the plan
-  function automatic int plan_edge(int index, longint aimed);
+  // Edges to the start whose read takes a cycle from first to last at any delay learned: -1 if
+  // stepped over, -2 if beyond the plan
+  function automatic int plan_edge(int index, longint first, longint last);
     for (int k = 0; k < CARRY_EDGES; k++) begin
-      longint taken;
-      taken = edge_take(index, k);
-      if (taken < 0) continue;
-      if (taken == aimed) return k;
-      if (taken > aimed) return -1;
+      longint early;
+      longint late;
+      edge_take(index, k, early, late);
+      if (early < 0) continue;
+      if (early >= first && late <= last) return k;
+      if (early > last) return -1;
     end
     return -2;
   endfunction
@@ -2433,7 +2466,7 @@ module iq_tb;
       if (carry < 0) continue;
       // aim at pending, before, pending and after in turn
       turn = carry_mode[c] % 4 == 1 ? -1 : carry_mode[c] % 4 == 3 ? 1 : 0;
-      edges = plan_edge(c, aimed_cycle(carry, first, turn));
+      edges = plan_edge(c, aimed_cycle(carry, first, turn), aimed_cycle(carry, first, turn));
       if (edges < 0) continue;
       if (carry_pending[c][1] < fewest || (carry_pending[c][1] == fewest && carry < soonest)) begin
         fewest = carry_pending[c][1];
@@ -2501,17 +2534,20 @@ module iq_tb;
       end
       if (target >= 0 && cycles_to(target, boundary) <= carry_lag_max + 2 * CARRY_READ_CYCLES) begin
         longint carry;
+        longint aimed;
         int     edges;
         carry = predict_carry(target, boundary, carry_lag_max + 4 * CARRY_READ_CYCLES);
-        edges = carry < 0 ? -2 : plan_edge(target, aimed_cycle(carry, boundary, mode));
-        // take either pending cycle of a carry out of the second byte
-        if (edges == -1 && carry_byte(boundary) == 2 && mode == 0) edges = plan_edge(target, carry + 1);
+        aimed = aimed_cycle(carry, boundary, mode);
+        // take either pending cycle of a carry out of the second byte, so that a start whose lag
+        // the delay leaves open between them still meets the carry
+        edges = carry < 0 ? -2 : plan_edge(target, aimed, carry_byte(boundary) == 2 && mode == 0 ? carry + 1 : aimed);
         if (edges == -1) begin
           carry_lost[target][carry_byte(boundary)]++;
           target = -1;
         end else if (edges == 0) begin
           longint taken;
-          taken = edge_take(target, 0);
+          longint latest;
+          edge_take(target, 0, taken, latest);
           poll_counter(target, rdata, first_cycle, last_cycle);
           sort_aimed_read(target, boundary, taken, start, rdata);
           learn_timing(target, rdata, start, phase);
@@ -2523,8 +2559,14 @@ module iq_tb;
       end
       if (background) begin
         int index;
-        index = carry_next_poll;
-        carry_next_poll = (carry_next_poll + 1) % 24;
+        // read an issue counter at a phase whose lag the delay leaves open, so that it narrows
+        if (phase != 0 && lag_at(phase) < 0) begin
+          index = carry_next_probe;
+          carry_next_probe = (carry_next_probe + 1) % 8;
+        end else begin
+          index = carry_next_poll;
+          carry_next_poll = (carry_next_poll + 1) % 24;
+        end
         poll_counter(index, rdata, first_cycle, last_cycle);
         learn_timing(index, rdata, start, phase);
       end
@@ -2585,8 +2627,7 @@ module iq_tb;
   task automatic counter_carry_phase();
     int     loads [CARRY_LOADS];
     bit     polling;
-    clk_ps = int'(period_ns * 1000.0);
-    hclk_ps = int'(HCLK_PERIOD * 1000.0);
+    $display("cycle %0d: clk period %0d ps, hclk period %0d ps", cycle, clk_ps, hclk_ps);
 
     // reset the timing and the figures
     for (int k = 0; k < 3; k++) carry_offsets[k] = 7'h7f;
@@ -2709,18 +2750,25 @@ module iq_tb;
           aimed[b] += carry_aimed[c][b];
           met[b] += carry_pending[c][b];
           if (carry_pending[c][b] < least[b]) least[b] = carry_pending[c][b];
+          // A counter carries out of its first byte about 250 times in the run, so eight reads
+          // that meet one leave room
           if (carry_pending[c][b] == 0)
             fail($sformatf("no aimed read of counter %0d met a pending carry out of byte %0d", c, b));
+          else if (b == 1 && carry_pending[c][b] < CARRY_FIRST_BYTE_MET)
+            fail($sformatf("%0d aimed reads of counter %0d met a pending carry out of byte 1, under %0d", carry_pending[c][b],
+                           c, CARRY_FIRST_BYTE_MET));
         end
       end
       $display("cycle %0d: %0d reads in %0d cycles, %0d of them across a carry out of the low byte",
                cycle, carry_reads, cycle - carry_first, carry_spans);
-      $display("cycle %0d: lag learned at %0d phases with %0d conflicts, offsets of the issue, kill and replay counters %0d, %0d and %0d",
-               cycle, carry_lag.num(), carry_lag_conflicts, kind_offset(0), kind_offset(8), kind_offset(16));
-      // Check that one lag a phase explains every clean read, and that the issue counters that it
-      // was learned from agree with it
+      $display("cycle %0d: lag learned from %0d reads as a delay of %0d to %0d ps with %0d conflicts, offsets of the issue, kill and replay counters %0d, %0d and %0d",
+               cycle, carry_delay_reads, carry_delay_low, carry_delay_high - 1, carry_lag_conflicts, kind_offset(0),
+               kind_offset(8), kind_offset(16));
+      // Check that one delay explains every clean read, and that the issue counters that it was
+      // learned from agree with it
       if (carry_lag_conflicts != 0)
-        listed_fail($sformatf("%0d phases of hclk against clk gave two different lags", carry_lag_conflicts));
+        listed_fail($sformatf("%0d reads of the issue counters gave a lag that the delay learned before them excludes",
+                              carry_lag_conflicts));
       if (kind_offset(0) != 0)
         listed_fail($sformatf("issue counters take their values %0d cycles off their own lag", kind_offset(0)));
       // The specification counts every kind from the slice's outputs of one cycle
