@@ -73,7 +73,8 @@ bench-carry-signoff-mutant: $(CARRY_SIGNOFF)/verilator/iq_tb
 	$(call carry_expect_fail,$@,$<,$(CARRY_SIGNOFF)/bus_$(CARRY_MUTANT).log,+signoff_mutant=$(CARRY_MUTANT))
 
 # The bus run's lag checks on a bench copy that learns a lag one cycle too long from every third
-# read, so that phases disagree and the issue counters drift off their own lag
+# read, so that reads disagree with the delay learned before them and the issue counters drift
+# off their own lag
 CARRY_JITTER := $(CARRY_BUILD)/jitter
 
 .PHONY: bench-carry-lag-fault
@@ -91,7 +92,7 @@ bench-carry-lag-fault: $(CARRY_JITTER)/verilator/iq_tb
 	@$< +test=bus +period_ns=$(CARRY_PERIOD_NS) > $(CARRY_JITTER)/bus.log 2>&1 || true
 	@result=$$(grep -E '^BENCH (PASS|FAIL)' $(CARRY_JITTER)/bus.log | tail -1 || true); \
 	if [ "$$result" != "BENCH FAIL" ]; then tail -5 $(CARRY_JITTER)/bus.log; echo "$@: FAIL, the bus run gave '$${result:-no result}'"; exit 1; fi
-	@grep -E '^ERROR cycle [0-9]+: [0-9]+ phases of hclk against clk gave two different lags' $(CARRY_JITTER)/bus.log \
+	@grep -E '^ERROR cycle [0-9]+: [0-9]+ reads of the issue counters gave a lag that the delay learned before them excludes' $(CARRY_JITTER)/bus.log \
 	  || { grep -m 5 '^ERROR' $(CARRY_JITTER)/bus.log; echo "$@: FAIL, no lag conflict reported"; exit 1; }
 	@grep -E '^ERROR cycle [0-9]+: issue counters take their values -?[0-9]+ cycles off their own lag' $(CARRY_JITTER)/bus.log \
 	  || { grep -m 5 '^ERROR' $(CARRY_JITTER)/bus.log; echo "$@: FAIL, no issue counter offset reported"; exit 1; }
