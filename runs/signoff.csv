@@ -1,7 +1,7 @@
 name,figure,value
-iq_slice,bench_carry_reads_aimed_byte1,1731
+iq_slice,bench_carry_reads_aimed_byte1,1761
 iq_slice,bench_carry_reads_aimed_byte2,32
-iq_slice,bench_carry_reads_pending_byte1,873
+iq_slice,bench_carry_reads_pending_byte1,887
 iq_slice,bench_carry_reads_pending_byte1_least,27
 iq_slice,bench_carry_reads_pending_byte2,32
 iq_slice,bench_carry_reads_pending_byte2_least,1
@@ -24,6 +24,12 @@ iq_slice,setup_slack_ns,0.026815
 iq_slice,synth_cells,21086
 iq_slice,timed_endpoints,12942
 iq_slice,wire_length_um,219734
+iq_slice_900,bench_carry_reads_aimed_byte1,1785
+iq_slice_900,bench_carry_reads_aimed_byte2,32
+iq_slice_900,bench_carry_reads_pending_byte1,901
+iq_slice_900,bench_carry_reads_pending_byte1_least,23
+iq_slice_900,bench_carry_reads_pending_byte2,32
+iq_slice_900,bench_carry_reads_pending_byte2_least,1
 iq_slice_900,bench_issues_per_cycle,7.981
 iq_slice_900,bench_kill_cycles,2
 iq_slice_900,bench_virus_entries_mean,158.2
@@ -43,9 +49,9 @@ iq_slice_900,setup_slack_ns,0.024497
 iq_slice_900,synth_cells,21225
 iq_slice_900,timed_endpoints,12942
 iq_slice_900,wire_length_um,213394
-iq_top,bench_carry_reads_aimed_byte1,1731
+iq_top,bench_carry_reads_aimed_byte1,1761
 iq_top,bench_carry_reads_aimed_byte2,32
-iq_top,bench_carry_reads_pending_byte1,873
+iq_top,bench_carry_reads_pending_byte1,887
 iq_top,bench_carry_reads_pending_byte1_least,27
 iq_top,bench_carry_reads_pending_byte2,32
 iq_top,bench_carry_reads_pending_byte2_least,1
@@ -69,6 +75,12 @@ iq_top,setup_slack_ns,0.037728
 iq_top,synth_cells,35207
 iq_top,timed_endpoints,25206
 iq_top,wire_length_um,838374
+iq_top_900,bench_carry_reads_aimed_byte1,1785
+iq_top_900,bench_carry_reads_aimed_byte2,32
+iq_top_900,bench_carry_reads_pending_byte1,901
+iq_top_900,bench_carry_reads_pending_byte1_least,23
+iq_top_900,bench_carry_reads_pending_byte2,32
+iq_top_900,bench_carry_reads_pending_byte2_least,1
 iq_top_900,bench_issues_per_cycle,7.981
 iq_top_900,bench_kill_cycles,2
 iq_top_900,bench_virus_entries_mean,158.2
