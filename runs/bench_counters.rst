@@ -58,13 +58,18 @@ Aiming
 ------
 
 With the bus idle before it, a read started at an ``hclk`` edge takes the
-counter a fixed number of ``clk`` cycles later for each phase of that edge
-against ``clk``. The bench learns this lag, per phase in ps, from reads of
-the issue counters away from carries, since their values name one cycle. It
-learns 126 of the 147 phases that occur at 1.176 ns, and a phase not yet
-seen takes the lag of its neighbours where both agree. It also learns the
-offset of each counter kind from the issue counters, which must be 0 for
-every kind.
+counter ``floor((phase + delay) / period)`` ``clk`` cycles after its start,
+where the phase is that of the edge against ``clk`` and the delay is the
+bridge's path (four ``hclk`` periods and two ``clk`` periods). The bench
+learns the range of delays that every clean read of an issue counter allows,
+away from carries, since those values name one cycle, and measures both
+clock periods from their edges. A phase whose lag is the same over the whole
+range is known whether or not a read has started at it, so the aim does not
+depend on the clock ratio. Until release 1.3 the bench kept one lag for each
+phase in ps instead, and at 1.111 ns it learned too few of them to aim at
+every second-byte carry (Testbench: counter carry reads at any clock ratio). It also learns the offset
+of each counter kind from the issue counters, which must be 0 for every
+kind.
 
 To aim at a carry, the bench predicts the cycle in which the count reaches
 the boundary by repeating the loads' nine-cycle period, and starts the read
@@ -78,15 +83,20 @@ scratch bench, not kept in the project, agreed with this sorting on all
 1,747 aimed reads of a run, with no read waiting outside a pending carry.
 
 The run prints a table of the aimed reads of each counter and byte, and
-fails (``BENCH FAIL``) when a counter has no read that met a pending carry
-at either byte, when a counter stops short of its goal (66,048 for issue
-and replay counters, twice that for kill counters), or when the fill leaves
-a slice with fewer than 24 entries.
+fails (``BENCH FAIL``) when a counter has fewer than 8 reads that met a
+pending carry out of its first byte or none out of its second byte, when a
+clean read gives a lag outside the delay range learned before it, when a
+counter stops short of its goal (66,048 for issue and replay counters,
+twice that for kill counters), or when the fill leaves a slice with fewer
+than 24 entries.
 
 Figures
 -------
 
-From ``make bench`` (test=bus), identical in the four-state simulator:
+From ``make bench`` (test=bus) with release 1.2's bench at 1.176 ns,
+identical in the four-state simulator. The repaired bench's least counts by
+period and seed are in its own record (Testbench: counter carry reads at
+any clock ratio).
 
 .. list-table::
    :header-rows: 1

@@ -7,10 +7,12 @@ pending (Perch-IQ specification, Counters; Perch-IQ interface, AHB-Lite
 registers). Every counter must have a read that met a pending carry out of
 its first byte and one out of its second byte. The phase failed that check at
 the 900 MHz grade's period and now passes it at four periods and five seeds.
-Every figure below is from commit 94e23d7 with this change to tb/iq_tb.sv,
-tests/cases/bench_lag_jitter.patch and tools/bench_carry.mk, in Verilator,
-unless it is marked as before (94e23d7 as it stands). The RTL, the model
-and the constraints are unchanged.
+Two reset checks of the bench caught their faulted copies at 1.176 ns but
+not at 1.111 ns, and are repaired too (Reset checks at every clock ratio).
+Each part was measured on commit 94e23d7 with that part's change alone, in
+Verilator unless it says otherwise, and is marked as before for 94e23d7 as it
+stands. The joined bench is judged in Joined bench and sign-off. The RTL, the
+model, the constraints and the layout scripts are unchanged.
 
 Cause
 -----
@@ -321,6 +323,171 @@ Before this change the lag-fault copy at 1.176 ns reported 60 conflicting
 phases and the same issue offset of 99. The offset 99 means that no single
 offset agrees with every read, since a conflict widens the delay range until
 no lag is known. Both fault copies are built from the bench as it now stands.
+
+Reset checks at every clock ratio
+---------------------------------
+
+Two of the 33 faulted copies failed as they must at 1.176 ns but passed at
+1.111 ns: the three-edge core reset of the core_reset run
+(check-bench-reset-edges-fault) and the slave that starts the clear of a
+CONTROL write ended with ERROR (check-bench-stale-clear-fault). Both escapes
+came from scenarios that the bench reached only through the drift of ``clk``
+against ``hclk``, and that drift depends on the clock ratio.
+
+Cause
+~~~~~
+
+The core_reset run aims its 4-cycle reset at a ``clk`` edge whose phase gives
+a pulse seen at exactly two ``hclk`` edges, with no ``hclk`` edge within 0.2 ns
+of either end. It tried 16 edges and then went on silently at whatever phase
+it had. The faulted copy aims at three edges. At 1.176 ns such a phase comes
+within 11 cycles from any start, so the reset was seen at three edges and the
+final edge count failed. At 1.111 ns a 4.444 ns pulse leaves a window of only
+0.044 ns for three edges, and the phase of ``clk`` against ``hclk`` steps by
+0.222 ns and repeats about every nine cycles, so a three-edge phase can take
+up to 213 cycles to come. The search gave up, the reset fell at two edges and
+the run passed. At 1.033 ns no phase gives three edges with those margins, and
+the faulted copy of 94e23d7 passed there too.
+
+The stale clear shows only when a CONTROL write is sampled at the third
+``hclk`` edge after ``rst_n`` falls, in a reset seen at exactly two ``hclk``
+edges. Its data phase then ends ERROR at the fourth edge, after the
+synchronized reset has already released the fabric half of the counter
+handshake (the specification, Reset). The faulted slave's clear is taken and
+served once the core leaves reset, and its acknowledge reaches the fabric at
+about ``hclk`` edge 8 after the rise. A read of counter 0 taken at edge 5 to 7
+completes with the data of the read before the reset. In the 48-trial sweep
+this happens only by drift. At 1.111 ns one write trial (trial 3) met a
+two-edge reset this way, but its read was at edge 8, one edge after the stale
+acknowledge had passed. Every other ERROR write met a three-edge reset, whose
+fabric-half reset drops the clear. At 1.176 ns trials 5 and 37 combined a
+two-edge reset with a read at edge 6.
+
+Fix
+~~~
+
+The aim of the core_reset run became a task, ``aim_core_reset``, with the
+number of ``hclk`` edges as an argument. It keeps the 16 tries and the phase
+rule (``two_edge_phase`` became ``edge_count_phase``). When no phase is found,
+it fails with ``no phase in 16 clk cycles places a 4-cycle core reset at N hclk
+edges``. Between 1.0 and 1.25 ns a two-edge phase comes within four cycles
+from any start, for either 1 ps rounding of the half period, so the unfaulted
+runs never reach that failure.
+
+The reset_write run ends with two aimed trials after its sweep. Each one reads
+counter 0, aims a 4-cycle reset at two ``hclk`` edges and drives a CONTROL
+write that is sampled at ``hclk`` edge 3 after the fall. The write must end with
+ERROR, and counter 0 is then read at edge 6 (first trial) and edge 7 (second
+trial) after the rise. That read must end OKAY and match the model, with the
+existing message. A trial that could not be placed fails with its own
+message. The sweep and its coverage checks are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check or file
+     - Change
+     - Reason
+   * - core_reset run, phase aim
+     - Fails when no phase is found in 16 cycles, where it went on before
+     - A reset at the wrong phase passed silently
+   * - reset_write run
+     - Two aimed trials, with five new placement failures (reset not at
+       two edges, write not at edge 3, read not at the edge asked for,
+       counter 0 still 0, write ended OKAY)
+     - The sweep reaches the stale-clear case only at some ratios
+   * - bench_three_edge_reset.patch
+     - Changes the aimed count at the call (2 to 3), where it changed the
+       phase rule
+     - The rule now takes the count as an argument, so the old context is gone
+   * - check-bench-reset-edges-fault
+     - Expects either the final edge count (3, not 2) or the aim failure for
+       3 hclk edges
+     - At 1.033 ns no three-edge phase exists, and at 1.111 ns it is rarely
+       found in 16 tries
+
+Each new placement failure was seen once on a scratch copy at 1.176 ns with its
+aim shifted (three edges, write one edge late, read asked at edge 2, counters
+cleared before the trial, slave that ends the write OKAY). The aim failure was
+seen on the faulted copy itself.
+
+Results
+~~~~~~~
+
+Faulted copies and unpatched runs in the simulator, four-state, default seed. A
+result in a cell names the failing check, and trials of the sweep are counted
+from 0. *Before* is 94e23d7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk (ns)
+     - Three-edge copy, before
+     - Three-edge copy, after
+     - Stale-clear copy, before
+     - Stale-clear copy, after
+     - core_reset
+     - reset_write
+   * - 1.033
+     - passed (escape)
+     - fails, aim for 3 edges
+     - fails, sweep trials 4, 5, 36
+     - fails, sweep and both aimed trials
+     - PASS
+     - PASS
+   * - 1.111
+     - passed (escape)
+     - fails, aim for 3 edges
+     - passed (escape)
+     - fails, both aimed trials
+     - PASS
+     - PASS
+   * - 1.176
+     - fails, edge count 3
+     - fails, edge count 3
+     - fails, sweep trials 5 and 37
+     - fails, sweep and both aimed trials
+     - PASS
+     - PASS
+   * - 1.237
+     - fails, edge count 3
+     - fails, edge count 3
+     - fails, sweep trials 4, 5, 36
+     - fails, sweep and both aimed trials
+     - PASS
+     - PASS
+
+The 1.111 ns lines of the two faulted copies read::
+
+  ERROR cycle 179: no phase in 16 clk cycles places a 4-cycle core reset at 3 hclk edges
+  ERROR cycle 7985: read of 0x00 in hclk cycle 6 after rst_n rose gave 39, model 0 to 0 in cycles 7980 to 7986
+  ERROR cycle 8136: read of 0x00 in hclk cycle 7 after rst_n rose gave 32, model 0 to 0 in cycles 8133 to 8137
+
+``make check-bench-fault`` failed all 33 copies as it must in both grades. In
+the 850 MHz grade ``make bench`` (Verilator) and ``make bench-four-state``
+passed all 11 runs. In the 900 MHz grade both passed 10 of 11. The bus run,
+measured before the carry repair above was joined, failed in both simulators
+with ``no aimed read of counter 3 met a pending carry out of byte 2`` (also
+for counters 17 and 23), as the bench of 94e23d7 does at 1.111 ns. The unpatched core_reset and reset_write runs passed with
+``+seed=1`` to ``3`` at 1.111 ns.
+
+Not run and open
+~~~~~~~~~~~~~~~~
+
+- At 1.033 and 1.237 ns only the two faulted copies and the two unpatched runs
+  were run, in the simulator alone. The other 31 copies, the other nine runs
+  and Verilator were not run at those periods.
+- The faulted copies ran with the default seed only.
+- The read edges of the aimed trials (6 and 7) rely on the stale acknowledge
+  arriving at about edge 8 after the rise, as seen here. A handshake with a
+  shorter latency would need an earlier read, and edge 5 detects it only when
+  its read ends OKAY.
+- The simulator rounds the half period to 1 ps, so the 1.111 ns grade's
+  ``clk`` runs at 1.112 ns (from the spacing of the ``rst_n`` rises). The
+  phase aim predicts with 1.111 ns. Over a 4-cycle pulse the error is 4 ps,
+  well inside the 0.2 ns margin.
+- Sign-off, the carry checks (bench-carry-mutant, bench-carry-lag-fault) and
+  check-xprop were not run.
 
 Whole runs
 ----------
