@@ -17,7 +17,10 @@ release 1.2's testbench by a reader who had the specification and the bench
 only. Rows 47 to 62 come from the review of the 900 MHz grade's plan (the
 specification's Speed grades section, the grade's constraints, layout
 settings and sign-off configurations, and the build's grade switch) by a
-reader new to the project, held while the grade's first layouts ran. Each
+reader new to the project, held while the grade's first layouts ran. Rows
+63 to 68 come from a reading of release 1.3.1's testbench repair and its run
+record against the specification, by a reader new to the project, with
+short runs of patched copies of the RTL at 1.111 and 1.176 ns. Each
 row gives the
 failing case, its severity, the fix that the specification now carries (or
 why it is still open) and the testbench run, replay model or flow run that
@@ -614,3 +617,60 @@ described in Replay models.
      - low
      - Its header says that it is validated through the two grades' configurations.
      - ``signoff validate`` of both
+   * - 63
+     - A counter clear that also takes the cycle after it passes every bench
+       run at both grades' periods (workload, reset_write and bus at 1.111 ns
+       on a patched copy), because every CONTROL write that ends OKAY comes
+       with the core drained, so the rule that only the event of the clear's
+       own cycle is lost is never seen at the ports. The gap is older than
+       the repair.
+     - moderate
+     - The counter carry proof's reference clears in the clear's cycle alone,
+       and its new faulted copy (``counter_carry_clear.patch``) must fail it.
+       A bench run that clears under traffic is still open.
+     - ``make check-formal-counter-carry-fault``
+   * - 64
+     - The run record measured the carry repair and the reset checks' repair
+       each without the other, and still gave the 900 MHz grade's bench as
+       failing two faulted copies.
+     - moderate
+     - The record's Joined bench and sign-off section holds the joined
+       bench's runs at both grades.
+     - ``make check-bench-fault``, ``bench-carry-mutant`` and
+       ``bench-carry-lag-fault`` at both grades; the release run
+   * - 65
+     - The bench's pending list still held the 900 MHz bus run's rows, so a
+       regression at 1.111 ns would end open, not failed.
+     - moderate
+     - The rows and the list are gone with the repair (the reader had the
+       tree before that commit).
+     - ``signoff lock``; the release run with ``--release``
+   * - 66
+     - At 1.111 ns the three-edge faulted copy of the core_reset run fails
+       only on the aim's own limit of 16 cycles, so the edge-count check is
+       not seen to fail at the 900 MHz grade.
+     - low
+     - A copy whose aim may search 256 cycles reaches a three-edge phase at
+       1.111 ns and fails on the edge count.
+     - a scratch run of that copy (Testbench: counter carry reads at any
+       clock ratio, Joined bench and sign-off)
+   * - 67
+     - The aim's delay model and the reset_write run's aimed read edges
+       rest on the bridge's latency, which the specification does not state,
+       and the record cited the specification's Counters section for byte
+       carries that it does not describe. A synchronizer one flop longer is
+       absorbed (as the interface allows), and one flop shorter is caught by
+       no run.
+     - low
+     - The delay is learned, not assumed, and any clean read outside it
+       fails the run. The record now cites the interface's AHB-Lite
+       registers for the read that waits. Sign-off's ``crossings`` check
+       requires the synchronizer's structure on the handshake's request
+       and acknowledge in the netlist.
+     - bus run; ``crossings``
+   * - 68
+     - Aimed reads counted as off their cycle or lost do not fail the run
+       by themselves; only the least count of pending reads guards them.
+     - low
+     - Open. Both counts are 0 in every run of the record.
+     - bus run's table of aimed reads

@@ -3,8 +3,10 @@ Testbench: counter carry reads at any clock ratio
 
 The bus run's carry phase (Counter carry reads) aims bus reads of the 24
 counters at the cycles in which a carry between a counter's bytes is still
-pending (Perch-IQ specification, Counters; Perch-IQ interface, AHB-Lite
-registers). Every counter must have a read that met a pending carry out of
+pending. The interface (AHB-Lite registers) has a counter read wait in the
+``clk`` domain for the counter's value, and the specification (Counters)
+defines the counters. The byte carries and the cycles in which a read waits
+for one are the RTL's, learned by the bench from its reads. Every counter must have a read that met a pending carry out of
 its first byte and one out of its second byte. The phase failed that check at
 the 900 MHz grade's period and now passes it at four periods and five seeds.
 Two reset checks of the bench caught their faulted copies at 1.176 ns but
@@ -315,9 +317,11 @@ Faulted copies
      - the same
    * - ``make check-bench-fault``, 33 copies
      - 33 fail as they must
-     - 31 fail as they must. ``check-bench-stale-clear-fault`` and
+     - 31 fail as they must with the carry repair alone.
+       ``check-bench-stale-clear-fault`` and
        ``check-bench-reset-edges-fault`` give ``BENCH PASS``, as before
-       this change
+       this change; with the reset checks' repair joined, 33 fail as they
+       must (Joined bench and sign-off)
 
 Before this change the lag-fault copy at 1.176 ns reported 60 conflicting
 phases and the same issue offset of 99. The offset 99 means that no single
@@ -522,15 +526,65 @@ stays well within the 40 s budget:
 The whole ``make bench`` took 34.7 s at GRADE=850 after the change. The
 four-state simulator's bus run at GRADE=900 took 14.1 s with its compile.
 
+Joined bench and sign-off
+-------------------------
+
+The joined bench is that of commit 8794771, the release commit, with
+both repairs. These runs were made on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 850 MHz grade, 1.176 ns
+     - 900 MHz grade, 1.111 ns
+   * - Sign-off's bench check, ``--only bench --record``, at the slice's
+       and the top's configuration
+     - all 11 runs pass at both; 1,761 aimed first-byte reads, least
+       pending counts 27 and 1
+     - all 11 runs pass at both; 1,785 aimed first-byte reads, least
+       pending counts 23 and 1
+   * - ``make check-bench-fault``, 33 faulted copies
+     - 33 fail as they must
+     - 33 fail as they must, the stale clear and the three-edge reset
+       among them
+   * - ``make bench-carry-mutant``
+     - fails as it must
+     - fails as it must
+   * - ``make bench-carry-lag-fault``
+     - fails on both lag checks (723 conflicts, issue offset 99)
+     - fails on both lag checks (410 conflicts, issue offset 99)
+
+The three-edge faulted copy fails at 1.111 ns on the aim's limit of 16
+cycles. A scratch copy of it whose aim may search 256 cycles, run once in
+the four-state simulator and not kept as a make target, reaches a
+three-edge phase at both periods and fails on the edge count itself::
+
+  1.111 ns: ERROR cycle 2703: the fewest hclk edges that saw a core reset is 3, not 2
+  1.176 ns: ERROR cycle 2515: the fewest hclk edges that saw a core reset is 3, not 2
+
+At 1.111 ns the long search also lets the traffic drain before the reset,
+so that run fails two more checks (no op flushed, no late load report).
+
+A reading of the repair found that a counter clear that also takes the
+cycle after it passes every bench run at both periods, since every CONTROL
+write that ends OKAY comes with the core drained (design review, row 63).
+The counter carry proof's reference clears in the clear's cycle alone, and a
+faulted copy of the counters with that clear
+(tests/formal/counter_carry_clear.patch) fails the proof with a
+counterexample (``make check-formal-counter-carry-fault``). A bench run with
+a clear under traffic is still open.
+
+RELEASE_RESULTS
+
 Not run, and weaknesses
 -----------------------
 
-* Sign-off runs, gate-level runs, coverage and the sign-off mutant draw were
-  not run, nor ``make bench-carry-signoff-mutant``, which needs a sign-off
-  run's mutants folder. The lock was not renewed.
-* The bench pending list still holds the 900 MHz grade's bus run rows, and
-  Counter carry reads (Aiming) and the 900 MHz grade's record still describe
-  the table of lags.
+* ``make bench-carry-signoff-mutant``, which takes a mutant of a sign-off
+  run's draw, was not run.
+* No bench run clears the counters under traffic (design review, row 63),
+  and aimed reads off their cycle or lost do not fail the run by themselves
+  (row 68).
 * The 900 MHz grade's bench runs at 1,112 ps, not 1,111 ps, because the
   simulator rounds the half period. The clock generator is unchanged,
   since it drives every run.

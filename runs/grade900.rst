@@ -226,6 +226,13 @@ second byte comes at no edge that the bench can aim from. Nothing in the
 RTL's reply is wrong: every read matched the model, no phase gave two lags,
 and the counters of every kind take their values at offset 0.
 
+Release 1.3.1 corrects this count. The simulators round each half period
+to 1 ps, so the run at 1.111 ns has a 1,112 ps clock, which has 139 phases
+against 2,000 ps, and the run learned 97 to 116 of them. The cause holds: the
+bench needed nearly every phase in its table. Release 1.3.1 repairs the aim
+and the bus run passes at 1.111 ns (Testbench: counter carry reads at any
+clock ratio).
+
 Three runs of the bench's own options, made to find the cause and not to
 replace the run, all fail the same check:
 
