@@ -329,9 +329,7 @@ period.
      - 1.058%
    * - Sign-off
      - SIGNOFF PASS with ``--release``
-     - Not signed off: the testbench's bus run fails at 1.111 ns, coverage
-       and mutants are not run, and the slice's run ends SIGNOFF OPEN on
-       these items, as does the top's ``levels`` check against it
+     - SIGNOFF PASS with ``--release`` from release 1.3.1 on
 
 ``hclk``, the ``ahb_*`` budgets, scan and the power bumps are the same at
 both grades. Every path of the 900 MHz grade meets a period 65 ps shorter

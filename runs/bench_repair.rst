@@ -575,7 +575,54 @@ faulted copy of the counters with that clear
 counterexample (``make check-formal-counter-carry-fault``). A bench run with
 a clear under traffic is still open.
 
-RELEASE_RESULTS
+The release run of commit 8794771 cloned the repository into a new folder
+with an empty build folder, built both grades' slices (``make
+slice-views``) and then both tops (``make top-final``), the two grades side by
+side, and then ran ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10``
+and ``make GRADE=900 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10``, the
+second once the first's top run had ended, so that one whole sign-off run
+ran at a time. The final DEFs equal release 1.2's (850 MHz: slice
+b48fa810..., top b9a9b764...) and release 1.3's (900 MHz: slice 13b96e3d...,
+top 7163f405...). The clone lies outside the folder that holds the locked
+files, so each run's ``lock`` check is not applicable there; ``signoff
+lock`` and each configuration's ``--only lock`` pass in the working
+checkout on the same files. A first attempt at the same commit, with
+``make -j3``, stopped in the layout flow, which is not safe under ``-j``,
+and was discarded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict, ``--release``
+     - Mutants caught, all and control
+     - Line and branch coverage
+   * - ``iq_slice``
+     - SIGNOFF PASS, 27 passed
+     - 27 of 30, 20 of 20
+     - 100%, 100%
+   * - ``iq_top``
+     - SIGNOFF PASS, 29 passed
+     - 27 of 30, 19 of 20
+     - 99.4%, 99.2%
+   * - ``iq_slice_900``
+     - SIGNOFF PASS, 27 passed
+     - 27 of 30, 20 of 20
+     - 100%, 100%
+   * - ``iq_top_900``
+     - SIGNOFF PASS, 29 passed
+     - 27 of 30, 19 of 20
+     - 99.4%, 99.2%
+
+Release 1.2's figures were 27 of 30 and 20 of 20 with 100% of lines at the
+slice, and 27 of 30 and 19 of 20 with 99.4% of lines at the top. Every
+project check of both grades in the same run passed (both make calls ended
+with status 0), among them the 33 faulted copies, ``bench-carry-mutant``
+and ``bench-carry-lag-fault`` at each grade's period.
+The sign-off excerpts are in runs/signoff_iq_slice.txt,
+runs/signoff_iq_top.txt, runs/signoff_iq_slice_900.txt and
+runs/signoff_iq_top_900.txt, and the own checks' in runs/checks_own.txt and
+runs/checks_own_900.txt.
 
 Not run, and weaknesses
 -----------------------

@@ -17,55 +17,54 @@ replay counters.
 
 ## Status
 
-Release 1.3 is commit cff1049. It adds the 900 MHz speed grade (`clk` at
-1.111 ns) beside the 850 MHz grade (1.176 ns), with the same RTL, cycle
-behaviour, outlines, floorplan and drop budget. One set of scripts builds
-both: `make` builds the 850 MHz grade as before, and `make GRADE=900` the
-900 MHz grade, with its own constraints, sign-off configurations
-(`iq_slice_900`, `iq_top_900`) and build folders (specification, Speed
-grades).
+Release 1.3.1 is commit 8794771. It repairs the testbench so that its
+counter-carry reads and its reset checks hold at any ratio of `clk` to
+`hclk`, and signs off the 900 MHz speed grade (`clk` at 1.111 ns) beside the
+850 MHz grade (1.176 ns). The design is release 1.3's: no RTL, constraint or
+layout script changed. One set of scripts builds both grades: `make` builds
+the 850 MHz grade and `make GRADE=900` the 900 MHz grade, with its own
+constraints, sign-off configurations (`iq_slice_900`, `iq_top_900`) and
+build folders (specification, Speed grades).
 
-- **850 MHz grade: SIGNOFF PASS** with `--release` at `iq_slice` and
-  `iq_top` (sign-off runs of commit cff1049 with `--release`). Its layouts were built again from the new scripts and
-  their final DEFs equal release 1.2's byte for byte (slice b48fa810...,
-  top b9a9b764...), so every figure of release 1.2 stands for it.
-- **900 MHz grade: not signed off.** Every check of both levels passes but
-  the locked testbench's bus run, which fails at 1.111 ns on the RTL and on
-  every netlist, and coverage and mutants, which a failing run stops. These
-  items stand in tb/pending. Slice 900-1's whole run with the rows in
-  place ends SIGNOFF OPEN on exactly these items (24 passed; open: bench,
-  coverage, mutants, gatesim). Top 900-1's whole run came before the rows
-  and failed, besides these items, only `levels`, since the slice's run of
-  that time had failed; `levels`, power and drop judged again against the
-  slice's OPEN run give `levels` OPEN and 61.53 mW. The bus run aims counter reads at pending carries out of a
-  counter's second byte from a read lag that it learns for each phase of
-  `hclk` against `clk`. At 1,111 ps against 2,000 ps the clocks have 1,111
-  phases (147 at 1,176 ps), the bench learns about 100, and for counters
-  3, 17 and 23 no aimed read meets the carry. No seed tried passes, nor a
-  run twice as long. The RTL gives the model's value on every read, and the
-  carries are proved at full width; the bench is locked, so the run stays
-  as it is ([runs/grade900.rst](runs/grade900.rst), section "The bus run at
-  1,111 ps").
+- **Both grades: SIGNOFF PASS** with `--release` at `iq_slice`, `iq_top`,
+  `iq_slice_900` and `iq_top_900`, in one release run of commit 8794771 from
+  a clean clone and an empty build folder (`make signoff
+  SIGNOFF_FLAGS=--release` for each grade). Every project check of both
+  grades passed in the same run: the bench in the four-state simulator, the
+  33 faulted copies, the carry checks, scan, the four-state reset, the top's
+  own check, flat timing and clock, the drop sums, the hand-off constraints,
+  the fast-corner power and drop, and at 850 MHz the formal proofs.
+- The layouts rebuilt in that run equal those of release 1.2 (850 MHz:
+  slice b48fa810..., top b9a9b764...) and release 1.3 (900 MHz: slice
+  13b96e3d..., top 7163f405...) byte for byte in their final DEFs.
+- The clone lies outside the folder with the locked files, so each run's
+  `lock` check is not applicable there; `signoff lock` passes in the
+  working checkout on the same files.
 
-Release 1.2's netlists already close at 1.111 ns at placement and global
-route, with no failing path in any class. The grade's own synthesis at
-1.111 ns puts SLVT on the slice's loop (13.9% of its placed cells), and the top
-needs none. No RTL, floorplan or clock change was needed.
+The bus run aims counter reads at the cycles in which a carry between a
+counter's bytes is pending. It used to learn one read lag for each exact
+phase of `hclk` against `clk`, and at 1.111 ns (1,112 ps as simulated, 139
+phases) it learned too few of them to aim at every second-byte carry. It
+now learns one delay in ps from every clean read, which gives the lag at
+every phase, and it passes at four periods and five seeds each. Two
+faulted copies of the bench that escaped at 1.111 ns now fail at every
+period tried ([runs/bench_repair.rst](runs/bench_repair.rst)).
 
 ### Figures of both grades
 
-The 850 MHz figures come from the release run of release 1.2 (commit
-b04726e, slice 11 and top 33), whose layouts release 1.3 rebuilds
-unchanged, and its sign-off verdicts from the release runs of commit
-cff1049. The 900 MHz figures come
-from slice 900-1 and top 900-1: the sign-off runs named in the last column
-(runs/signoff.csv) and the project's checks of the same layouts (`make
-GRADE=900 ...`). "Flow" figures come from the layout flow's own logs (`make
-top-diagnose`).
+Every figure comes from the release run of release 1.3.1 (commit
+8794771, a clean clone with an empty build folder, both grades), unless its
+last column names another run. Its layouts equal those of release 1.2 (850
+MHz: slice 11, top 33) and of release 1.3 (900 MHz: slice 900-1, top
+900-1) byte for byte in their final DEFs, so the layout figures that the
+release run does not print (flat timing, clock, drop sums) are those
+releases' own checks of the same layouts and are printed again by the
+release run's own checks. "Flow" figures come from the layout flow's own
+logs (`make top-diagnose`).
 
 | Target | Limit, 850 / 900 MHz | 850 MHz slice | 850 MHz top | 900 MHz slice | 900 MHz top | Met, 850 / 900 | Run |
 |---|---|---|---|---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | **PASS** | **PASS** | OPEN (bus run), without `--release` | FAIL on `levels` alone, open on the bus run's items; `levels` OPEN when judged again | yes / no | sign-off |
+| Sign-off verdict, `--release` | SIGNOFF PASS | **PASS** | **PASS** | **PASS** | **PASS** | yes / yes | sign-off |
 | Setup at SS, 5% OCV, 35 ps uncertainty, func and shift | > 0; +20 ps at the top | +26.8 ps | +37.7 ps, +44.5 ps flat | +24.5 ps | +43.1 ps, +43.1 ps flat | yes / yes | sign-off; check-flat |
 | Hold at FF and SS, 10 ps uncertainty | > 0; +5 ps at the top | +9.0 ps | +12.9 ps, +9.0 ps flat | +9.7 ps | +13.3 ps, +9.7 ps flat | yes / yes | sign-off; check-flat |
 | Clock insertion, `clk` to any flip-flop | 595 / 562 ps | | 375.1 ps flat | | 367.5 ps flat | yes / yes | check-clock |
@@ -81,89 +80,63 @@ top-diagnose`).
 | Top repair buffers, clock buffers apart | 17,000 | | 10,840 | | 11,171 | yes / yes | flow |
 | Placed top cells | 53,500 | | 47,060 | | 47,574 | yes / yes | sign-off |
 | Global-route overflow of the top | 0 tracks | | 5 tracks | | 6 tracks | no / no | flow |
-| Bench runs passing at the grade's period | all 11 | 11 | 11 | 10 (bus fails) | 10 (bus fails) | yes / no | sign-off |
+| Bench runs passing at the grade's period | all 11 | 11 | 11 | 11 | 11 | yes / yes | sign-off |
 | Sustained issue rate, workload run | 7.95 a cycle | 7.981 | 7.981 | 7.981 | 7.981 | yes / yes | sign-off |
 | Kill to no dependent granted | 3 cycles | 2 | 2 | 2 | 2 | yes / yes | sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 27, 20 | 27, 19 | not run | not run | yes / no | sign-off |
-| Line and branch coverage | 90% | 100%, 100% | 99.4%, 99.2% | not run | not run | yes / no | sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20; release 1.2's 27 and 20 (slice), 27 and 19 (top) | 27 of 30, 20 of 20 | 27 of 30, 19 of 20 | 27 of 30, 20 of 20 | 27 of 30, 19 of 20 | yes / yes | sign-off |
+| Line and branch coverage | 90%; release 1.2's 100% (slice) and 99.4% (top) of lines | 100%, 100% | 99.4%, 99.2% | 100%, 100% | 99.4%, 99.2% | yes / yes | sign-off |
 | Outline | slice 6,300 to 6,400 um2, top 84,000 um2 | 6,368.7 um2 | 83,202 um2 | 6,368.7 um2 | 83,202 um2 | yes / yes | sign-off |
 
-Each 900 MHz run is named in [runs/grade900.rst](runs/grade900.rst). The
-850 MHz grade's mutant and coverage figures and its survivors' proofs
-concern the same RTL and bench, run at 1.176 ns.
+The bench's faulted copies, its carry checks and the rest of the project's
+own checks of both grades ran in the release run (`make signoff`, own
+checks). The per-period carry table is in
+[runs/bench_repair.rst](runs/bench_repair.rst), and the 900 MHz grade's
+layouts and measurements in [runs/grade900.rst](runs/grade900.rst).
 
-### What is closed in release 1.3
+### What is closed in release 1.3.1
 
-- The 850 MHz grade is laid out again from the new scripts, with the same
-  final DEFs as release 1.2, and signed off with `--release` at both
-  levels; its flat timing and clock checks give release 1.2's figures, and
-  its resolved hand-off constraints' check and hand-off pass again.
-- The 900 MHz grade is specified, reviewed, measured, laid out and judged
-  at both levels, with its own checks, hand-off (`make GRADE=900 handoff`,
-  36 files with a manifest that names the grade) and integration notes.
-- The grade switch: `GRADE` chooses the constraints, the layout settings
-  (`config_900.mk` extends each level's settings), the sign-off
-  configurations and the build folders. The constraints derive every
-  budget from the grade's period, the hand-off manifest names its grade,
-  and the project's own checks run on either grade (the formal proofs,
-  which count edges, in the 850 MHz list only). `make ci` reads the
-  900 MHz configurations too.
-- The specification's Speed grades section derives every budget of the
-  900 MHz grade from 1.111 ns. A reader new to the project reviewed the
-  grade's plan while its first layouts ran; its 16 findings are review rows
-  47 to 62, each with its fix and the run that covers it.
-- Release 1.2's netlists were measured at the grade's constraints before
-  any fix, at placement, global route and (slice) the end of the flow, by
-  path class (`make slice-classes`, `make top-classes`).
-- The gap between the router's timer and sign-off is traced. On slice
-  900-1 the flow's two-corner session is 12.8 ps pessimistic on the port
-  paths that bind (the fast corner's latency enters the mean arrival), the
-  extraction differs by 0.7 ps, and the register that sign-off counts the
-  port budgets from adds 3.1 ps. A one-corner session agrees with sign-off
-  within 3.1 ps at the slice (on sign-off's extraction) and 2.2 ps at the
-  top (on the flow's). Release 1.2's top read 44.5 ps flat against 37.7 ps at sign-off
-  because sign-off's worst path was a cross-slice wakeup path timed through
-  the slices' timing views (`u_slice1` to `u_slice7`), which the flat run
-  times at 44.9 ps through the netlists. In scan shift, the flat check reads
-  +68.3 ps against sign-off's +77.2 ps on one crossing path of the top,
-  8.7 ps of it in one gate behind a 64-load net, where the two timers'
-  delay calculations differ.
-- The clock-gate move was tried off on the 900 MHz top (top 900-2): without
-  it the port registers lie within 39.7 ps of their mean and setup is
-  +33.4 ps, against 21.1 ps and +43.1 ps with it. It stays; placing the
-  gates by their delay before the tree was not tried.
+- The bus run's counter-carry reads hold at any clock ratio. The bench
+  learns one read delay in ps from every clean read, measures both clock
+  periods from their edges, and aims from the lag that the delay gives at
+  every phase. At 1.176, 1.111, 1.033 and 1.237 ns, five seeds each, every
+  counter has at least one read at a pending carry out of its first byte
+  and one out of its second byte (least first-byte counts 21 to 27). Every
+  counter now needs 8 first-byte reads, and the lag-conflict check judges
+  every clean read, not only two reads at one phase.
+- Two reset checks no longer depend on the clock ratio: the core_reset run
+  fails when it cannot place its 4-cycle reset at two `hclk` edges, and the
+  reset_write run adds two aimed CONTROL writes at the first ERROR edge of a
+  two-edge reset. All 33 faulted copies fail at both grades' periods, and
+  `bench-carry-mutant` and `bench-carry-lag-fault` fail as they must at
+  both.
+- The bench's pending list is empty and gone; signoff/pending has no rows.
+  The record holds the repaired bench's figures at all four
+  configurations, and the 900 MHz top's power with its slices counted.
+- A reading of the repair against the specification gave review rows 63 to
+  68. Row 63 (a counter clear that also takes the next cycle escapes every
+  bench run) is covered by a new faulted copy of the counter carry proof.
+- The 900 MHz grade is signed off with `--release` at both levels, and the
+  850 MHz grade again, in one release run from an empty build folder.
+- The 900 MHz record's count of phases is corrected: the simulators round
+  each half period to 1 ps, so 1.111 ns runs at 1,112 ps, with 139 phases
+  against `hclk`, not 1,111.
 
 ### What is open
 
-- The 900 MHz grade is not signed off: the locked testbench's bus run
-  fails at 1.111 ns (above), which also stops coverage and mutants, and
-  its own runs at that period fail in the four-state simulator as well.
-  Two of the 33 faulted copies of the bench (`check-bench-stale-clear-fault`,
-  `check-bench-reset-edges-fault`) pass at 1.111 ns, so at that clock ratio
-  the bench no longer catches a slave that keeps a stale clear after an
-  ERROR, nor a core reset seen at three `hclk` edges instead of two; both
-  faulted copies fail at 1.176 ns. `bench-carry-mutant` cannot run at
-  1.111 ns, since it takes the mutant draw that the failing run stops.
-- `make signoff SIGNOFF_FLAGS=--release` from an empty build folder was not
-  run for release 1.3. Release 1.2's run of record (b04726e) built
-  everything from empty; release 1.3 rebuilt both 850 MHz levels from the
-  new scripts in the existing build folder with identical DEFs, and ran
-  each grade's sign-off and own checks on its layouts.
 - The top's global-route overflow is 5 tracks at 850 MHz and 6 at 900 MHz
   against a target of none. Detailed routing is clean at both.
 - The top's own virus power is 13.54 mW at 850 MHz against its 13.4 mW
   target (release 1.2).
-- Top 900-1's whole run failed the `levels` check and counted the slices at
-  0 mW, because slice 900-1's first whole run ended FAIL before the bus
-  run's rows stood in tb/pending, and `check-ir-sum` on it fails on the
-  0 mW slices alone. A second slice run with the rows ends OPEN; against it
-  the top's `levels`, power and drop were judged again (`--only
-  levels,power,ir`: `levels` OPEN, 61.53 mW, the drop of the table), and
-  `make GRADE=900 signoff-power-typical` gives the same power. No whole run
-  of the 900 MHz top was made after the rows, so its verdict is put
-  together from the two runs.
-- The four-state reset check (`check-xprop`) runs at 1.176 ns at both
-  grades; it is a zero-delay run, so the period changes nothing it checks.
+- The clock-gate move is chosen by distance after the tree, not by the
+  gate's delay before it (row 38); placing the gates by delay was not tried.
+- No bench run clears the counters under traffic (row 63, covered by the
+  proof only), aimed reads off their cycle or lost do not fail the run by
+  themselves (row 68), and the three-edge reset's faulted copy fails at
+  1.111 ns on the aim's limit, with the edge count seen to fail there only
+  in a scratch run (row 66).
+- `make top-final` does not build the slice's views first, and the layout
+  flow is not safe under `make -j`: build in the order that `make signoff`
+  uses, without `-j`.
 - Carried from release 1.2: no run analyses crosstalk, electromigration or
   glitch power (integration notes); the Murphi models run at reduced sizes;
   the survivor proofs are joined by written arguments; the block's own
@@ -172,11 +145,10 @@ concern the same RTL and bench, run at 1.176 ns.
   gate-level run (row 46); the flat check's reference register at TT and FF
   is not sign-off's (port paths within 5.0 ps); the clock ECO reads its
   slack with both corners loaded and repairs with a 30 ps margin for it;
-  repair varies chaotically between layouts that differ only in placement;
-  the clock-gate move is chosen by distance, not by the gate's delay (row
-  38).
+  repair varies chaotically between layouts that differ only in placement.
 
-Release 1.2's own status, with the comparison of releases 1.0 to 1.2, is in
+Release 1.3's status is in [runs/grade900.rst](runs/grade900.rst) and
+release 1.2's, with the comparison of releases 1.0 to 1.2, in
 [runs/releases.md](runs/releases.md).
 
 ## Documents
@@ -189,7 +161,8 @@ Release 1.2's own status, with the comparison of releases 1.0 to 1.2, is in
 | [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan, their fixes and the runs that cover them |
 | [doc/replay_models.rst](doc/replay_models.rst) | The two Murphi models of the replay rules |
 | [runs/runs.rst](runs/runs.rst) | Table of layout runs, with a record of each decision |
-| [runs/grade900.rst](runs/grade900.rst) | The 900 MHz grade: release 1.2's netlists at 1.111 ns by path class, the grade's layouts and sign-off, the router's timer against sign-off, the clock-gate move, and the bus run that stays open |
+| [runs/grade900.rst](runs/grade900.rst) | The 900 MHz grade: release 1.2's netlists at 1.111 ns by path class, the grade's layouts and sign-off, the router's timer against sign-off, the clock-gate move, and the bus run that failed at release 1.3 |
+| [runs/bench_repair.rst](runs/bench_repair.rst) | The testbench's repair for any clock ratio: the cause, each changed check, the carry table by period and seed, the faulted copies at both periods, and the release run |
 | [runs/releases.md](runs/releases.md) | Release 1.2's status and the comparison of releases 1.0 to 1.2 |
 | [runs/top_area_power.rst](runs/top_area_power.rst) | Release 1.1's diagnosis of the top, the causes and the runs that fixed them |
 | [runs/top_slave_relayout.rst](runs/top_slave_relayout.rst) | Release 1.2's top with the repaired slave: the port skew miss, its causes and fixes |
@@ -223,7 +196,7 @@ count.
 | `make model` | The Murphi replay models (needs the Debian package `rumur`) |
 | `make signoff` | Rebuilds both levels from RTL to GDS, runs the sign-off command at each level and the project's own checks, with the fast-corner power and drop (`signoff-power-fast`) and the resolved constraints' check; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make slice-classes`, `make top-classes` | The endpoints of a stage (`SLICE_STAGE`, `TOP_STAGE`) under `CLASS_LIMIT` ps by path class, on the flow's or another extraction (`CLASS_SPEF`, `CLASS_CORNERS`) |
-| `make signoff-power-typical` | The top's virus power and drop at TT with each slice at its own run's power, for a slice run that does not pass (the 900 MHz grade) |
+| `make signoff-power-typical` | The top's virus power and drop at TT with each slice at the power of the slice's whole run, for a slice run that failed |
 | `make top-diagnose` | Tables of a top layout: inserted cells by stage, kind and net class, the longest nets' estimates, hold buffers by register group and the congestion by region with pictures, in build/iq_top/diagnosis |
 | `make check-rtl10` | Release 1.0's RTL through the same layout scripts, in build/iq_top_rtl10, with flat timing and the clock at the flow's extraction |
 | `make pictures` | After `make signoff` and `make top-diagnose`: the layout and congestion pictures in doc/images |
@@ -231,10 +204,12 @@ count.
 | `make check-handoff-sdc` | Reads each corner's resolved constraints without the sign-off command and compares their registers and slack with the project's constraints and with sign-off, at each level and flat |
 
 To build and judge both grades, run `make signoff SIGNOFF_FLAGS=--release`
-and then `make GRADE=900 signoff`. The 900 MHz grade's runs end SIGNOFF OPEN
-while the locked bench's bus run fails at 1.111 ns, and `--release` refuses
-any open item, so that grade runs without it. Each grade can be built
-beside the other: their build folders and content stamps are separate.
+and then `make GRADE=900 signoff SIGNOFF_FLAGS=--release`, without `-j`,
+since the layout flow is not safe under it. Each grade can be built beside
+the other in a second make process: their build folders and content stamps
+are separate. The release run built both grades' slices (`make
+slice-views`), then both tops (`make top-final`), two grades side by side,
+before the two `make signoff` calls.
 
 The tests' own inputs, such as the bad inputs that each project check must
 fail on, are in tests/cases. No test input is taken from elsewhere, so there
