@@ -569,8 +569,12 @@ too.
    16 to 19 cycles after the core domain leaves reset. Rename starts with no
    credits and must count them from cycle 16 after ``rst_n`` rises at the
    latest (Perch-IQ interface, Credit protocol).
-5. Bus transfers get ERROR while the core domain is in reset and for four
-   ``hclk`` cycles after ``rst_n`` rises.
+5. Bus transfers get ERROR in the core reset's window, which the interface
+   gives in ``hclk`` edges (Perch-IQ interface, AHB-Lite registers).
+6. Rename may go on sending on its old credits after ``rst_n`` falls until
+   the cycle before the core domain leaves reset, and from that cycle sends
+   only on the credits returned after the reset (Perch-IQ interface, Credit
+   protocol).
 
 Reports that arrive after reset for loads issued before it are dropped, so
 the load pipes need no reset order of their own.
@@ -621,6 +625,8 @@ ready-state contract and Report rule).
 - A lane word sent in cycle ``n`` shows each source as it stands in ``n``,
   counting issues and reports up to ``n - 1``. The block applies everything
   from ``n`` on.
+- Rename may give a register to a new producer once the register is ready
+  with an empty vector in the ready state.
 
 A report that the block drops must be dropped by rename too.
 

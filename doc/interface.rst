@@ -275,8 +275,14 @@ consecutive cycles, the first between 16 and 24 cycles after the first
 exact cycle). A sender starts with no credits. Rename must leave its own reset
 and count credits from cycle 16 after ``rst_n`` rises at the latest, so that a
 rename unit whose reset path is up to 15 cycles slower than the block's still
-receives every credit. No credit is returned while the core domain is in
-reset.
+receives every credit.
+
+Counting cycle 1 as the ``clk`` cycle at whose end ``rst_n`` is first
+sampled low, no lane word is taken from cycle 4, and no issue port is valid
+and no credit is returned from cycle 5, until ``R``, the cycle in which the
+core domain leaves reset (the specification, Reset). Rename may go on
+sending on its old credits after ``rst_n`` falls until the cycle before
+``R``, and from ``R`` sends only on the credits returned after the reset.
 
 Lane order
 ----------
@@ -311,8 +317,9 @@ from what it sees on the issue ports and the report ports, by these rules.
 
 The issues of cycles ``k + 1`` and ``k + 2`` are covered by a report of cycle
 ``k`` because their ops were granted before the report's masks reached the
-slices. A register that rename allocates to a new producer is waiting until
-that producer issues.
+slices. Rename may give a register to a new producer once it is ready with an
+empty vector in this state. The register is then waiting until the new
+producer issues.
 
 Report rule
 -----------
@@ -341,8 +348,9 @@ The slave holds no state of its own beyond the control register's write
 strobe and, in the last edges of a fabric reset, one address phase (Resets):
 every counter lives in the core domain. A read crosses to the core
 domain and waits there for the counter's value, with ``ahb_hreadyout`` low,
-for at most 16 ``hclk`` cycles. It returns the counter's value in some
-``clk`` cycle between the address phase and the end of the data phase.
+for at most 16 ``hclk`` cycles. It returns the value that the counter held in
+a ``clk`` cycle that ends after the address phase and before the data phase
+ends.
 
 .. list-table::
    :header-rows: 1
@@ -371,29 +379,43 @@ for at most 16 ``hclk`` cycles. It returns the counter's value in some
 Here ``s`` is 0 to 7. Other word addresses read as 0 and ignore writes, with
 an OKAY response. Writes to the counters are ignored with OKAY. A transfer
 whose ``ahb_hsize`` is not 2, or whose address is not word aligned, gets an
-ERROR response. A write to ``CONTROL`` completes once the counters are clear.
-An event in the same ``clk`` cycle as the clear is lost.
+ERROR response. A write of 1 to bit 0 of ``CONTROL`` clears the counters at
+the end of one ``clk`` cycle within its data phase and then completes,
+waiting at most 16 ``hclk`` cycles like a read. An event in the same ``clk``
+cycle as the clear is lost.
 
-Every transfer gets an ERROR response while the core domain is in reset, and
-for 4 ``hclk`` cycles after ``rst_n`` rises. An ERROR takes the usual two
-cycles: ``ahb_hresp`` 1 with ``ahb_hreadyout`` 0, then both 1.
+A core reset gets its own ERROR window. Counting from the first ``hclk`` edge
+that samples ``rst_n`` low, a transfer whose address phase is taken at the
+fourth edge or later gets an ERROR response, and so does a counter read or
+``CONTROL`` write still waiting at that edge. The window ends with the fourth
+edge that samples ``rst_n`` high: an address phase taken at that edge still
+gets ERROR, and one taken at the next edge is served. Of the transfers whose
+address phase is taken at one of the first three edges that sample ``rst_n``
+low, those that touch no core-domain register (writes to counters or unused
+words, reads of unused words) end OKAY, and a counter read or ``CONTROL``
+write ends with ERROR if it is still waiting at the fourth edge. An ERROR
+takes the usual two cycles: ``ahb_hresp`` 1 with ``ahb_hreadyout`` 0, then
+both 1.
 
 Resets
 ------
 
 ``rst_n`` resets every core-domain register of both levels, and all of them
-leave reset in the same ``clk`` cycle, about three cycles after ``rst_n``
-rises. While the core domain is in reset, no lane word is taken, no credit
-returned, no issue port is valid, and reports are dropped. Lane FIFOs, slices,
-columns and counters are empty after it. A report that arrives after reset for
-a load issued before it is dropped by the report rule.
+leave reset in the same ``clk`` cycle, ``R``, about three cycles after
+``rst_n`` rises. No lane word is taken from cycle 4, and no issue port is
+valid and no credit is returned from cycle 5, until ``R``, with the cycles
+numbered as in Credit protocol, and reports are dropped while the core domain
+is in reset. Lane FIFOs, slices, columns and counters are empty after it. A
+report that arrives after reset for a load issued before it is dropped by the
+report rule.
 
 ``hresetn`` resets the bus slave. Hold it low for at least two ``hclk``
-cycles. A transfer in progress when it falls is abandoned. The counters keep counting. Each half of the read handshake is
-reset by either reset, synchronized into its own clock, so a reset of one
-domain alone never leaves the other half waiting: the first transfer after
-either reset ends is answered normally (or with ERROR while the core domain is
-still in reset).
+cycles. A transfer in progress when it falls is abandoned. The counters keep
+counting. Each half of the read handshake is reset by either reset,
+synchronized into its own clock, so a reset of one domain alone never leaves
+the other half waiting: the first transfer after either reset ends is answered
+normally (or with ERROR inside the core reset's ERROR window, AHB-Lite
+registers).
 
 The slave sees ``hresetn`` through a two-flop synchronizer, so it enters and
 leaves reset two ``hclk`` edges after the pin does. As AHB-Lite requires, a
