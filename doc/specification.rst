@@ -306,15 +306,14 @@ ports, credits) show their reset values from cycle 5 until ``R``. Hold
 ``rst_n`` low for at least four ``clk`` cycles.
 
 In reset every FIFO, slice, column, filter and counter is emptied. No lane
-word is taken and no issue port is valid while the core domain is in reset.
+word is taken from cycle 4, and no issue port is valid and no credit is
+returned from cycle 5, until ``R``.
 
 The bus slave's half of the read handshake is reset by ``hresetn`` or by
 ``rst_n``, each synchronized into ``hclk``; the core half by ``rst_n`` or by
-``hresetn`` synchronized into ``clk``. The slave answers with ERROR from
-the ``hclk`` edge after the ``rst_n`` seen in ``hclk`` falls until two edges
-after it rises, so a transfer completed in the first of those cycles is still
-answered normally. A write whose data phase meets that window ends with ERROR
-and starts no clear.
+``hresetn`` synchronized into ``clk``. The slave answers a core reset with
+the ERROR window that the interface gives in ``hclk`` edges (Perch-IQ
+interface, AHB-Lite registers).
 
 The handshake relies on a core reset being seen at two or more ``hclk``
 edges. Four ``clk`` cycles (4.70 ns) give that at 500 MHz (4.0 ns for two
@@ -599,11 +598,12 @@ Power workload
 ~~~~~~~~~~~~~~
 
 The power and static drop figures of both levels are taken with the virus
-workload, the testbench run ``+test=virus``. In the virus every slice is
-full, every slice grants an op in every cycle, the wakeup of every grant
-matches a waiting source in the next cycle, and a load report is killed in
-every other cycle. The rules below keep any stimulus from reaching all of
-this at once, so the virus comes as close as they allow.
+workload, the testbench run ``+test=virus``; the last paragraph of this
+section defines the sustained workload of the bench's issue-rate goal. In the
+virus every slice is full, every slice grants an op in every cycle, the wakeup
+of every grant matches a waiting source in the next cycle, and a load report
+is killed in every other cycle. The rules below keep any stimulus from
+reaching all of this at once, so the virus comes as close as they allow.
 
 Entries
   A slice that takes ``r`` new ops a cycle holds at most about ``24 - 4r``
@@ -684,6 +684,20 @@ in a cycle in which a kill mask applies or in the three after it. Reports are
 accepted in 63% of the cycles, and after 1,081 of 1,088 kills the killed load
 is reported again exactly nine cycles later.
 
+The bench's issue-rate goal (Speed grades) is taken with the sustained
+workload, the testbench run ``+test=workload``. Rename sends ops as fast as
+its credits and free registers allow, up to eight a cycle in lane order, from
+a random stream: 5% loads, 2% of which miss once or twice (three in ten of
+those loads report a bank conflict instead of a miss), 8% multiplies and
+divides (half each), 5% stores, which write no register, and ALU ops
+otherwise, four in five of them with a latency of one cycle and one in five
+with two. Each source of an op reads, with a chance of 30%, the result of an
+op 10 to 40 register-writing ops back, drawn evenly, and is ready otherwise.
+Over 2,500 cycles after 300 cycles of warm-up, counted from the cycle in which
+the core domain leaves reset, the eight issue ports must average at least 7.95
+issues a cycle, replays included. Streams with more loads than the 16 columns
+can serve, or too few ready ops, issue fewer.
+
 
 Scan
 ----
@@ -697,17 +711,17 @@ chain (Perch-IQ interface, Scan chains).
 Speed grades
 ------------
 
-A speed grade is the block built and signed off for one period of ``clk``.
-The block comes in two grades, 850 MHz (1.176 ns), whose budgets the sections
+A speed grade is the block built and signed off for one period of ``clk``. The
+block comes in two grades, 850 MHz (1.176 ns), whose budgets the sections
 above derive, and 900 MHz (1.111 ns). Both grades share the RTL and with it
 the cycle behaviour, as well as the outlines, the floorplan, the drop budget,
 the cell ceilings (52,000 cells for the slice and 32,000 for the top's own
-logic) and the bench goals (7.95 issues a cycle in the workload run, and at
-most three cycles from a kill report to the first cycle in which no
-dependent can be granted). Each grade has its own constraints and limits and
-is laid out and signed off on its own. Only the budgets that follow from the
-period differ, and the tables below derive those of the 900 MHz grade from
-1.111 ns in the same way.
+logic) and the bench goals (7.95 issues a cycle in the sustained workload run
+of Power workload, and at most three cycles from a kill report to the first
+cycle in which no dependent can be granted). Each grade has its own
+constraints and limits and is laid out and signed off on its own. Only the
+budgets that follow from the period differ, and the tables below derive those
+of the 900 MHz grade from 1.111 ns in the same way.
 
 .. list-table::
    :header-rows: 1

@@ -81,7 +81,7 @@ logs (`make top-diagnose`).
 | Placed top cells | 53,500 | | 47,060 | | 47,574 | yes / yes | sign-off |
 | Global-route overflow of the top | 0 tracks | | 5 tracks | | 6 tracks | no / no | flow |
 | Bench runs passing at the grade's period | all 11 | 11 | 11 | 11 | 11 | yes / yes | sign-off |
-| Sustained issue rate, workload run | 7.95 a cycle | 7.981 | 7.981 | 7.981 | 7.981 | yes / yes | sign-off |
+| Sustained issue rate, sustained workload (`+test=workload`, specification, Power workload) | 7.95 a cycle | 7.981 | 7.981 | 7.981 | 7.981 | yes / yes | sign-off |
 | Kill to no dependent granted | 3 cycles | 2 | 2 | 2 | 2 | yes / yes | sign-off |
 | Mutants caught, all and control | 26 of 30, 14 of 20; release 1.2's 27 and 20 (slice), 27 and 19 (top) | 27 of 30, 20 of 20 | 27 of 30, 19 of 20 | 27 of 30, 20 of 20 | 27 of 30, 19 of 20 | yes / yes | sign-off |
 | Line and branch coverage | 90%; release 1.2's 100% (slice) and 99.4% (top) of lines | 100%, 100% | 99.4%, 99.2% | 100%, 100% | 99.4%, 99.2% | yes / yes | sign-off |
@@ -120,6 +120,27 @@ layouts and measurements in [runs/grade900.rst](runs/grade900.rst).
 - The 900 MHz record's count of phases is corrected: the simulators round
   each half period to 1 ps, so 1.111 ns runs at 1,112 ps, with 139 phases
   against `hclk`, not 1,111.
+
+### Documents after release 1.3.1
+
+The commits after 8794771 change documents, run records and one faulted copy
+of a proof, not the design, so the figures above stay those of the release
+run. The documents now state these points exactly, each in one place, with
+the README, specification, interface and integration notes in agreement:
+
+- The core reset's ERROR window, in `hclk` edges (interface, AHB-Lite
+  registers); the specification's Reset section refers to it.
+- The outputs in the first cycles of a core reset: no lane word is taken
+  from cycle 4, and no issue port is valid and no credit is returned from
+  cycle 5, until the core domain leaves reset (specification, Reset;
+  interface, Credit protocol and Resets).
+- Rename's sending on its old credits after `rst_n` falls (interface,
+  Credit protocol) and when it may give a register to a new producer
+  (interface, Rename ready-state contract).
+- The value that a counter read returns, and the cycle and wait limit of a
+  `CONTROL` clear (interface, AHB-Lite registers).
+- The sustained workload behind the issue-rate target: its op mix, sources,
+  warm-up and window (specification, Power workload).
 
 ### What is open
 
