@@ -393,9 +393,9 @@ gets ERROR, and one taken at the next edge is served. Of the transfers whose
 address phase is taken at one of the first three edges that sample ``rst_n``
 low, those that touch no core-domain register (writes to counters or unused
 words, reads of unused words) end OKAY, and a counter read or ``CONTROL``
-write ends with ERROR if it is still waiting at the fourth edge. An ERROR
-takes the usual two cycles: ``ahb_hresp`` 1 with ``ahb_hreadyout`` 0, then
-both 1.
+write ends with ERROR, and starts no clear, if it is still waiting at the
+fourth edge. An ERROR takes the usual two cycles: ``ahb_hresp`` 1 with
+``ahb_hreadyout`` 0, then both 1.
 
 Resets
 ------
