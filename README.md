@@ -156,9 +156,10 @@ the README, specification, interface and integration notes in agreement:
   1.111 ns on the aim's limit, with the edge count seen to fail there only
   in a scratch run (row 66).
 - A comment in the bus slave's RTL says transfers see ERROR "for four hclk
-  cycles after rst_n rises whatever the phase", which is loose against the
-  interface's count in edges; it stays until the RTL next changes, since a
-  document release changes no RTL.
+  cycles after rst_n rises whatever the phase"; the interface's exact count
+  is four edges that sample `rst_n` high, which end three to four cycles
+  after the rise. The comment stays until the RTL next changes, since these
+  document changes change no RTL.
 - `make top-final` does not build the slice's views first, and the layout
   flow is not safe under `make -j`: build in the order that `make signoff`
   uses, without `-j`.
