@@ -125,7 +125,7 @@ layouts and measurements in [runs/grade900.rst](runs/grade900.rst).
 
 The commits after 8794771 change documents, run records and one faulted copy
 of a proof, not the design, so the figures above stay those of the release
-run. The documents now state these points exactly, each in one place, with
+run. The documents now state these points exactly, in the sections named, with
 the README, specification, interface and integration notes in agreement:
 
 - The core reset's ERROR window, in `hclk` edges (interface, AHB-Lite
