@@ -58,3 +58,12 @@ bench-four-state: $(BENCH_BUILD)/poppy/files.f
 	  [ "$$result" = "BENCH PASS" ] || status=1; \
 	done; \
 	exit $$status
+
+# The sustained workload at seeds 1 to WORKLOAD_SEEDS and with its default seed: the spread of
+# its issue rate (specification, Power workload)
+WORKLOAD_SEEDS ?= 2000
+
+.PHONY: workload-seeds
+workload-seeds: $(BENCH_VERILATOR)
+	python3 -B scripts/workload_seeds.py --bench $(BENCH_VERILATOR) --period $(BENCH_PERIOD_NS) \
+	  --seeds $(WORKLOAD_SEEDS) --jobs $(BENCH_THREADS) --out $(BENCH_BUILD)/workload_seeds.txt
