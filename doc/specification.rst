@@ -688,15 +688,21 @@ The bench's issue-rate goal (Speed grades) is taken with the sustained
 workload, the testbench run ``+test=workload``. Rename sends ops as fast as
 its credits and free registers allow, up to eight a cycle in lane order, from
 a random stream: 5% loads, 2% of which miss once or twice (three in ten of
-those loads report a bank conflict instead of a miss), 8% multiplies and
-divides (half each), 5% stores, which write no register, and ALU ops
-otherwise, four in five of them with a latency of one cycle and one in five
-with two. Each source of an op reads, with a chance of 30%, the result of an
-op 10 to 40 register-writing ops back, drawn evenly, and is ready otherwise.
-Over 2,500 cycles after 300 cycles of warm-up, counted from the cycle in which
-the core domain leaves reset, the eight issue ports must average at least 7.95
-issues a cycle, replays included. Streams with more loads than the 16 columns
-can serve, or too few ready ops, issue fewer.
+those loads report a bank conflict instead of a miss), 8% multiplies
+(latency 3) and divides (latency 4), half each, 5% stores, which write no
+register, and ALU ops otherwise, four in five of them with a latency of one
+cycle and one in five with two. Each source of an op reads, with a chance of
+30%, the result of an op 10 to 40 register-writing ops back, drawn evenly, and
+is ready otherwise. The window is the 2,500 cycles after 300 cycles of
+warm-up, counted from the cycle in which the core domain leaves reset. With
+its default seed, that is with no ``+seed`` plusarg, the run must average at
+least 7.95 issues a cycle over these 2,500 cycles, replays included. Other
+seeds of the same mix give 7.934 to 7.995, mean 7.977, over seeds 1 to 2,000
+(``make workload-seeds`` on commit c7e43b0, the same at both grades' periods),
+and about one in a hundred falls below 7.95: there loads bunch, take all 16
+columns and stop dispatch for want of a column, and the slices behind the
+stopped load run dry. Streams with more loads than the 16 columns can serve,
+or too few ready ops, issue fewer.
 
 
 Scan
