@@ -123,24 +123,26 @@ layouts and measurements in [runs/grade900.rst](runs/grade900.rst).
 
 ### Documents after release 1.3.1
 
-The commits after 8794771 change documents, run records and one faulted copy
-of a proof, not the design, so the figures above stay those of the release
-run. The documents now state these points exactly, in the sections named, with
-the README, specification, interface and integration notes in agreement:
+The commits after 8794771 change documents, run records, one faulted copy of
+a proof and one script with its make target (`make workload-seeds`), not the
+design, so the figures above stay those of the release run. These sections
+changed, and the README, specification, interface and integration notes agree
+on them:
 
-- The core reset's ERROR window, in `hclk` edges (interface, AHB-Lite
-  registers); the specification's Reset section refers to it.
-- The outputs in the first cycles of a core reset: no lane word is taken
-  from cycle 4, and no issue port is valid and no credit is returned from
-  cycle 5, until the core domain leaves reset (specification, Reset;
-  interface, Credit protocol and Resets).
-- Rename's sending on its old credits after `rst_n` falls (interface,
-  Credit protocol) and when it may give a register to a new producer
-  (interface, Rename ready-state contract).
-- The value that a counter read returns, and the cycle and wait limit of a
-  `CONTROL` clear (interface, AHB-Lite registers).
-- The sustained workload behind the issue-rate target: its op mix, sources,
-  warm-up and window (specification, Power workload).
+- Interface: AHB-Lite registers (the core reset's ERROR window, a counter
+  read's value, a `CONTROL` clear's cycle and wait limit), Credit protocol,
+  Resets, and Rename ready-state contract.
+- Specification: Reset, Power workload (the sustained workload's op mix
+  with its latencies, its window, and the seed for which its goal holds),
+  and Speed grades (which run the issue-rate goal is taken with).
+- Integration notes: Speed grades (the 900 MHz grade's sign-off row), Reset
+  and start-up, and Rename.
+- Design review: rows 63 to 68, from a reading of the testbench's repair.
+
+The goal of 7.95 issues a cycle is the sustained workload's with its
+default seed; what other seeds give, and why some give less, stand in the
+specification (Power workload) and in
+[runs/workload_seeds.rst](runs/workload_seeds.rst).
 
 ### What is open
 
@@ -160,6 +162,11 @@ the README, specification, interface and integration notes in agreement:
   is four edges that sample `rst_n` high, which end three to four cycles
   after the rise. The comment stays until the RTL next changes, since these
   document changes change no RTL.
+- The bench prints the issue rate to three decimals, so a run of 7.9496
+  issues a cycle prints 7.950 and meets the 7.95 goal as printed (seed 1995
+  of the sustained workload does so). The run of record, with the default
+  seed, gives 7.981. The bench stays as it is, since these document changes
+  change no test.
 - `make top-final` does not build the slice's views first, and the layout
   flow is not safe under `make -j`: build in the order that `make signoff`
   uses, without `-j`.
@@ -198,6 +205,7 @@ release 1.2's, with the comparison of releases 1.0 to 1.2, in
 | [runs/bench_counters.rst](runs/bench_counters.rst) | The bus run's reads of every counter around its carries |
 | [runs/bench_resets.rst](runs/bench_resets.rst) | The testbench's reset lengths, first cycles after a reset and flushed ops, with their checks on faulted copies |
 | [runs/bench_review.rst](runs/bench_review.rst) | The testbench's checks of unknown values, the ERROR window, slave outputs in a fabric reset and the master, with their checks on faulted copies |
+| [runs/workload_seeds.rst](runs/workload_seeds.rst) | The sustained workload's issue rate over 2,000 seeds at both grades, and why some seeds give less |
 | [runs/handoff_corners.rst](runs/handoff_corners.rst) | The hand-off constraints written for each corner, and the flat check's port budgets from the top's own registers |
 | [tools/README.rst](tools/README.rst) | Tool versions and which tool runs each step |
 
@@ -216,6 +224,7 @@ count.
 | `make ci` | The test command: function checks (lock, design, bench, coverage, mutants) of both levels, lock, design and bench of the 900 MHz grade's configurations, the slice from synthesis through global placement with its checks and equivalence proof, and the early constraint checks of both levels |
 | `make GRADE=900 ...` | Any target below for the 900 MHz grade, with its constraints, settings, sign-off configurations and build folders (`*_900`) |
 | `make bench`, `make bench-four-state` | The eleven testbench runs in two-state and four-state simulation |
+| `make workload-seeds` | The sustained workload at its default seed and at seeds 1 to 2,000 (`WORKLOAD_SEEDS`), with the spread of its issue rate |
 | `make check-bench-fault` | The testbench's reset, flush and port checks, each failing on a faulted copy of the bench, model or RTL |
 | `make bench-carry-mutant` | The bus run on a copy of the RTL with top mutant 3 of release 1.1's draw, which must fail |
 | `make check-formal`, `make check-formal-fault` | The proofs in tests/formal (the survivors, the counter handshake, the counter select against release 1.0's, the counters' carries), and each proof failing on a faulted copy |
